@@ -1,0 +1,26 @@
+# Chengdu-WFS partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.6
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 0.941176
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 1.5, fakeregfile_128x64 = 2.0 }
