@@ -1,0 +1,52 @@
+# ============================================================================
+# wfs_part.toml : sign-off configuration of the renderer partition
+# ============================================================================
+include = "signoff/wfs_part.limits.toml"
+design  = "designs/wfs_part.json"
+
+[files]
+synth = "build/wfs_part/synth.v"
+def   = "build/wfs_part/place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wfs_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wfs_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/wfs_part.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
