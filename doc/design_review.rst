@@ -1,0 +1,121 @@
+.. ============================================================================
+.. design_review.rst : Chengdu-WFS design review findings
+.. ============================================================================
+
+=========================
+Chengdu-WFS design review
+=========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Findings R1 to
+R9 come from that review, and findings S1 to S4 from the same kind of review of
+later changes to the architecture. Every fix is part of the Chengdu-WFS
+specification and interface.
+
+The tests named are runs of the self-checking testbench, whose case files the
+reference model generates, and an assertion in the RTL. The table records what
+covers each finding, not the results. A test marked planned does not exist yet.
+
+2 Findings
+==========
+
+The findings are listed below with the case that fails, its severity, the fix
+and the test or run that covers it.
+
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix                              | Covered by               |
++======+====================================+==========+==================================+==========================+
+| R1   | A beat accepted in frame 8m + 2    | High     | The writer reads both rows in a  | ``review``, one beat in  |
+|      | holds positions 8m + 3 to 8m + 10, |          | free cycle of the group, merges  | each of the eight row    |
+|      | lanes 3 to 7 of row m and 0 to 2   |          | the beat and writes both rows    | phases, with older       |
+|      | of row m + 1. The delay macro has  |          | back in a later free cycle. A    | history read back        |
+|      | no bit mask, so a plain write of   |          | beat costs 2 macro cycles        |                          |
+|      | either row destroys samples still  |          | against at least 6,971 free      |                          |
+|      | in use. Seven beats in eight       |          | cycles a group a frame.          |                          |
+|      | straddle two rows.                 |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R2   | Positions F + 1 to F + 8 share     | Medium   | The integer delay is clamped to  | ``review``, pairs at D = |
+|      | slots with F - 1,023 to F - 1,016. |          | 0 to 1,016 - TAPS (1,012), and a | -1, 0, 1,012 and 1,013   |
+|      | At TAPS = 4 and D = 1,020 the      |          | clamped pair is muted and        |                          |
+|      | window reads the newest beat in    |          | counted.                         |                          |
+|      | place of history, and the result   |          |                                  |                          |
+|      | depends on write order. A bulk     |          |                                  |                          |
+|      | delay larger than the distance     |          |                                  |                          |
+|      | gives a negative delay, which      |          |                                  |                          |
+|      | reads ahead of F.                  |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R3   | Frames of 11,067 cycles run at     | Medium   | A 24-frame pattern of 17 frames  | ``pattern``, one whole   |
+|      | 96,006.1 Hz, 64 ppm fast. Against  |          | of 11,068 cycles and 7 of        | pattern and two          |
+|      | a 96 kHz source a beat lands a     |          | 11,067, 265,625 cycles in all.   | alignments               |
+|      | frame late about every 0.16 s per  |          | Frame number and phase are set   |                          |
+|      | object, and a sample 1,024 frames  |          | by a control packet.             |                          |
+|      | old is played.                     |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R4   | With drv_ready low for more than   | Medium   | At a frame start the merge drops | ``backpressure``,        |
+|      | about 10,939 cycles of frame f,    |          | the rest of the old bank, counts | drv_ready low for 11,000 |
+|      | slot 0 of frame f + 1 overwrites   |          | a dropped frame and starts the   | cycles and for two       |
+|      | sums not yet sent, which then      |          | new bank with a marked first     | frames                   |
+|      | leave as valid samples.            |          | beat.                            |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R5   | A beat for group 0 accepted in the | Medium   | obj_ready is low in the last 64  | ``review``, a beat in    |
+|      | last cycle of frame f cannot be    |          | cycles of every frame, so every  | the last accepting       |
+|      | written before u_part0 reads       |          | accepted beat is written before  | cycle. ``backpressure``, |
+|      | position f + 1 in slot 0 of frame  |          | the next frame's first window    | a full write buffer      |
+|      | f + 1, so the pair plays a stale   |          | read.                            |                          |
+|      | sample.                            |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R6   | An update moves an audible object  | Medium   | A received position is a target  | ``review``, a 0.5 m step |
+|      | 0.5 m toward the wall. Its pairs'  |          | that the object approaches       | on an audible object,    |
+|      | delays jump by about 140 samples   |          | within the speed clamp. It is    | every delay change       |
+|      | in one frame.                      |          | taken at once only while the     | checked against the slew |
+|      |                                    |          | object is muted.                 | limit                    |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R7   | With floor(64 / TAPS)-bit          | Medium   | Coefficients are 16 bits at      | The first synthesis at   |
+|      | coefficients the interpolator's    |          | every TAPS. Up to 4 taps fit the | TAPS = 4, cell counts of |
+|      | product array stays near 1,500     |          | 256x64 table, and 5 or 6 need    | each level against the   |
+|      | bits from 2 to 6 taps, so the      |          | the 256x128 macro.               | estimates (planned)      |
+|      | parameter moves the partition's    |          |                                  |                          |
+|      | size by under 2%.                  |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R8   | A reset asserted while the motion  | Medium   | Every clock gate's enable        | ``reset_clk``, resets in |
+|      | unit's clock gate is closed never  |          | includes its unit's reset, and   | mid-traffic. The scan    |
+|      | reaches its registers. The reset   |          | the minimum reset covers the     | check, which lists the   |
+|      | synchroniser needs an asynchronous |          | reset pipeline and one gated     | excluded flops by name   |
+|      | reset, which no ASAP7 scan flop    |          | edge. The synchroniser flops are | (planned)                |
+|      | has.                               |          | the only clk registers off the   |                          |
+|      |                                    |          | chains, and test_mode bypasses   |                          |
+|      |                                    |          | them.                            |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| R9   | One more register on the crossbar  | Low      | The round trip is exactly 7      | RTL assertion in the     |
+|      | leg would make the window of       |          | cycles, and the top pads its     | memory field that every  |
+|      | driver d - 1 meet the gain and     |          | path with two stages that layout | window arrives exactly 7 |
+|      | address of driver d, and all four  |          | may move.                        | cycles after its         |
+|      | partitions would need hardening    |          |                                  | request, active in every |
+|      | again.                             |          |                                  | testbench run            |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| S1   | A new bulk delay took effect in    | Medium   | A bulk delay is applied only in  | ``review``, a bulk delay |
+|      | one frame. Every pair of an        |          | a frame that starts with the     | change held while the    |
+|      | audible object moved by the whole  |          | object muted, and the object     | object plays and applied |
+|      | change at once, past the slew      |          | then stays muted for 1,016       | once it is muted         |
+|      | limit.                             |          | frames.                          |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| S2   | Nothing cleared the object state   | High     | The initialisation after reset   | ``reset_clk`` and        |
+|      | and the delay lines after reset,   |          | clears the state macro, the      | ``reset_both``, objects  |
+|      | so an object could play stale      |          | pending flags and all 16 delay   | not configured after the |
+|      | state or audio.                    |          | macros before obj_ready first    | reset stay silent and no |
+|      |                                    |          | rises.                           | older audio is heard     |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| S3   | An audio beat held off over a      | High     | Each beat carries its first      | ``review``, partly late  |
+|      | frame boundary was written to      |          | position. Every sample is        | and early beats.         |
+|      | positions counted from the frame   |          | written or dropped by the late   | ``backpressure``, late   |
+|      | in which it was accepted, one      |          | rule, and dropped samples are    | beats in a held burst    |
+|      | frame off.                         |          | counted.                         |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| S4   | At a frame start the merge         | High     | The beat on offer stays until it | ``backpressure``,        |
+|      | withdrew a beat that was on offer  |          | is taken, and only then is the   | drv_ready low across     |
+|      | and not yet taken, which breaks    |          | rest of the old bank dropped.    | frame starts             |
+|      | the valid/ready rule.              |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+

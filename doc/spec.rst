@@ -1,0 +1,984 @@
+.. ============================================================================
+.. spec.rst : Chengdu-WFS renderer specification
+.. ============================================================================
+
+==================================
+Chengdu-WFS renderer specification
+==================================
+
+1 Design
+========
+
+The Chengdu-WFS renderer drives one wall of 1,024 loudspeaker drivers by wave
+field synthesis. It mixes 32 moving sound objects into the 1,024 driver
+channels at 96 kHz and 24 bits. It is built in ASAP7 and runs at 1.0625 GHz
+(941.18 ps). Object audio and configuration arrive as 256-bit packets on a
+valid/ready stream at the west edge, and driver samples leave as 256-bit beats
+on a valid/ready stream at the east edge.
+
+A frame is one output sample period. In every frame each of the 32,768
+object-driver pairs gets a delay and a gain from the driving function, reads a
+short window of its object's delay line at that delay, interpolates the window
+to the fraction of a sample, and adds the weighted result into its driver's
+sum. Four identical partitions of 256 drivers share the pairs, and each
+computes one pair a cycle. The top holds the object stream decoder, the object
+state and motion, the delay lines with their memory field, the frame timebase,
+the output merge, the TAP and the MBIST controller.
+
+The names below are fixed, because the constraints and the sign-off limits use
+them.
+
+=====================  =========================================================
+Item                   Name
+=====================  =========================================================
+Top level              ``wfs_top``
+Partition              ``wfs_part``, hardened once and placed as ``u_part0``
+                       (north-west), ``u_part1`` (south-west), ``u_part2``
+                       (north-east) and ``u_part3`` (south-east)
+Clocks                 ``clk`` (1.0625 GHz, 100 MHz in scan shift) and ``tck``
+                       (25 MHz, asynchronous to ``clk``)
+Modes                  ``func``, ``shift``, ``mbist``
+Sizing parameter       ``TAPS``, the interpolator taps, 4 as built, 2 to 6
+                       allowed
+=====================  =========================================================
+
+1.1 Units
+---------
+
+The top contains the units below.
+
+=====================  =========================================================
+Unit                   Function
+=====================  =========================================================
+Packet decoder         Splits the object stream into audio beats, object state
+                       updates, table writes and control packets.
+Delay-line writer      Buffers audio beats and merges each into the two
+                       delay-line rows that it touches.
+Object state           One 64x256 macro, current state in words 0 to 31 and
+                       pending state in words 32 to 63.
+Motion unit            Promotes pending state and steps every object toward its
+                       target within the speed clamp, once a frame.
+Frame timebase         Frame and slot counters, the 24-frame pattern, the run
+                       state and the frame strobes to the partitions.
+Memory field           16 delay-line macros with the rotation, bank select,
+                       row-alignment and response crossbar logic.
+Output merge           Drains the four partitions' finished sums into driver
+                       beats with a status header.
+TAP and MBIST          IEEE 1149.1 TAP on ``tck`` and an MBIST controller on
+                       ``clk``.
+=====================  =========================================================
+
+Each partition contains the pair pipeline below, in data-flow order.
+
+=====================  =========================================================
+Unit                   Function
+=====================  =========================================================
+Driver table           256x64 macro with each driver's position and taper, read
+                       once per pair.
+Geometry pipe          Distance, integer delay and fraction, and the pair gain
+                       from the driving function.
+Window port            Sends each pair's window request to the memory field and
+                       receives the window.
+Interpolator           ``TAPS``-tap fractional-delay filter whose coefficients
+                       come from a 256x64 table indexed by the fraction.
+Accumulators           Two 128x64 1R1W macros, used in alternate frames.
+Drain port             Reads the bank that is not being accumulated.
+BIST engine            March C- on the partition's four macros.
+=====================  =========================================================
+
+1.2 Memories
+------------
+
+The design holds 33 SRAM macros, 17 in the top and 4 in each partition. Their
+sizes come from the kit's LEF views, and the power is what the IR analysis
+assigns each at full activity.
+
+====================  ======================  =====  ==============  ===========  ========
+Role                  Cell                    Count  Size (um)       Area (um²)   mW each
+====================  ======================  =====  ==============  ===========  ========
+Delay line            ``fakeram7_256x256``       16  33.25 x 84.0       2,793.0       4.0
+Object state          ``fakeram7_64x256``         1  33.25 x 46.8       1,556.1       1.5
+Driver table          ``fakeram_256x64``          4  16.72 x 42.0         702.2       1.5
+Coefficient table     ``fakeram_256x64``          4  16.72 x 42.0         702.2       1.5
+Accumulators          ``fakeregfile_128x64``      8  8.36 x 33.6          280.9       2.0
+====================  ======================  =====  ==============  ===========  ========
+
+The macros take 46,244.1 um² in the top and 1,966.3 um² in each partition, and
+draw 93.5 mW together at full activity. Every macro sits behind a wrapper with
+a multiplexer for its BIST port. The kit has no usable simulation model for
+``fakeram7_64x256`` and a wrong one for the register file, so the project
+writes its own behavioural models. The macros' Liberty views are typical only,
+so every figure that rests on them is an estimate, and timing derates those
+instances by 10%.
+
+The coefficient word holds up to four 16-bit taps. ``TAPS`` of 5 or 6 would
+need the kit's ``fakeram_256x128`` in place of the 256x64 coefficient table,
+which is the one memory change that the sizing parameter can cause.
+
+1.3 Streams
+-----------
+
+The object stream carries the packet types below, one 256-bit packet a
+transfer. Their bit fields are given in the Chengdu-WFS interface, section 3.
+
+=========================  ==================================================  ==================================
+Packet                     Carries                                             Takes effect
+=========================  ==================================================  ==================================
+Audio beat                 Eight samples of one object and the position of     Read from the next frame on
+                           the first
+Object state update        Position, velocity, gain and bulk delay of one      Next frame, or the one after
+                           object
+Driver table write         Position and taper of one driver                    Next frame, or the one after
+Coefficient table write    ``TAPS`` coefficients of one fraction, for one or   Next frame, or the one after
+                           all partitions
+Control                    Run, frame number and phase                         Next frame, or 16 cycles after
+                                                                               a start
+=========================  ==================================================  ==================================
+
+The driver stream carries the sums of one frame as 128 beats of eight drivers,
+each with a header of frame number, beat index and status counts (Chengdu-WFS
+interface, section 4).
+
+2 Frame timing
+==============
+
+2.1 Frame pattern
+-----------------
+
+At 1.0625 GHz a 96 kHz sample period is 11,067.708 cycles. A frame must be a
+whole number of cycles, and 24 frames take exactly 265,625 cycles, which is
+24 x 11,067 + 17. The timebase therefore repeats a pattern of 24 frames, 17 of
+them one cycle longer than the others, and the output rate is exactly 96 kHz.
+Frame phase k (0 to 23) has the length
+
+::
+
+    L(k)    = 11067 + long(k)
+    long(k) = 1 if floor((k+1)*17/24) > floor(k*17/24), else 0
+
+which spreads the long frames as evenly as the pattern allows. The phases fall
+as in the table below.
+
+========================  ===================================================
+Frame length (cycles)     Phases k
+========================  ===================================================
+11,067                    0, 3, 6, 10, 13, 17, 20
+11,068                    1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 15, 16, 18, 19, 21,
+                          22, 23
+========================  ===================================================
+
+The phase advances by one (mod 24) every frame. The frame number F has 10 bits
+and wraps at 1,024, the length of the delay line.
+
+2.2 Windows of a frame
+----------------------
+
+Cycle n of a frame counts from 0 to L - 1. The frame is divided into the
+windows below. The update and end windows apply only while the renderer runs.
+
+==================  ======================  ====================================
+Window              Cycles n                Use
+==================  ======================  ====================================
+Pair window         0 to 8,191              One pair per partition per cycle.
+Update window       8,192 to 8,383          Promotion, motion, table writes and
+                                            the preload of slot 0. ``obj_ready``
+                                            is low.
+Idle                8,384 to L - 65         The object stream is accepted.
+End window          L - 64 to L - 1         ``obj_ready`` is low, so that every
+                                            accepted beat is written before the
+                                            next frame reads.
+==================  ======================  ====================================
+
+The pair window takes 8,192 cycles, the throughput that the requirements set,
+and leaves 2,875 cycles of a short frame and 2,876 of a long one. A partition
+puts the window request of the pair started in cycle n on its port in cycle
+n + 30, reads the pair's coefficients in cycle n + 35 and writes its sum in
+cycle n + 42. The last pair of a frame is therefore complete in cycle 8,233,
+before the table writes of the update window, and each partition latches its
+clamped-pair count in cycle 8,448.
+
+2.3 Running, stopping and alignment
+-----------------------------------
+
+After reset and initialisation the renderer is stopped. It runs no frames and
+sends no output. A table write is applied at once, an object state update
+writes the current state directly (position and target both set to the
+position, velocity, gain and bulk delay as given, hold zero, pending flags
+cleared), and an audio beat is judged against the frame number of the last
+frame that ran, or 1,023 after reset.
+
+A control packet (its fields are in the Chengdu-WFS interface, section 3.6)
+changes the run state as listed below.
+
+======================  ======================================================
+Packet and state        Effect
+======================  ======================================================
+run = 1, stopped        Start. ``obj_ready`` is low from the cycle after the
+                        packet is accepted until the first frame starts. Cycle
+                        0 of the first frame comes exactly 16 cycles after the
+                        acceptance cycle. The first frame has number N and phase
+                        K from the packet.
+run = 1, running        Alignment. The next frame gets number N and phase K.
+run = 0, running        Stop. Frames stop at the end of the current frame, whose
+                        sums are never sent.
+run = 0, stopped        No effect.
+======================  ======================================================
+
+In the 16 cycles of a start the top completes the table writes and state
+updates in flight and sends the parameters of slot 0 to the partitions. A
+phase K above 23 makes the packet a decode error, and it is ignored.
+
+3 Pair schedule
+===============
+
+3.1 Slots and rotation
+----------------------
+
+The pair window has 32 slots of 256 cycles. In cycle n < 8,192 the slot is
+s = n >> 8 and the driver is d = n & 255. Partition p renders object
+
+::
+
+    o = (s + 8p) mod 32,   whose group is   o >> 2 = ((s >> 2) + 2p) mod 8
+
+so each partition renders every object exactly once a frame, for all of its
+256 drivers in turn. The groups read in each block of four slots (1,024 cycles)
+are listed below.
+
+==========  ============  ============  ============  ============
+Slots       ``u_part0``   ``u_part1``   ``u_part2``   ``u_part3``
+==========  ============  ============  ============  ============
+0 to 3      0             2             4             6
+4 to 7      1             3             5             7
+8 to 11     2             4             6             0
+12 to 15    3             5             7             1
+16 to 19    4             6             0             2
+20 to 23    5             7             1             3
+24 to 27    6             0             2             4
+28 to 31    7             1             3             5
+==========  ============  ============  ============  ============
+
+The groups of two partitions in one slot differ by 2(p - p') mod 8, which is 2,
+4 or 6 and never 0, so no two partitions ever read the same group. The four
+partitions run in lockstep from the frame strobes and never stall.
+
+3.2 Accumulation
+----------------
+
+The two accumulator banks alternate every frame, and the first frame of a run
+uses bank 0. Bank b is register-file instance b in every partition. Word w of
+a bank holds driver 2w in bits [31:0] and driver 2w + 1 in bits [63:32]. Slot 0 writes a driver's sum, and later slots read it,
+add and write it back, with the write mask on the driver's half of the word.
+
+Drivers 2w and 2w + 1 are rendered in consecutive cycles and share a word. The
+write mask keeps each pair's write to its own half, so the second read needs no
+forwarding from the first write. A driver comes back 256 cycles later, long
+after its own write. During frame F the output merge reads the other bank,
+which holds the sums of frame F - 1. The bank follows the frame sequence rather
+than the frame number, so an alignment packet never puts two successive frames
+in one bank.
+
+4 Delay line and memory field
+=============================
+
+4.1 Addressing
+--------------
+
+Each object has 1,024 sample positions, one per frame number. Position q
+(10 bits) lies in row q >> 3 (0 to 127) at lane q & 7, and lane l holds bits
+[24l + 23 : 24l] of the 256-bit word, with bits [255:192] zero. Object o and
+row r map to a macro and an address as follows.
+
+::
+
+    macro   = 2 * (o >> 2) + (r & 1)        group * 2 + parity
+    address = {o & 3, r >> 1}               8 bits
+
+The 16 macros of 256 words hold 8 samples a word, which is 32 objects of
+1,024 samples. At 96 kHz the line spans 10.7 ms, or 3.66 m of sound travel.
+Consecutive rows always have opposite parity, so a window that crosses a row
+boundary reads one word from each macro of its group.
+
+4.2 Window round trip
+---------------------
+
+A partition requests its window as object, integer delay D and fraction. The
+top takes the frame number F of the request and reads the newest position
+Q = (F - D) mod 1024 and the ``TAPS`` - 1 positions before it. Their rows are
+Q >> 3 and the row before it, which lie in the group's even and odd macros, and
+both macros are read for every request. The request and the window take
+exactly 7 cycles, edge by edge as listed below.
+
+=====  ==================================================  =======================
+Edge   Register                                            Place
+=====  ==================================================  =======================
+0      Request leaves the partition's output register      Partition boundary
+1      Request and rotation register                       Field centre band
+2      Macro address and enable, after the bank select     Macro pins
+3      Row-aligned window, after the macro read            Group's channel
+4      Response crossbar register                          Field edge at the
+                                                           partition
+5      First movable stage                                 Along the wires
+6      Second movable stage                                Along the wires
+7      Window and fraction captured by the partition       Partition boundary
+=====  ==================================================  =======================
+
+The interpolator and accumulator schedule of the partition is built on 7, and
+no handshake runs on this path. The stages at edges 5 and 6 exist so that
+layout can move them along the wires without a change to the partition. An
+assertion in the RTL checks that every window arrives exactly 7 cycles after
+its request, and another that no two requests address one group in one cycle.
+
+4.3 Field bandwidth and writer
+------------------------------
+
+In each pair cycle the four partitions read one even and one odd macro of four
+different groups, so eight macros are read and the other eight are free. Group
+g is read in the blocks of four slots whose index s >> 2 has the parity of g,
+which is 4,096 cycles. It is free for the other 4,096 cycles of
+the pair window and for the whole rest of the frame, at least 6,971 cycles a
+frame. The macro reads run 32 cycles behind the frame's cycle count, 30 for
+the partition's pipeline to its request and 2 to the macro pins, and the
+writer follows the same shifted schedule.
+
+A beat of eight samples starting at position P covers positions P to P + 7,
+which lie in row r0 = P >> 3 and, unless P is a multiple of 8, in row
+(r0 + 1) mod 128. The delay macro has no bit mask, so the writer reads both
+rows in one free cycle of the group, merges the beat's samples by a per-sample
+mask, and writes both rows back in a later free cycle. A beat thus costs 2
+macro cycles of its group. The 32 objects together bring 4 beats a frame on
+average, against at least 6,971 free cycles in each group, so the writer is
+never a bottleneck. Window reads have priority, and the writer handles beats
+in order, one at a time, a beat's write completing before the next beat's
+read.
+
+The writer buffers up to 8 beats. A beat takes three cycles (read, merge and
+write) when its group is free, so a full buffer empties in 24 cycles. Every
+group is free in the 64-cycle end window, and the first read of the next frame
+comes 32 cycles after its start, so every beat accepted before the end window
+is written in time.
+
+4.4 Usable delay range
+----------------------
+
+A window in frame F reads positions F - D - k for k = 0 to ``TAPS`` - 1. A beat
+accepted in frame F writes only positions F + 1 to F + 8 (Chengdu-WFS
+interface, section 7.10). The delay line has 1,024 positions, so positions
+F + 1 to F + 8 share their slots with F - 1,023 to F - 1,016, which the writer
+may change at any point of frame F. A window must not read those slots, so the
+oldest position read must satisfy F - D - (``TAPS`` - 1) >= F - 1,015, and
+
+::
+
+    0 <= D <= DMAX = 1016 - TAPS          (1,012 at TAPS = 4)
+
+At ``TAPS`` = 4 the range is 10.54 ms, or 3.62 m of path difference across
+the wall, beyond the bulk delay applied upstream. The lower bound keeps the
+newest position at or before F, so a window never reads a position that frame
+F is still writing. A pair outside the range is clamped and muted
+(section 5.2) and counted.
+
+5 Pair arithmetic
+=================
+
+5.1 Fixed-point formats
+-----------------------
+
+The unit of length is one sample of sound travel, c / fs = 343 / 96,000 m =
+3.573 mm. The wall normal is +y, so a source behind the wall has a y below the
+drivers' y. Every datapath quantity has the format below. Qm.n counts the sign
+bit in m for signed values.
+
+==========================  ======  ======  ============  ===================================
+Quantity                    Symbol  Bits    Format        Unit and range
+==========================  ======  ======  ============  ===================================
+Object position, target     p, t    27 s    Q15.12        2^-12 sample, +-16,384 samples
+                                                          (+-58.5 m)
+Object velocity             v       16 s    Q4.12         2^-12 sample per frame
+Object gain                 gain    16 u    Q1.15         0 to 2
+Bulk delay                  bulk    16 u    integer       samples
+Mute hold                   hold    10 u    integer       frames, 0 to 1,016
+Object position to pairs    q       19 s    Q15.4         1/16 sample
+Driver position             x y z   16 s    Q12.4         1/16 sample, +-2,048 samples
+                                                          (+-7.32 m)
+Driver taper                taper   16 u    Q1.15         0 to 2
+Position difference         d       20 s    Q16.4         1/16 sample
+Squared distance            s       40 u    Q32.8         1/256 sample²
+Distance                    r8      24 u    Q16.8         1/256 sample
+Delay less bulk             t       25 s    Q17.8         1/256 sample
+Integer delay               D       10 u    integer       samples, 0 to DMAX
+Fraction                    phi     8 u     Q0.8          1/256 sample
+Driving function            f       16 u    Q1.15         0 to 2
+Gain product                a       17 u    Q2.15         0 to 4
+Pair gain                   G       16 u    Q1.15         0 to 2
+Window sample               w_k     24 s    audio         full scale 2^23
+Coefficient                 c_k     16 s    Q2.14         -2 to 2
+Interpolated sample         y       24 s    audio
+Weighted sample             z       25 s    audio
+Driver sum                  acc     32 s    audio
+Output sample                       24 s    audio
+==========================  ======  ======  ============  ===================================
+
+5.2 Delay and driving function
+------------------------------
+
+Every pair (object o, driver d) of frame F is computed bit-exactly as below.
+The object values are those set in the update window of frame F - 1. ``>>>``
+is an arithmetic shift, and ``isqrt`` the floor of the square root.
+
+::
+
+    q_i    = p_i >>> 8                         i = x, y, z
+    geff   = (hold == 0) ? gain : 0
+    d_i    = drv_i - q_i
+    s      = dx*dx + dy*dy + dz*dz
+    r8     = isqrt(s << 8)
+    t      = r8 - (bulk << 8)
+    D      = t >>> 8
+    phi    = t & 255
+    if D < 0:     clamped = 1, D = 0,    phi = 0
+    if D > DMAX:  clamped = 1, D = DMAX, phi = 0
+    f      = (dy <= 0) ? 0 : min(65535, floor((dy << 27) / s))
+    a      = (geff * taper) >> 15
+    G      = clamped ? 0 : min(65535, (a * f) >> 15)
+
+The driving function of a planar array weights a source by max(0, cos theta) /
+r, where theta is the angle between the wall normal and the line from the
+source to the driver. With cos theta = dy / r this is dy / r². In the units
+above dy / r² is 16 dy / s per sample, and scaling it to 1.0 at a reference
+distance of 256 samples (0.915 m) in Q1.15 gives
+
+::
+
+    f = 256 * 16 * dy / s * 2^15 = (dy << 27) / s
+
+A source on the axis reaches the limit of 65,535 (gain 2) at 128 samples from
+the driver. Sources in front of the wall (dy <= 0) get no weight, and the
+frequency pre-filter of the driving function is applied upstream.
+
+The clamped-pair count of a frame is the number of its pairs with clamped = 1
+and geff != 0.
+
+5.3 Interpolation, gain and sums
+--------------------------------
+
+The window holds w_k, the object's sample at position (F - D - k) mod 1024,
+for k = 0 to ``TAPS`` - 1. The coefficients c_k are lane k of coefficient
+table word phi.
+
+::
+
+    y      = sat24((sum_k c_k * w_k) >>> 14)
+    z      = (y * G) >>> 15
+    acc    = sum of z over the 32 objects
+    output = sat24(acc)
+
+Here sat24 clamps to [-2^23, 2^23 - 1]. The magnitude of y is at most 2^23
+and G is at most 65,535, so the product y * G stays below 2^39 in magnitude
+and z below 2^24, which fits 25 bits. The sum of 32 such terms stays below
+32 x 2^24 = 2^29 in magnitude, and a 32-bit accumulator cannot overflow
+whatever the gains and signals. The output saturates, because 32 objects at
+gain up to 2 can sum beyond full scale.
+
+6 Object motion
+===============
+
+6.1 Update window
+-----------------
+
+Each object has a current state (position p, target t, velocity v, gain, bulk
+delay and hold) and a pending copy (position, velocity, gain and bulk delay)
+with two flags, pend and pend_bulk. Reset clears all of them. An update packet
+writes the pending copy and sets both flags (the Chengdu-WFS interface,
+section 7.2, gives when it takes effect). In the update window of every frame
+the motion unit takes each object through the steps below, in this order.
+
+1. old_geff = (hold == 0) ? gain : 0. If hold > 0, hold = hold - 1.
+2. If pend, then t = p_pend, v = v_pend, gain = gain_pend and pend = 0.
+   Otherwise t_i = sat27(t_i + v_i), with v sign-extended in the same unit.
+3. If pend_bulk and bulk_pend == bulk, then pend_bulk = 0. Else if pend_bulk
+   and old_geff == 0, then bulk = bulk_pend, hold = 1016 and pend_bulk = 0.
+   Otherwise pend_bulk stays set, and the bulk delay is tried again next frame.
+4. new_geff = (hold == 0) ? gain : 0.
+5. If old_geff == 0 or new_geff == 0, then p = t. Otherwise
+   p_i = p_i + clamp(t_i - p_i, -256, +256).
+
+Here sat27 clamps to [-2^26, 2^26 - 1]. A received position is thus a target
+that the object approaches within the speed clamp, and it takes effect at once
+only while the object is muted.
+
+6.2 Slew limit
+--------------
+
+A pair's delay may change by at most 1/8 sample per sample, the Doppler-safe
+slew limit. Step 5 moves p by at most 256 units of 2^-12 sample, 1/16 sample,
+per axis per frame. The pairs see q = p >>> 8, which then also moves by at most
+one unit of 1/16 sample per axis, so the distance to any driver changes by at
+most sqrt(3)/16 sample a frame. The distance is rounded down to 1/256 sample in
+both frames, which adds at most 2/256, and
+
+::
+
+    |r(F) - r(F-1)| <= sqrt(3)/16 + 2/256 = 0.116 < 1/8
+
+6.3 Bulk delay changes
+----------------------
+
+A change of bulk delay moves every pair of the object by the whole change in
+one frame, which no slew limit allows. The motion unit therefore applies a new
+bulk delay only in a frame that starts with the object muted (step 3), and then
+holds the object muted for 1,016 frames. The hold covers the usable delay range
+(D + ``TAPS`` <= 1,016), so the delay line has been refilled with audio
+delivered under the new bulk delay before the object is heard again. An update
+that mutes an audible object and changes its bulk delay mutes it at once, and
+its bulk delay follows one frame later.
+
+7 Output and latency
+====================
+
+7.1 Output frames
+-----------------
+
+The sums of frame F leave on the driver stream during frame F + 1 as 128
+beats of eight drivers, with a header on every beat (Chengdu-WFS interface,
+section 4). The merge needs 128 transfers a frame, so with ``drv_ready`` high
+it finishes a bank in a small part of the frame. The first frame after a start
+sends nothing, and its sums leave in the second frame. If the receiver holds
+``drv_ready`` low across a frame start, the rest of the old bank is dropped and
+counted, as the interface specifies, because slot 0 of the new frame is about
+to overwrite that bank in the partitions.
+
+7.2 Latency
+-----------
+
+The audio latency from an object beat to its first sample at the drivers,
+less the driving delay, is exactly two frames at any load. No step of the chain
+below waits on traffic.
+
+====================================  ==========================================
+Step                                  When
+====================================  ==========================================
+Beat accepted with P = f + 1          Frame f, before the end window
+Samples written to the delay line     Before the first window read of frame f + 1
+Position f + 1 read at D = 0          Pairs of frame f + 1
+Sums complete in the frame's bank     Before cycle 8,448 of frame f + 1
+First sample leaves on the stream     Frame f + 2
+====================================  ==========================================
+
+8 Floorplan
+===========
+
+8.1 Partition size
+------------------
+
+The partition starts at 52% utilisation, counted as synthesized standard-cell
+area plus macro area over core area. Its four macros take 1,966.3 um², so its
+core area is
+
+::
+
+    A_core = (A_cells + 1966.3 um²) / 0.52
+
+The cell area A_cells is taken from the first synthesis at ``TAPS`` = 4 and
+recorded in the run records, with the partition's outline and the die that
+follow from it. The planning estimates are about 26,000 cells in a partition
+and 15,000 in the top, 119,000 in all, and the sign-off limits allow twice each
+estimate.
+
+8.2 Placement
+-------------
+
+The die is 2:1 with its long side east-west. The memory field fills the
+centre, and the partitions sit at the four corners, each oriented so that its
+window pins face the field. The plan is sketched below.
+
+::
+
+                             north: clk, rst_n
+      +-----------+------------------------------------+-----------+
+      | u_part0   | state macro, motion unit, writer   | u_part2   |
+      | R0   win >| groups 0  1  2  3   (even | odd)   |< win   MY |
+      |           |                                    |           |
+    W +--south----+ rotation and crossbar band         +--south----+ E
+    obj  decoder  |                                    |   merge   drv
+      +--south----+                                    +--south----+
+      |           | groups 4  5  6  7   (even | odd)   |           |
+      | MX   win >| TAP, MBIST controller              |< win R180 |
+      | u_part1   |                                    | u_part3   |
+      +-----------+------------------------------------+-----------+
+                   south: tck tms tdi tdo trst_n, scan
+
+Each group's even macro is mirrored to face its odd macro across a channel that
+holds the group's row-alignment multiplexer and its edge-3 register.
+Neighbouring groups stand back to back. The macro pins are on one long side,
+so with a 20 um alignment channel a group is 33.25 + 20 + 33.25 = 86.5 um
+wide, and a row of four groups is 346 um wide and 84 um high. The south row is
+also mirrored about x, so that its pins line up with those of the north row.
+The rotation and crossbar band, 30 um high, runs east-west between the two
+rows, where it reaches every group. The state macro, the motion unit and the
+writer are placed north of the field, and the TAP and MBIST controller south
+of it.
+
+The decoder is placed west between ``u_part0`` and ``u_part1`` at the object
+pins, and the output merge east between ``u_part2`` and ``u_part3`` at the
+driver pins. Plain channels, which hold no logic, are at most 12 um wide, and
+the channel between a partition and the field is 10 um. The alignment
+channels and the middle band hold logic and are sized for it. The die's width
+is twice the partition width plus the field and its two channels, its height
+twice the partition height plus the band between the partitions, and the
+partition's aspect ratio is chosen to make the die 2:1.
+
+8.3 Pins and layers
+-------------------
+
+The top's pins are on the edges below.
+
+=====================================================  ============
+Pins                                                   Edge
+=====================================================  ============
+``clk``, ``rst_n``                                     North, centre
+``obj_valid``, ``obj_ready``, ``obj_data``             West
+``drv_valid``, ``drv_ready``, ``drv_data``             East
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``         South
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  South
+=====================================================  ============
+
+The partition's ``win_req_`` and ``win_rsp_`` pins are on its east edge and
+all its other pins on its south edge. The partitions are oriented as listed
+below, so the window pins always face the field and the other pins face the
+band between the two partitions of a side, where the decoder and the merge
+sit.
+
+===========  ==========  ===========  ======================  ===================
+Instance     Corner      Orientation  Window pins face        Other pins face
+===========  ==========  ===========  ======================  ===================
+``u_part0``  North-west  R0           East                    South
+``u_part1``  South-west  MX           East                    North
+``u_part2``  North-east  MY           West                    South
+``u_part3``  South-east  R180         West                    North
+===========  ==========  ===========  ======================  ===================
+
+The partition routes on M1 to M6 and has its power pins on M6. The top routes
+signals up to M7. M8 and M9 carry power alone.
+
+9 Power grid and IR drop
+========================
+
+M8 and M9 are fed from VDD and VSS bumps that alternate at a 50 um pitch over
+the whole block. The static drop must be at most 3% per rail at 1.25 times the
+power-virus power. Static drop is linear in current, so this is 3% / 1.25 =
+2.4% at the virus power that sign-off analyses. The drops of the two levels
+add, and the budget is shared as listed below.
+
+===============================================  ============================
+Level                                            Static drop at virus power
+===============================================  ============================
+Top, bumps to every cell and partition pin       1.8%
+Partition, from its pins to every cell           0.6%
+Sum                                              2.4%
+===============================================  ============================
+
+A flat analysis of all four partitions at 1.25 times the power checks the 3%
+directly. The activity comes from the workload run (section 14.1). The hot spot
+is expected at the active macros with their alignment channels and the clock
+buffers that feed them. Straps and vias are added there and clock buffers
+spread, and timing is run again in every mode after each change.
+
+10 Clocking
+===========
+
+``clk`` enters at the north pin and runs to a trunk at the centre of the die,
+which feeds the memory field, the top's logic and the four partition clock
+pins. The top balances its tree to the partitions' clock latency, taken from
+their timing views, so that a register in the top and a register in a
+partition see the same clock arrival. The SRAM clock pins are fed from the
+register tree. ``tck`` has a small tree of its own near the south edge.
+
+Clock gates sit behind one wrapper around the kit's integrated clock gate, with
+the test enable on ``scan_en``. Every unit with an idle period is gated, and an
+idle macro has its enable low. Each gate's enable includes its unit's reset, so
+that a synchronous reset reaches the gated registers.
+
+11 Resets and initialisation
+============================
+
+11.1 Reset of ``clk``
+---------------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser on ``clk``, whose output ``test_mode`` bypasses. The synchronised
+reset is pipelined to the partitions. While the internal reset is asserted
+every ``clk`` register is cleared by its synchronous reset, with the clock
+gates open, except the crossing synchronisers and the registers that follow
+them (section 11.3). ``obj_ready`` and ``drv_valid`` are forced low from the assertion
+of ``rst_n``, so neither stream completes a transfer while the logic behind it
+is in reset, and ``drv_ready`` and ``obj_data`` are ignored. The TAP is not
+affected. An MBIST run in progress is abandoned and its results cleared.
+
+When the reset releases, the initialisation clears the object state macro, the
+pending flags and all 16 delay-line macros, one address of every macro a cycle
+for 256 cycles. With the synchroniser and the reset pipeline, ``obj_ready``
+first rises after the 260th rising edge of ``clk`` that follows the release of
+``rst_n``. The driver and coefficient tables
+are not cleared, because the host loads them, and every object starts muted.
+
+11.2 Reset of ``tck``
+---------------------
+
+``trst_n`` resets the TAP alone, asynchronously, to Test-Logic-Reset with
+IDCODE in the instruction register. The ``clk`` domain is not affected, and an
+MBIST run in progress continues.
+
+11.3 Minimum lengths
+--------------------
+
+``clk`` must run while ``rst_n`` is asserted, because the reset is
+synchronous behind the synchroniser. The reset reaches every ``clk`` register
+within four edges of ``clk`` after ``rst_n`` falls, as listed below.
+
+=======  =====================================================================
+Edge     Event
+=======  =====================================================================
+0        The synchroniser's output falls at once (asynchronous clear).
+1        The reset pipeline register follows.
+2        The top's reset and the partitions' ``rst_n`` are asserted.
+3        The top's registers are cleared, and the partition's own reset
+         register follows. The MBIST start synchroniser and the register
+         behind it hold the TAP's current request level.
+4        The partitions' registers are cleared.
+=======  =====================================================================
+
+Gated registers are cleared at the same edge as the others, because each
+gate's enable holds the reset and the gate passes the next edge. The crossing
+synchronisers have no reset. The registers behind them follow the synchroniser
+output through the reset, so a request that settled before the release is not
+taken as new after it. The minimum lengths are listed below.
+
+==========  ==================  ===============================================
+Reset       Minimum length      Reason
+==========  ==================  ===============================================
+``rst_n``   16 ``clk`` cycles   Four edges to reach every register and to
+                                settle the crossing synchronisers, with a
+                                margin of four times.
+``trst_n``  One ``tck`` period  The TAP's registers reset asynchronously.
+==========  ==================  ===============================================
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Every ``clk`` register is on a scan chain except the flops of the reset
+synchroniser, which need an asynchronous reset that no ASAP7 scan flop has.
+``test_mode`` bypasses their output. Logic therefore uses synchronous resets,
+and asynchronous ones appear only in the reset synchroniser and the TAP. The
+TAP's ``tck`` registers control the test and stay off the chains. There are
+four chains in each partition and four in the top, 20 in all, each with its
+own pins.
+
+12.2 Memory BIST
+----------------
+
+The MBIST controller runs March C- with solid backgrounds on all 33 macros in
+parallel at ``clk`` speed, each macro through its wrapper's BIST port. The
+partitions' engines test their four macros on the controller's start and
+report done and a fail bit for each macro. A run is started and read through
+the TAP (Chengdu-WFS interface, section 6). The start crosses from ``tck`` to
+``clk``, and done, fail and busy cross back, through synchroniser wrappers, and
+done qualifies the fail map. From the start of a run until the next ``rst_n``
+the function is held, with ``obj_ready`` and ``drv_valid`` low and the
+timebase stopped. A run overwrites every macro, tables included.
+
+The project's behavioural SRAM models accept the plusarg ``+mem_fault=TEXT``.
+A model whose instance path (``%m``) contains TEXT keeps data bit 0 stuck at 1,
+which the ``mbist_fault`` run uses.
+
+12.3 Operating modes
+--------------------
+
+The block is constrained and timed in the three modes below, at both levels.
+
+==========  ==================  ===============  ============  =======================
+Mode        ``clk``             ``tck``          ``scan_en``   ``test_mode``
+==========  ==================  ===============  ============  =======================
+``func``    1.0625 GHz          25 MHz           0             0
+``shift``   100 MHz             25 MHz           1             1
+``mbist``   1.0625 GHz          25 MHz           0             0
+==========  ==================  ===============  ============  =======================
+
+In ``mbist`` the TAP drives the MBIST controller and the function is held. In
+``shift`` the clock gates are open through their test enable and the reset
+synchroniser is bypassed.
+
+13 Timing budgets
+=================
+
+13.1 Clocks and corners
+-----------------------
+
+The clocks are listed below.
+
+==========  ========  ==========  ==============================================
+Clock       Modes     Period      Uncertainty
+==========  ========  ==========  ==============================================
+``clk``     func,     941.18 ps   28 ps setup, 8 ps hold
+            mbist
+``clk``     shift     10 ns       28 ps setup, 8 ps hold
+``tck``     all       40 ns       28 ps setup, 8 ps hold
+==========  ========  ==========  ==============================================
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold also at FF, with 5% OCV
+derates early and late on cells and nets. SLVT cells are at most 32% of the
+cells at each level.
+
+13.2 Top ports
+--------------
+
+The object processor is next door on the west, and the driver link's
+serializers are across a channel on the east. The stream budgets below leave
+the top the rest of the cycle after uncertainty.
+
+=============================  ===========  ===========  ===========
+Ports                          Direction    Outside      Inside
+=============================  ===========  ===========  ===========
+``obj_valid``, ``obj_data``    Input        375 ps       538 ps
+``obj_ready``                  Output       375 ps       538 ps
+``drv_valid``, ``drv_data``    Output       425 ps       488 ps
+``drv_ready``                  Input        425 ps       488 ps
+``tms``, ``tdi``               Input        10 ns        30 ns
+``tdo``                        Output       10 ns        10 ns
+``scan_in``                    Input        2.5 ns       7.5 ns
+``scan_out``                   Output       2.5 ns       7.5 ns
+=============================  ===========  ===========  ===========
+
+The inside figure is what is left of the cycle after the outside delay and
+the uncertainty, rounded. The TAP and scan pads take a quarter of their clock
+period on each side. Every stream output comes from a register, gated only by
+the reset for ``obj_ready`` and ``drv_valid`` (section 11.1), and every stream
+input reaches its registers through a few gates. ``tdo`` is launched on the
+falling edge of ``tck``, so it has half a period. ``scan_in`` and
+``scan_out`` are timed in ``shift`` only, and ``scan_en`` and ``test_mode``
+are constant in each mode.
+
+13.3 Partition ports
+--------------------
+
+Every window leg crosses the boundary in one cycle, from a register in one
+level to a register in the other (section 4.2). The partition output register
+at edge 0 reaches the top's register in the field centre band at edge 1, and
+the top's second movable stage at edge 6 reaches the partition's input register
+at edge 7. The other partition ports follow the same rule, with a register or a
+macro pin of the partition at the port. The cycle is split in half at every
+port, as listed below.
+
+====================================  =========================================
+Share of a ``clk`` cycle              Budget
+====================================  =========================================
+Top, register and wire to the pin     470.6 ps, the input and output delay in
+                                      the partition's constraints
+Partition, between pin and register   442.6 ps after uncertainty
+====================================  =========================================
+
+The partition's scan pins are split in half in ``shift`` as well.
+
+13.4 Logic per stage
+--------------------
+
+The RTL is pipelined for about 750 ps of logic per stage after synthesis at the
+slow corner. A stage holds at most one multiplier of about 12 x 16 bits
+(wider products are split into partial products over two stages), carry-
+propagate adders of at most about 48 bits, and one digit of a square root or
+division.
+
+14 Verification
+===============
+
+14.1 Model and testbench
+------------------------
+
+A Python reference model computes every driver beat bit-exactly from the rules
+of sections 2 to 7, and a generator script writes each test's input and
+expected output from it. The self-checking testbench drives the object stream
+from those files and compares every beat. The runs are listed below.
+
+=================  ============================================================
+Run                Checks
+=================  ============================================================
+``workload``       Sustained load for at least three frames as the power
+                   virus: full-scale uncorrelated noise on all 32 objects,
+                   every object moving at the slew limit and every pair slot used.
+                   Its activity sets the IR analysis.
+``review``         The cases of the design review: beats in every row phase,
+                   delays at the ends of the range, a beat in the last
+                   accepting cycle, a step on an audible object, a bulk delay
+                   change, late samples and decode errors.
+``pattern``        One whole 24-frame pattern, and alignment by packet.
+``backpressure``   ``drv_ready`` held low for 11,000 cycles and for two frames,
+                   and a full audio write buffer.
+``updates``        Table writes and object state updates while running, in
+                   both halves of the frame, with a full table-write queue.
+``reset_clk``      ``rst_n`` alone, in mid-traffic, at its minimum length,
+                   then an access in the first cycle that allows one.
+``reset_tck``      ``trst_n`` alone, in mid-traffic, at its minimum length,
+                   then a TAP access in the first ``tck`` cycle after it.
+``reset_both``     Both resets together at their minimum lengths from a
+                   random start state.
+``reset_xfer``     Each reset in each cycle of a start and of a status
+                   transfer between the clocks.
+``tap``            IDCODE, BYPASS and the instruction register through IEEE
+                   1149.1 sequences.
+``mbist``          A full MBIST run through the TAP, passing.
+``mbist_fault``    An MBIST run with one injected fault per macro, seen in the
+                   fail map.
+=================  ============================================================
+
+14.2 Case files
+---------------
+
+Each test keeps its input and expected output in ``tests/cases/<test>/``. A
+test with resets in it has one segment a reset, in ``tests/cases/<test>/<k>/``,
+each with its own pair of files and each starting after a reset. The tables
+are not cleared by reset, so each segment loads what it needs. While the
+renderer is stopped the tables load at one write per cycle.
+
+``stim.mem`` is read with ``$readmemh``, 80 hex digits a line. The first line
+holds the number of entries in [31:0], and the entries follow in order, in the
+format below. Absolute cycle 0 is the first cycle after reset in which
+``obj_ready`` is high.
+
+===========  ==================================================================
+Bits         Field
+===========  ==================================================================
+[319:288]    Earliest absolute cycle at which the packet is offered
+[287:256]    Deadline, the last absolute cycle at which it may be accepted
+             (a later acceptance fails the test)
+[255:0]      ``obj_data``
+===========  ==================================================================
+
+A run packet has its deadline equal to its earliest cycle. The stopped
+renderer takes it at once, so frame timing is exact from it onward.
+
+``expect.mem`` holds 64 hex digits a line. The first line gives the number of
+frames N in [31:0], and N x 128 beats follow, word 1 + 128F + i being beat i
+of rendered frame F. F counts from 0 at the first frame after the run packet,
+not by the header's frame number, which follows alignment. The testbench
+compares every field except the dropped-frame count, which it checks by the
+rule of the Chengdu-WFS interface, section 4.2.
+
+14.3 Figures
+------------
+
+The workload run prints the two figures below, which the sign-off goals hold.
+
+================================  ==============================  =============
+Figure                            Measures                        Goal
+================================  ==============================  =============
+``FIGURE frame_cycles N``         Longest interval between the    At most 11,068
+                                  transfers of successive first
+                                  beats, with every frame
+                                  matching the model
+``FIGURE latency_frames N``       Frames from a beat's            Exactly 2
+                                  acceptance to its first sample
+                                  at the drivers
+================================  ==============================  =============
