@@ -66,11 +66,11 @@
       "+test=updates",
       "+test=reset_clk",
       "+test=reset_tck",
-      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=7",
       "+test=reset_xfer",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_fault +mem_fault=u_part2.u_coef"
+      "+test=mbist_fault +mem_fault=u_part2.u_coef_table +fault_bit=26"
     ],
     "timescale": "1ns/1ps"
   },

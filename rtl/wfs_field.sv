@@ -213,15 +213,19 @@ module wfs_field
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Checks start after the first reset, since the power-up state is random.
+  bit reset_seen = 1'b0;
+
   logic [3:0] trace_valid [6];
   logic [7:0] trace_frac  [6][4];
 
   always_ff @(posedge clk) begin
     if (rst !== 1'b0) begin
+      reset_seen <= 1'b1;
       for (int e = 0; e < 6; e++) begin
         trace_valid[e] <= '0;
       end
-    end else begin
+    end else if (reset_seen) begin
       trace_valid[0] <= req_valid;
       for (int p = 0; p < 4; p++) begin
         trace_frac[0][p] <= req_frac[p];

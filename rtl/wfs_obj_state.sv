@@ -173,8 +173,13 @@ module wfs_obj_state
   end
 
 `ifndef SYNTHESIS
+  // Checks start after the first reset, since the power-up state is random.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst !== 1'b0) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!state_push || !full1 || write1 || move)
         else $error("state update staging overflow");
     end

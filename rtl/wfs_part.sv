@@ -510,20 +510,29 @@ module wfs_part
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // Checks start after the first reset, since the power-up state is random.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The request register loads at edge 0 and the top samples it at edge 1.
   // The response is sampled by the input register at edge 7.
   property round_trip;
-    @(posedge clk) disable iff (!rst_q_n)
+    @(posedge clk) disable iff (!rst_q_n || !reset_seen)
       win_rsp_valid == $past(win_req_valid, 6);
   endproperty
 
   property frac_echo;
-    @(posedge clk) disable iff (!rst_q_n)
+    @(posedge clk) disable iff (!rst_q_n || !reset_seen)
       win_rsp_valid |-> win_rsp_frac == $past(win_req_frac, 6);
   endproperty
 
   property table_write_idle;
-    @(posedge clk) disable iff (!rst_q_n)
+    @(posedge clk) disable iff (!rst_q_n || !reset_seen)
       config_write |-> !issue_valid && !coef_valid;
   endproperty
 

@@ -264,9 +264,9 @@ module wfs_geometry_tb;
              checked, errors, saturated, clamped_pairs, zero_distance);
     if (errors != 0 || expected.size() != 0 || checked == 0 || saturated == 0 || clamped_pairs == 0 ||
         zero_distance == 0) begin
-      $fatal(1, "geometry test FAILED");
+      $fatal(1, "BENCH FAIL geometry");
     end
-    $display("geometry test PASSED");
+    $display("BENCH PASS");
     $finish;
   end
 

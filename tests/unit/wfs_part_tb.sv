@@ -449,9 +449,9 @@ module wfs_part_tb;
     $display("partition: %0d checks, %0d errors, %0d plain and %0d saturated sums, clamped pairs %0d %0d %0d",
              checked, errors, ordinary, saturated, clamp_counts[0], clamp_counts[1], clamp_counts[2]);
     if (errors != 0 || checked == 0 || scan_out !== 4'b0 || (!faulty && (ordinary == 0 || saturated == 0))) begin
-      $fatal(1, "partition test FAILED");
+      $fatal(1, "BENCH FAIL partition");
     end
-    $display("partition test PASSED");
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -1,0 +1,51 @@
+# ============================================================================
+# verify.mk : model, unit benches and sign-off checks
+# ============================================================================
+
+VERILATOR  ?= verilator
+SIGNOFF    ?= signoff
+CELL_LIB   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_FILES  := rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
+SIM_MODELS := $(wildcard tb/models/*.v)
+UNIT       := build/unit
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+.PHONY: model-test cases-check model
+
+model-test:
+	$(PYTHON) tests/model/test_model.py
+
+# The committed cases must equal a fresh run of their generator.
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
+	diff -r -q tests/cases build/cases
+
+model: model-test cases-check
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+UNIT_BENCHES := wfs_geometry_tb wfs_part_tb wfs_tap_mbist_tb wfs_sram_models_tb
+UNIT_SEEDS   := 1 2
+
+$(UNIT)/%/Vtb: tests/unit/%.sv $(RTL_FILES) $(SIM_MODELS) tests/unit/wfs_pair_ref_pkg.sv
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-SPECIFYIGN --top-module $(shell grep -m1 -oP '^module \K\w+' $<) --prefix Vtb -Mdir $(@D) \
+	    $(RTL_FILES) tests/unit/wfs_pair_ref_pkg.sv $(SIM_MODELS) $< -v $(CELL_LIB) > $(@D)/build.log 2>&1
+
+$(UNIT)/%.pass: $(UNIT)/%/Vtb
+	for seed in $(UNIT_SEEDS); do \
+	    $< +verilator+seed+$$seed +verilator+rand+reset+2 > $(UNIT)/$*.$$seed.log 2>&1; \
+	    tail -n 1 $(UNIT)/$*.$$seed.log | grep -q '^BENCH PASS' || { echo "FAIL $* seed $$seed"; exit 1; }; \
+	    ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(UNIT)/$*.$$seed.log || { echo "FAIL $* seed $$seed"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: unit
+unit: $(foreach b,$(UNIT_BENCHES),$(UNIT)/$(b).pass)
+
+.SECONDARY:
