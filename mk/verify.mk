@@ -49,3 +49,23 @@ $(UNIT)/%.pass: $(UNIT)/%/Vtb
 unit: $(foreach b,$(UNIT_BENCHES),$(UNIT)/$(b).pass)
 
 .SECONDARY:
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+.PHONY: targets-part targets-top targets-bad
+
+targets-part: build/wfs_part/place.def
+	$(PYTHON) scripts/check_targets.py part $< --synth build/wfs_part/synth.v
+
+targets-top: build/wfs_top/place.def
+	$(PYTHON) scripts/check_targets.py top $< --lef build/wfs_part/wfs_part.lef
+
+# The check must fail on a placed partition with one macro turned the wrong way
+# and one chain cut.
+targets-bad: build/wfs_part/place.def
+	sed -e '/u_driver_table.u_macro fakeram_256x64/s/ FN ;/ N ;/' \
+	    -e '0,/ SI )/s/ SI )/ D )/' $< > build/targets_bad.def
+	! $(PYTHON) scripts/check_targets.py part build/targets_bad.def > build/targets_bad.log
+	grep -q 'FAIL  macro orientation' build/targets_bad.log
+	grep -q 'FAIL  chains' build/targets_bad.log

@@ -8,10 +8,10 @@
     python3 model/gen_cases.py --only review   one case
     python3 model/gen_cases.py --out DIR       another folder
 
-Segmented cases (reset_clk, reset_both) get one folder per segment,
-tests/cases/<test>/<k>/. The output is the same on every run, because every
-case has its own fixed seed. The files follow the Chengdu-WFS specification,
-section 12, and are never edited by hand.
+Cases with resets in them (reset_clk, reset_tck, reset_both, reset_xfer)
+get one folder per segment, tests/cases/<test>/<k>/. The output is the same
+on every run, because every case has its own fixed seed. The files follow
+the Chengdu-WFS specification, section 14.2, and are never edited by hand.
 """
 
 import argparse
@@ -26,7 +26,7 @@ from wfs_model import (
     DRIVERS, END_WINDOW, OBJECTS, PAIR_CYCLES, PART_DRIVERS, PATTERN_FRAMES,
     QUEUE_DEPTH, UPDATE_END, TAPS, TYPE_AUDIO, TYPE_COEF, TYPE_DRIVER,
     ModelError, Renderer, bits_of, pack_audio, pack_coef,
-    pack_control, pack_driver, pack_invalid, pack_state, pair_delay,
+    pack_control, pack_driver, pack_invalid, pack_state, pair_delay, pair_gain,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -786,6 +786,115 @@ def case_reset_both():
 
 
 # =============================================================================
+# reset_tck
+# =============================================================================
+
+def case_reset_tck():
+    """trst_n in mid-traffic, which rendering must not notice.
+
+    One object in each group plays and moves, and each gets a beat in every
+    frame. The testbench pulses trst_n in frame 3, once beat 64 of frame 2
+    has left, and reads IDCODE straight after it. Around the pulse, frame 3
+    carries its beats, a state update (object 12 gets a new gain and stops)
+    and a broadcast coefficient write, which are heard in frame 4, so the
+    traffic taken during the TAP reset reaches the checked output. The
+    expected output is a plain render of five frames with no frame dropped.
+    """
+    players = (1, 6, 11, 12, 18, 23, 25, 28)
+    case = Case("reset_tck", 8000, trace=players)
+    rng = case.random
+    case.load_tables()
+    for obj in players:
+        velocity = [rng.randrange(-400, 400) for _ in range(3)]
+        place = far_place(rng)
+        case.load(pack_state(obj, place, velocity, 0x6000 + rng.randrange(0x8000),
+                             case.bulk_for(place, "nearest", 1)))
+    for obj in players:
+        case.load(case.beat(obj, 0))
+
+    case.start(7, 9)
+    frames = 5
+    phi = rng.randrange(256)
+    for frame in range(frames):
+        number = case.number(frame)
+        packets = [case.beat(obj, number + 1, fresh=True) for obj in players]
+        first, spacing = 200, 600
+
+        # The trst_n pulse starts between about cycles 600 and 900 of frame 3,
+        # depending on the testbench seed, so packets there come 40 cycles apart.
+        if frame == 3:
+            state = case.model.objects[12]
+            packets.insert(3, pack_state(12, state.target, [0, 0, 0], 0x2800, state.bulk))
+            packets.insert(6, pack_coef(0, phi, lagrange((phi + 128) & 255), broadcast=True))
+            first, spacing = 520, 40
+
+        for i, word in enumerate(packets):
+            case.send(frame, first + spacing * i, word)
+
+    case.finish(frames)
+    banks = case.model.banks[:frames]
+    if any(sorted(bank.audible) != list(players) for bank in banks):
+        raise ModelError("reset_tck: a player is muted")
+    bulks = {obj: case.model.objects[obj].bulk << 8 for obj in players}
+    if not any((r8 - bulks[obj]) & 255 == phi for obj in players for r8 in banks[4].r8[obj]):
+        raise ModelError("reset_tck: the coefficient written in frame 3 is never read")
+    check_slew(case, players)
+    return [case]
+
+
+# =============================================================================
+# reset_xfer
+# =============================================================================
+
+def case_reset_xfer():
+    """Clean traffic after the MBIST runs of the transfer sweeps.
+
+    MBIST has overwritten every macro before this segment, so both tables
+    are loaded in full while STOPPED. Objects in all eight groups are
+    configured, except 3, 12, 21 and 30, which get beats like the others
+    and must stay silent. Half the configured objects get a beat while
+    STOPPED, and the rest first read positions that nothing has written
+    since the reset, which must read as zero. The three frames use both
+    accumulator banks, and every coefficient entry of every partition is
+    read by an audible pair.
+    """
+    case = Case("reset_xfer", 9000)
+    rng = case.random
+    case.load_tables()
+    silent = (3, 12, 21, 30)
+    configured = [obj for obj in range(OBJECTS) if obj not in silent]
+    for obj in configured:
+        place = far_place(rng)
+        case.load(pack_state(obj, place, [0, 0, 0], 0x6000 + rng.randrange(0x8000),
+                             case.bulk_for(place, "nearest")))
+    for obj in configured[::2]:
+        case.load(case.beat(obj, 0))
+
+    case.start(7, 4)
+    frames = 3
+    for frame in range(frames):
+        number = case.number(frame)
+        for obj in range(OBJECTS):
+            case.send(frame, 200 + 240 * obj, case.beat(obj, number + 1, fresh=True))
+
+    case.finish(frames)
+    for bank in case.model.banks[:frames]:
+        if sorted(bank.audible) != configured:
+            raise ModelError("reset_xfer: audible objects differ from the configured ones")
+    used = [set() for _ in case.model.coefs]
+    for obj in configured:
+        state = case.model.objects[obj]
+        for part, table in enumerate(case.model.drivers):
+            for entry in table:
+                _, phi, clamped, factor, _ = pair_delay(state.source(), state.bulk, entry)
+                if pair_gain(state.geff(), entry[3], factor, clamped):
+                    used[part].add(phi)
+    if any(len(phases) != 256 for phases in used):
+        raise ModelError("reset_xfer: a coefficient entry is never read")
+    return [case]
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -796,7 +905,9 @@ CASES = {
     "backpressure": case_backpressure,
     "updates": case_updates,
     "reset_clk": case_reset_clk,
+    "reset_tck": case_reset_tck,
     "reset_both": case_reset_both,
+    "reset_xfer": case_reset_xfer,
 }
 
 

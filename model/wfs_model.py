@@ -622,8 +622,10 @@ class Renderer:
                 self.start_number = fields["number"]
                 self.start_phase = fields["phase"]
             return
+        # last control packet of a frame wins
         if fields["run"]:
             self.alignment = (fields["number"], fields["phase"])
+            self.stopping = False
         else:
             self.stopping = True
 

@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_targets.py : placed design against floorplan and scan targets
+# ============================================================================
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets.
+
+    check_targets.py part DEF [--synth NETLIST] [--makefile Makefile]
+    check_targets.py top  DEF [--makefile Makefile]
+
+Prints one line per item and exits 1 when any item misses or cannot be read.
+"""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+PART_UTILISATION = 0.52        # (cells + macros) / core at the floorplan
+UTILISATION_TOLERANCE = 0.01
+PLACED_UTILISATION_MAX = 0.75  # after repair and scan
+MACRO_KEEPOUT = 1.0            # um of every macro edge free of logic
+CHAIN_COUNT = {"part": 4, "top": 4}
+CHAIN_SPREAD = 0.10            # longest chain over shortest, less one
+TOP_LAYER = {"part": "M6", "top": "M7"}
+SUPPLY_LAYERS = {"part": {"M1", "M2", "M3", "M4", "M5", "M6"},
+                 "top": {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}}
+OFF_CHAIN = ("u_reset_sync.", "u_tap.")
+WINDOW_PREFIXES = ("win_req_", "win_rsp_")
+TOP_SIDES = [("obj_", "west"), ("drv_", "east"), ("clk", "north"), ("rst_n", "north"),
+             ("tck", "south"), ("tms", "south"), ("tdi", "south"), ("tdo", "south"),
+             ("trst_n", "south"), ("scan_", "south"), ("test_mode", "south")]
+MAX_CHANNEL = 12.0
+
+failures = []
+
+
+def report(ok, item, text):
+    print(f"{'PASS' if ok else 'FAIL'}  {item:<22} {text}")
+    if not ok:
+        failures.append(item)
+
+
+# ----------------------------------------------------------------------------
+# LEF and DEF reading
+# ----------------------------------------------------------------------------
+def lef_macros(paths):
+    """Size and pin-edge of every macro in the LEF files."""
+    macros = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "class": None}
+            elif name and words[:1] == ["CLASS"] and len(words) > 1:
+                macros[name]["class"] = words[1]
+            elif name and words[:1] == ["SIZE"] and len(words) >= 4:
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["END"] and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, flags=re.M)
+    core = [min(float(r[0]) for r in rows) / units, min(float(r[1]) for r in rows) / units,
+            max(float(r[0]) + int(r[2]) * float(r[3]) for r in rows) / units,
+            max(float(r[1]) for r in rows) / units + 0.27]
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, flags=re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, flags=re.S):
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        components[match.group(1).replace("\\", "")] = {
+            "master": match.group(2),
+            "xy": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
+            "orient": place.group(4) if place else None}
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, flags=re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, flags=re.S):
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(3))
+        layer = re.search(r"\+ LAYER (\S+)", match.group(3))
+        pins[match.group(1).replace("\\", "")] = {
+            "xy": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "layer": layer.group(1) if layer else None,
+            "special": "+ SPECIAL" in match.group(3)}
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, flags=re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+)(.*?);", section, flags=re.S):
+        body = match.group(2).split("+ ROUTED")[0]
+        nets[match.group(1).replace("\\", "")] = [
+            (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+|V\d+)", re.search(
+        r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, flags=re.M | re.S).group(1)
+        if "SPECIALNETS" in text else ""))
+    return {"die": die, "core": core, "components": components, "pins": pins, "nets": nets,
+            "special_layers": special_layers}
+
+
+def box(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["xy"]
+    return (x, y, x + width, y + height)
+
+
+# ----------------------------------------------------------------------------
+# Checks common to both levels
+# ----------------------------------------------------------------------------
+def check_keepouts(design, macros):
+    blocks = {name: box(c, macros) for name, c in design["components"].items()
+              if macros.get(c["master"], {}).get("class") == "BLOCK" and c["xy"]}
+    intruders = []
+    for name, component in design["components"].items():
+        info = macros.get(component["master"])
+        if not info or info["class"] != "CORE" or not component["xy"]:
+            continue
+        if "TAP" in component["master"].upper():
+            continue
+        x0, y0, x1, y1 = box(component, macros)
+        for block, (bx0, by0, bx1, by1) in blocks.items():
+            if x0 < bx1 + MACRO_KEEPOUT and x1 > bx0 - MACRO_KEEPOUT and \
+               y0 < by1 + MACRO_KEEPOUT and y1 > by0 - MACRO_KEEPOUT:
+                intruders.append(f"{name} at {block}")
+                break
+    report(not intruders and bool(blocks), "keepouts",
+           f"{len(blocks)} macros, {len(intruders)} cells within {MACRO_KEEPOUT} um"
+           + (f" (first: {intruders[0]})" if intruders else ""))
+    return blocks
+
+
+def side_of(xy, die, tolerance=0.5):
+    x, y = xy
+    if abs(x - die[0]) <= tolerance:
+        return "west"
+    if abs(x - die[2]) <= tolerance:
+        return "east"
+    if abs(y - die[1]) <= tolerance:
+        return "south"
+    if abs(y - die[3]) <= tolerance:
+        return "north"
+    return "inside"
+
+
+def check_pins(design, wanted):
+    wrong = []
+    signal = {n: p for n, p in design["pins"].items() if not p["special"]}
+    for name, pin in signal.items():
+        if pin["xy"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        side = side_of(pin["xy"], design["die"])
+        if side != wanted(name):
+            wrong.append(f"{name} {side}")
+    report(not wrong and bool(signal), "pin sides",
+           f"{len(signal)} pins, {len(wrong)} off their edge" + (f" (first: {wrong[0]})" if wrong else ""))
+
+
+def pin_edge(orient):
+    """Edge of the kit macros' pins (x = 0 in the LEF) after orientation."""
+    return {"N": "west", "FS": "west", "S": "east", "FN": "east"}.get(orient, "other")
+
+
+def check_layers(design, level, makefile):
+    text = Path(makefile).read_text()
+    setting = re.search(rf"{'PART' if level == 'part' else 'TOP'}_ENV\s*=.*?MAX_SIGNAL_LAYER=(M\d+)", text, re.S)
+    found = setting.group(1) if setting else None
+    report(found == TOP_LAYER[level], "signal layers", f"flow setting {found}, target {TOP_LAYER[level]}")
+    metals = {layer for layer in design["special_layers"] if layer.startswith("M")}
+    extra = sorted(metals - SUPPLY_LAYERS[level])
+    report(bool(metals) and not extra, "supply layers",
+           f"grid on {' '.join(sorted(metals)) or 'nothing'}" + (f", beyond the level: {extra}" if extra else ""))
+
+
+def is_flop(master):
+    return re.match(r"(SDF|DFF|DHL|DLL)", master) is not None
+
+
+def next_link(net, sinks, driver_net, components, end, design):
+    """The next flop on a chain (instance, its output net), or (None, net) for the end pin.
+
+    Scan data may pass through buffers and inverters, and a flop output may also
+    feed logic, so the search follows only buffer-like cells until it meets
+    exactly one scan input or the chain's output pin."""
+    frontier = [net]
+    hits = []
+    visited = set()
+    for _ in range(16):
+        following = []
+        for current in frontier:
+            if current in visited:
+                continue
+            visited.add(current)
+            if ("PIN", end) in design["nets"].get(current, []) and current != net:
+                hits.append((None, current))
+            for inst, pin in sinks.get(current, []):
+                master = components.get(inst, {}).get("master", "")
+                if pin == "SI":
+                    outputs = driver_net.get(inst, {})
+                    hits.append((inst, outputs.get("QN", outputs.get("Q"))))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                    output = driver_net.get(inst, {}).get("Y")
+                    if output:
+                        following.append(output)
+        if hits or not following:
+            break
+        frontier = following
+    return hits[0] if len(hits) == 1 and hits[0][1] else None
+
+
+def check_chains(design, level):
+    components = design["components"]
+    flops = {n for n, c in components.items() if is_flop(c["master"])}
+    plain = sorted(n for n in flops if not components[n]["master"].startswith("SDF")
+                   and not n.startswith(OFF_CHAIN))
+    report(not plain, "scan flops", f"{len(flops)} flops, {len(plain)} not scan and not exempt"
+           + (f" (first: {plain[0]})" if plain else ""))
+
+    # Follow each chain from its scan_in pin through buffers and flops.
+    driver_net = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            driver_net.setdefault(inst, {})[pin] = net
+    sinks = {net: [(i, p) for i, p in terminals if i != "PIN"] for net, terminals in design["nets"].items()}
+    lengths = []
+    broken = []
+    for index in range(CHAIN_COUNT[level]):
+        base = 16 if level == "top" else 0
+        start, end = f"scan_in[{base + index}]", f"scan_out[{base + index}]"
+        net = start
+        length = 0
+        seen = set()
+        while True:
+            if net in seen or net not in sinks:
+                broken.append(f"chain {index} stops at net {net}")
+                break
+            seen.add(net)
+            if ("PIN", end) in design["nets"].get(net, []):
+                break
+            found = next_link(net, sinks, driver_net, components, end, design)
+            if found is None:
+                broken.append(f"chain {index} forks or ends at net {net}")
+                break
+            inst, net = found
+            if inst is not None:
+                length += 1
+        lengths.append(length)
+    report(not broken, "chains", f"{CHAIN_COUNT[level]} chains, lengths {lengths}"
+           + (f" ({broken[0]})" if broken else ""))
+    if lengths and min(lengths) > 0:
+        spread = max(lengths) / min(lengths) - 1
+        report(spread <= CHAIN_SPREAD, "chain balance", f"spread {spread:.1%}, at most {CHAIN_SPREAD:.0%}")
+    else:
+        report(False, "chain balance", "a chain is empty")
+
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+def netlist_cell_area(netlist, macros):
+    text = Path(netlist).read_text()
+    area = 0.0
+    for master in re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s", text, flags=re.M):
+        width, height = macros[master]["size"]
+        area += width * height
+    return area
+
+
+def check_part(design, macros, synth, makefile):
+    core = design["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocks = check_keepouts(design, macros)
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocks.values())
+    if synth:
+        start = (netlist_cell_area(synth, macros) + macro_area) / core_area
+        report(abs(start - PART_UTILISATION) <= UTILISATION_TOLERANCE, "start utilisation",
+               f"{start:.1%} of the core from the synthesized netlist, target {PART_UTILISATION:.0%}")
+    placed = sum((b[2] - b[0]) * (b[3] - b[1]) for n, c in design["components"].items()
+                 if macros.get(c["master"], {}).get("class") == "CORE" and c["xy"]
+                 for b in [box(c, macros)]) + macro_area
+    report(placed / core_area <= PLACED_UTILISATION_MAX, "placed utilisation",
+           f"{placed / core_area:.1%} of the core, at most {PLACED_UTILISATION_MAX:.0%}")
+
+    check_pins(design, lambda name: "east" if name.startswith(WINDOW_PREFIXES) else "south")
+
+    centre = (core[0] + core[2]) / 2
+    wrong = []
+    for name, (x0, y0, x1, y1) in blocks.items():
+        facing = "east" if (x0 + x1) / 2 < centre else "west"
+        if pin_edge(design["components"][name]["orient"]) != facing:
+            wrong.append(name)
+    report(bool(blocks) and not wrong, "macro orientation",
+           f"{len(blocks)} macros with pins toward the logic" + (f", wrong: {wrong}" if wrong else ""))
+
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+def check_top(design, macros):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report(abs(width / height - 2.0) <= 0.05, "aspect", f"{width:.1f} x {height:.1f} um, east-west 2:1")
+
+    def wanted(name):
+        for prefix, side in TOP_SIDES:
+            if name == prefix or name.startswith(prefix) and prefix.endswith("_"):
+                return side
+        return "unlisted"
+
+    check_pins(design, wanted)
+    blocks = check_keepouts(design, macros)
+
+    # Delay macros face their group partner across the alignment channel.
+    delay = {n: b for n, b in blocks.items() if design["components"][n]["master"] == "fakeram7_256x256"}
+    wrong = []
+    for name, (x0, y0, x1, y1) in delay.items():
+        partner = min((other for other in delay if other != name),
+                      key=lambda other: abs(delay[other][1] - y0) + abs(delay[other][0] - x0))
+        toward = "east" if delay[partner][0] > x0 else "west"
+        if pin_edge(design["components"][name]["orient"]) != toward:
+            wrong.append(name)
+    report(len(delay) == 16 and not wrong, "macro orientation",
+           f"{len(delay)} delay macros facing their partner" + (f", wrong: {wrong[:3]}" if wrong else ""))
+
+    # Plain channels between neighbouring blocks in one row band.
+    wide = []
+    for name, (x0, y0, x1, y1) in blocks.items():
+        right = [b for other, b in blocks.items() if other != name and b[0] >= x1
+                 and min(y1, b[3]) - max(y0, b[1]) > 0]
+        if right:
+            gap = min(b[0] for b in right) - x1
+            if gap > MAX_CHANNEL and not any(
+                    design["components"][n]["master"] == "fakeram7_256x256" for n in (name,)):
+                wide.append((name, round(gap, 2)))
+    report(not wide, "channels", f"widest plain gap beside a macro at most {MAX_CHANNEL} um"
+           + (f", over: {wide[:3]}" if wide else ""))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=("part", "top"))
+    parser.add_argument("def_file")
+    parser.add_argument("--synth")
+    parser.add_argument("--makefile", default="Makefile")
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    lefs = sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
+    lefs += sorted((PLATFORM / "lef").glob("fake*.lef")) + [Path(p) for p in args.lef]
+    try:
+        macros = lef_macros(lefs)
+        design = read_def(args.def_file)
+        if args.level == "part":
+            check_part(design, macros, args.synth, args.makefile)
+        else:
+            check_top(design, macros)
+        check_chains(design, args.level)
+        check_layers(design, args.level, args.makefile)
+    except (OSError, AttributeError, KeyError, TypeError, ValueError) as error:
+        report(False, "read", f"{type(error).__name__}: {error}")
+    print(f"targets: {'FAIL' if failures else 'PASS'}" + (f" ({', '.join(failures)})" if failures else ""))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
