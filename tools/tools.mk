@@ -1,0 +1,14 @@
+# ============================================================================
+# tools.mk : synthesis and layout commands
+# ============================================================================
+
+# Synthesis reads the variables that the Makefile exports (DESIGN, RTL_FILES,
+# SDC, MACRO_LIBS and the rest) and writes LEVEL_DIR/synth.v.
+SYNTHESIZE   = gatesyn tools/synth.tcl
+
+# Layout runs one stage script of flow/ and exits with its status.
+LAYOUT       = laypnr -exit
+
+# Files whose change redoes every step that they drive
+TOOL_FILES   = tools/tools.mk tools/synth.tcl
+TOOL_VERSION = $(shell gatesyn --version 2>/dev/null | head -1) $(shell laypnr -version 2>/dev/null | tail -1)
