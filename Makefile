@@ -1,0 +1,161 @@
+# ============================================================================
+# Makefile : synthesis and placement of the partition and the top
+# ============================================================================
+
+SHELL        := bash
+.SHELLFLAGS  := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_THREADS  ?= 4
+VT_FLAVOURS  ?= R L SL
+PYTHON       ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+PART := build/wfs_part
+TOP  := build/wfs_top
+
+PART_RTL ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv rtl/wfs_top.sv,$(wildcard rtl/*.sv))
+TOP_RTL  ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
+
+PART_MACROS := fakeram_256x64 fakeregfile_128x64
+TOP_MACROS  := fakeram7_256x256 fakeram7_64x256
+
+FLOW_FILES := flow/setup.tcl flow/checks.tcl $(TOOL_FILES)
+PART_VIEWS := $(PART)/wfs_part.lef $(foreach role,slow typical fast,$(PART)/wfs_part_$(role).lib)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A step's stamp holds the hash of its inputs and settings and is rewritten
+# only when that hash changes, so steps follow content and not file dates.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Settings of each level
+# ----------------------------------------------------------------------------
+COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) VT_FLAVOURS="$(VT_FLAVOURS)" \
+             FLOW_DIR=flow
+
+PART_ENV = $(COMMON_ENV) DESIGN=wfs_part LEVEL_DIR=$(PART) SDC=constraints/wfs_part.sdc \
+           RTL_FILES="$(PART_RTL)" BLACKBOXES="" KEEP_MODULES="" MAX_SIGNAL_LAYER=M6 \
+           MACRO_LIBS="$(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
+           MACRO_LEFS="$(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)"
+
+TOP_ENV = $(COMMON_ENV) DESIGN=wfs_top LEVEL_DIR=$(TOP) SDC=constraints/wfs_top.sdc \
+          RTL_FILES="$(TOP_RTL)" BLACKBOXES=wfs_part KEEP_MODULES=wfs_field_group MAX_SIGNAL_LAYER=M7 \
+          MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_slow.lib" \
+          MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef"
+
+# The top's stages also follow the partition's views.
+PART_ENV_DEPS :=
+TOP_ENV_DEPS   = $(PART_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(PART)/synth.stamp: FORCE $(PART_RTL)
+	$(call stamp,$(PART_RTL) constraints/wfs_part.sdc $(TOOL_FILES),$(PART_ENV) $(TOOL_VERSION))
+
+$(PART)/synth.v: $(PART)/synth.stamp
+	$(PART_ENV) $(SYNTHESIZE) 2>&1 | tee $(PART)/logs/synth.log
+	$(PYTHON) flow/vt_mix.py $@ | tee $(PART)/vt_mix.rpt
+
+$(TOP)/synth.stamp: FORCE $(TOP_RTL) $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef
+	$(call stamp,$(TOP_RTL) constraints/wfs_top.sdc $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef $(TOOL_FILES),$(TOP_ENV) $(TOOL_VERSION))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(TOP_ENV) $(SYNTHESIZE) 2>&1 | tee $(TOP)/logs/synth.log
+	$(PYTHON) flow/vt_mix.py $@ | tee $(TOP)/vt_mix.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan plans
+# ----------------------------------------------------------------------------
+$(PART)/plan.stamp: FORCE $(PART)/synth.v
+	$(call stamp,$(PART)/synth.v flow/floorplan.py,$(PLATFORM_DIR))
+
+$(PART)/plan.tcl: $(PART)/plan.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/floorplan.py part $(PART)/synth.v $@
+
+$(TOP)/plan.stamp: FORCE $(TOP)/synth.v $(PART)/wfs_part.lef
+	$(call stamp,$(TOP)/synth.v $(PART)/wfs_part.lef flow/floorplan.py,$(PLATFORM_DIR))
+
+$(TOP)/plan.tcl: $(TOP)/plan.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/floorplan.py top $(TOP)/synth.v $(PART)/wfs_part.lef $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# $(1) level folder, $(2) level settings, $(3) stage script, $(4) result, $(5) inputs
+define stage
+$(1)/$(4).stamp: FORCE $(5) $$($(2)_DEPS)
+	$$(call stamp,$(5) $$($(2)_DEPS) flow/$(3).tcl $$(FLOW_FILES) constraints/$(notdir $(1)).sdc,$$($(2)))
+
+$(1)/$(4).odb: $(1)/$(4).stamp
+	$$($(2)) $$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(1)/logs/$(3).log
+endef
+
+define level_stages
+$(call stage,$(1),$(2),floorplan,1_floorplan,$(1)/synth.v $(1)/plan.tcl)
+$(call stage,$(1),$(2),macros,2_macros,$(1)/1_floorplan.odb $(1)/plan.tcl)
+$(call stage,$(1),$(2),pins,3_pins,$(1)/2_macros.odb $(1)/plan.tcl)
+$(call stage,$(1),$(2),scan,4_scan,$(1)/3_pins.odb)
+$(call stage,$(1),$(2),taps,5_taps,$(1)/4_scan.odb)
+$(call stage,$(1),$(2),power,6_power,$(1)/5_taps.odb)
+$(call stage,$(1),$(2),global_place,7_global,$(1)/6_power.odb)
+$(call stage,$(1),$(2),stitch,8_stitch,$(1)/7_global.odb)
+$(call stage,$(1),$(2),repair,9_repair,$(1)/8_stitch.odb)
+$(call stage,$(1),$(2),detail_place,place,$(1)/9_repair.odb)
+endef
+
+$(eval $(call level_stages,$(PART),PART_ENV))
+$(eval $(call level_stages,$(TOP),TOP_ENV))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# One run for each corner, since a run with several corners gives every view
+# the slow corner's clock-to-output times.
+$(PART)/views.stamp: FORCE $(PART)/place.odb
+	$(call stamp,$(PART)/place.odb flow/views.tcl $(FLOW_FILES) constraints/wfs_part.sdc,$(PART_ENV))
+
+$(PART_VIEWS) &: $(PART)/views.stamp
+	$(PART_ENV) CORNER=SS $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_slow.log
+	$(PART_ENV) CORNER=TT $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_typical.log
+	$(PART_ENV) CORNER=FF $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_fast.log
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(PART)/place.png: $(PART)/place.odb flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/picture.py $(PART) $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+$(TOP)/place.png: $(TOP)/place.odb flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/picture.py $(TOP) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: part-synth part-floorplan part-global part-place part-views top-synth top-floorplan top-global top-place place clean FORCE
+
+part-synth:     $(PART)/synth.v
+part-floorplan: $(PART)/6_power.odb
+part-global:    $(PART)/7_global.odb
+part-place:     $(PART)/place.odb $(PART)/place.png
+part-views:     $(PART_VIEWS)
+top-synth:      $(TOP)/synth.v
+top-floorplan:  $(TOP)/6_power.odb
+top-global:     $(TOP)/7_global.odb
+top-place:      $(TOP)/place.odb $(TOP)/place.png
+place:          part-place top-place
+
+clean:
+	rm -rf $(PART) $(TOP)
+
+FORCE:

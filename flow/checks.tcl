@@ -1,0 +1,107 @@
+# ============================================================================
+# checks.tcl : stage checks that stop the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Every endpoint timed, every clock reaching its registers, in every mode.
+proc check_constraints {} {
+    foreach mode $::modes {
+        set_mode $mode
+        with_output_to_variable report { check_setup -verbose }
+        puts -nonewline $report
+        if {[regexp -line {^Warning: .*$} $report finding]} {
+            error "mode $mode: $finding"
+        }
+    }
+    set_mode func
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Each macro placed and fixed, inside the core, on the row and site grid, and
+# clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set row   [lindex [$block getRows] 0]
+    set site_width  [[$row getSite] getWidth]
+    set site_height [[$row getSite] getHeight]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {($x0 - [$core xMin]) % $site_width || ($y0 - [$core yMin]) % $site_height} {
+            lappend faults "$name is off the site grid at ($x0 $y0)"
+        }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    if {[llength $faults]} {
+        puts [join $faults \n]
+        error "[llength $faults] macro placement faults"
+    }
+    puts "macros: [expr {[llength $boxes] / 5}] placed legally"
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+# Every supply pin on a supply net; with a grid, each net joined to its pins.
+proc check_supplies {with_grid} {
+    set block [ord::get_db_block]
+    set faults {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 20] \n]
+        error "[llength $faults] supply pins are unconnected"
+    }
+    if {$with_grid} {
+        foreach net {VDD VSS} {
+            check_power_grid -net $net
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing summary
+# ----------------------------------------------------------------------------
+proc report_modes {stage} {
+    foreach mode $::modes {
+        set wns  [worst_slack -max -scene $mode]
+        set tns  [total_negative_slack -max -scene $mode]
+        set hold [worst_slack -min -scene $mode]
+        puts [format "timing %-7s %-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $stage $mode $wns $tns $hold]
+    }
+}

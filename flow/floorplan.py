@@ -1,0 +1,324 @@
+# ============================================================================
+# floorplan.py : die, macro and pin plan of both levels
+# ============================================================================
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+
+# ----------------------------------------------------------------------------
+# Grid and margins (um)
+# ----------------------------------------------------------------------------
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+CORE_MARGIN = 2.16           # die edge to rows, both levels
+UTILISATION = 0.52           # partition: (cells + macros) / core
+
+PLAIN_CHANNEL = 10.0         # partition to field, at most 12
+MIDDLE_BAND = 30.0           # decoder, crossbar and merge band
+ALIGN_CHANNEL = 20.0         # row-alignment logic between a group's macros
+STATE_MARGIN = 4.0           # around the state macro
+MACRO_HALO = 2.16            # logic kept off each macro edge
+
+# ----------------------------------------------------------------------------
+# Macro roles
+# ----------------------------------------------------------------------------
+DELAY_MACRO = "fakeram7_256x256"
+STATE_MACRO = "fakeram7_64x256"
+TABLE_MACRO = "fakeram_256x64"
+ACCUM_MACRO = "fakeregfile_128x64"
+PARTITION = "wfs_part"
+PARTITION_INSTANCES = ["u_part0", "u_part1", "u_part2", "u_part3"]
+
+# Partition pins on the east edge; all others go south
+WINDOW_PORTS = ("win_req_", "win_rsp_")
+
+
+def lef_size(master):
+    text = (PLATFORM / "lef" / f"{master}.lef").read_text()
+    match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    return float(match.group(1)), float(match.group(2))
+
+
+def cell_areas():
+    areas = {}
+    for lef in (PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"):
+        name = None
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                areas[name] = float(words[1]) * float(words[3])
+                name = None
+    return areas
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def on_rows(value, origin, step):
+    """The nearest grid point at or below value, counted from the core origin."""
+    return round(origin + math.floor((value - origin) / step + 1e-9) * step, 4)
+
+
+def on_rows_above(value, origin, step):
+    """The nearest grid point at or above value, counted from the core origin."""
+    return round(origin + math.ceil((value - origin) / step - 1e-9) * step, 4)
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+def read_netlist(path):
+    """Ports as (direction, name, width) and instances as (master, name)."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    ports = []
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[(\d+):(\d+)\]\s*)?([\w$]+)\s*;",
+                             text, flags=re.M):
+        width = abs(int(match.group(3)) - int(match.group(4))) + 1 if match.group(2) else 0
+        ports.append((match.group(1), match.group(5), width))
+    instances = []
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", text, flags=re.M):
+        if match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+            instances.append((match.group(1), match.group(2).lstrip("\\")))
+    return ports, instances
+
+
+def port_bits(ports, prefixes=None, exclude=()):
+    names = []
+    for direction, name, width in ports:
+        if prefixes is not None and not name.startswith(prefixes):
+            continue
+        if name in exclude or name.startswith(tuple(e for e in exclude if e.endswith("_"))):
+            continue
+        names.extend([name] if width == 0 else [f"{name}[{bit}]" for bit in range(width)])
+    return names
+
+
+def macros_of(instances, master):
+    return sorted((name for cell, name in instances if cell == master), key=natural_key)
+
+
+def pick(names, words):
+    for name in names:
+        if any(word in name.lower() for word in words):
+            return name
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+def field_width_minimum():
+    width, _ = lef_size(DELAY_MACRO)
+    return 4 * (2 * width + ALIGN_CHANNEL)
+
+
+def partition_height_minimum():
+    _, delay_height = lef_size(DELAY_MACRO)
+    _, state_height = lef_size(STATE_MACRO)
+    return delay_height + state_height + 2 * STATE_MARGIN
+
+
+def partition_die(core_area):
+    """Partition die (w, h) that makes the top 2:1 with the narrowest field."""
+    field = field_width_minimum()
+
+    def width_for(height):
+        return 2 * height + MIDDLE_BAND - field / 2 - PLAIN_CHANNEL
+
+    low, high = partition_height_minimum() / 2, 2000.0
+    for _ in range(200):
+        height = (low + high) / 2
+        if (width_for(height) - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN) < core_area:
+            low = height
+        else:
+            high = height
+    height = max(high, partition_height_minimum())
+    width = core_area / (height - 2 * CORE_MARGIN) + 2 * CORE_MARGIN
+    core_width = snap(width - 2 * CORE_MARGIN, SITE_WIDTH)
+    core_height = snap(height - 2 * CORE_MARGIN, ROW_HEIGHT)
+    return core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN
+
+
+def plan_partition(netlist):
+    ports, instances = read_netlist(netlist)
+    areas = cell_areas()
+    cell_area = sum(areas.get(master, 0.0) for master, _ in instances)
+    tables = macros_of(instances, TABLE_MACRO)
+    banks = macros_of(instances, ACCUM_MACRO)
+    macro_area = sum(math.prod(lef_size(TABLE_MACRO)) for _ in tables)
+    macro_area += sum(math.prod(lef_size(ACCUM_MACRO)) for _ in banks)
+    core_area = (cell_area + macro_area) / UTILISATION
+    die_width, die_height = partition_die(core_area)
+    x0, y0 = CORE_MARGIN, CORE_MARGIN
+    x1, y1 = die_width - CORE_MARGIN, die_height - CORE_MARGIN
+
+    # Driver table at the north-west, coefficient table at the north-east
+    # above the window pins, accumulator banks down the west edge. Every macro
+    # turns its pin edge (x = 0 in the LEF) to the logic in the middle.
+    places = []
+    table_width, table_height = lef_size(TABLE_MACRO)
+    _, bank_height = lef_size(ACCUM_MACRO)
+    driver = pick(tables, ("drv", "driver")) or (tables[0] if tables else None)
+    coefficient = pick([t for t in tables if t != driver], ("coef",)) or next(
+        (t for t in tables if t != driver), None)
+    table_y = on_rows(y1 - table_height, y0, ROW_HEIGHT)
+    if driver:
+        places.append((driver, TABLE_MACRO, x0, table_y, "MY"))
+    if coefficient:
+        places.append((coefficient, TABLE_MACRO, on_rows(x1 - table_width, x0, SITE_WIDTH), table_y, "R0"))
+    bank_top = table_y - 2 * MACRO_HALO
+    for index, bank in enumerate(banks):
+        bank_y = bank_top - (index + 1) * bank_height - index * 2 * MACRO_HALO
+        places.append((bank, ACCUM_MACRO, x0, on_rows(bank_y, y0, ROW_HEIGHT), "MY"))
+
+    window_top = table_y - 2 * MACRO_HALO
+    pins = [
+        ("right", f"{y0:.3f}-{window_top:.3f}", port_bits(ports, WINDOW_PORTS)),
+        ("bottom", "*", port_bits(ports, exclude=WINDOW_PORTS)),
+    ]
+    figures = {
+        "cell_area": cell_area,
+        "macro_area": macro_area,
+        "core_area": (x1 - x0) * (y1 - y0),
+        "utilisation": (cell_area + macro_area) / ((x1 - x0) * (y1 - y0)),
+    }
+    return (0, 0, die_width, die_height), (x0, y0, x1, y1), places, pins, figures
+
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+def plan_top(netlist, partition_lef):
+    ports, instances = read_netlist(netlist)
+    part_width, part_height = map(float, re.search(
+        r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(partition_lef).read_text()).groups())
+
+    core_height = snap(2 * part_height + MIDDLE_BAND, ROW_HEIGHT)
+    die_height = core_height + 2 * CORE_MARGIN
+    die_width = snap(2 * die_height - 2 * CORE_MARGIN, SITE_WIDTH) + 2 * CORE_MARGIN
+    x0, y0 = CORE_MARGIN, CORE_MARGIN
+    x1, y1 = die_width - CORE_MARGIN, die_height - CORE_MARGIN
+
+    # Partitions at the corners, each turned so that its window edge (east in
+    # its own frame) faces the field and its other pins the middle band.
+    places = []
+    corners = {
+        "u_part0": (x0, on_rows(y1 - part_height, y0, ROW_HEIGHT), "R0"),
+        "u_part1": (x0, y0, "MX"),
+        "u_part2": (on_rows(x1 - part_width, x0, SITE_WIDTH), on_rows(y1 - part_height, y0, ROW_HEIGHT), "MY"),
+        "u_part3": (on_rows(x1 - part_width, x0, SITE_WIDTH), y0, "R180"),
+    }
+    partitions = {name for master, name in instances if master == PARTITION}
+    for name in PARTITION_INSTANCES:
+        if name in partitions:
+            places.append((name, PARTITION, *corners[name]))
+
+    # Delay macros in two rows about the middle band: groups 0 to 3 north,
+    # 4 to 7 south. The even macro of a group is mirrored to face its odd
+    # macro across the alignment channel, and groups stand back to back.
+    delay = macros_of(instances, DELAY_MACRO)
+    delay_width, delay_height = lef_size(DELAY_MACRO)
+    field_x0 = x0 + part_width + PLAIN_CHANNEL
+    field_x1 = x1 - part_width - PLAIN_CHANNEL
+    row_width = 4 * (2 * delay_width + ALIGN_CHANNEL)
+    row_x = on_rows((field_x0 + field_x1 - row_width) / 2, x0, SITE_WIDTH)
+    middle = (y0 + y1) / 2
+    north_y = on_rows(middle + MIDDLE_BAND / 2, y0, ROW_HEIGHT)
+    south_y = on_rows(middle - MIDDLE_BAND / 2 - delay_height, y0, ROW_HEIGHT)
+    columns = []
+    x = row_x
+    for _ in range(4):
+        odd_x = on_rows_above(x + delay_width + ALIGN_CHANNEL, x0, SITE_WIDTH)
+        columns.append((x, odd_x))
+        x = on_rows_above(odd_x + delay_width, x0, SITE_WIDTH)
+    for index, name in enumerate(delay):
+        group, parity = divmod(index, 2)
+        y = north_y if group < 4 else south_y
+        x = columns[group % 4][parity]
+        # Even macros show their pins east (MY), odd ones west (R0); the south
+        # row is also flipped about x so that its pins stay level with the north.
+        orient = ("MY" if parity == 0 else "R0") if group < 4 else ("R180" if parity == 0 else "MX")
+        places.append((name, DELAY_MACRO, x, y, orient))
+
+    state_width, state_height = lef_size(STATE_MACRO)
+    for name in macros_of(instances, STATE_MACRO):
+        x = on_rows((x0 + x1 - state_width) / 2, x0, SITE_WIDTH)
+        y = on_rows(y1 - STATE_MARGIN - state_height, y0, ROW_HEIGHT)
+        places.append((name, STATE_MACRO, x, y, "R0"))
+
+    centre = die_width / 2
+    band_low, band_high = middle - MIDDLE_BAND / 2, middle + MIDDLE_BAND / 2
+    test_ports = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_")
+    pins = [
+        ("top", f"{centre - 20:.3f}-{centre + 20:.3f}", port_bits(ports, ("clk", "rst_n"))),
+        ("left", f"{band_low:.3f}-{band_high:.3f}", port_bits(ports, ("obj_",))),
+        ("right", f"{band_low:.3f}-{band_high:.3f}", port_bits(ports, ("drv_",))),
+        ("bottom", f"{centre - 60:.3f}-{centre + 60:.3f}", port_bits(ports, test_ports) + port_bits(ports, ("test_mode",))),
+    ]
+    core_area = (x1 - x0) * (y1 - y0)
+    figures = {
+        "die_width": die_width,
+        "die_height": die_height,
+        "core_area": core_area,
+        "field_width": field_x1 - field_x0,
+        "row_width": row_width,
+        "channel_part_field": row_x - (x0 + part_width),
+    }
+    return (0, 0, die_width, die_height), (x0, y0, x1, y1), places, pins, figures
+
+
+# ----------------------------------------------------------------------------
+# Tcl
+# ----------------------------------------------------------------------------
+def tcl_list(items):
+    return " ".join("{" + str(item) + "}" for item in items)
+
+
+def write_plan(path, die, core, places, pins, figures):
+    lines = ["# generated by flow/floorplan.py", ""]
+    lines.append(f"set die_area  {{{' '.join(f'{v:.3f}' for v in die)}}}")
+    lines.append(f"set core_area {{{' '.join(f'{v:.3f}' for v in core)}}}")
+    lines.append("")
+    lines.append("set macro_places {")
+    for name, master, x, y, orient in places:
+        lines.append(f"    {{{{{name}}} {master} {x:.3f} {y:.3f} {orient}}}")
+    lines.append("}")
+    lines.append("")
+    lines.append("set pin_sides {")
+    for side, span, names in pins:
+        lines.append(f"    {{{side} {span} {{{tcl_list(names)}}}}}")
+    lines.append("}")
+    lines.append("")
+    lines.append("set plan_figures {")
+    for key, value in figures.items():
+        lines.append(f"    {key:<20} {value:.3f}")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+USAGE = "floorplan.py part NETLIST PLAN.tcl | floorplan.py top NETLIST PARTITION.lef PLAN.tcl"
+
+
+def main(argv):
+    if len(argv) == 4 and argv[1] == "part":
+        write_plan(argv[3], *plan_partition(argv[2]))
+    elif len(argv) == 5 and argv[1] == "top":
+        write_plan(argv[4], *plan_top(argv[2], argv[3]))
+    else:
+        sys.exit(USAGE)
+
+
+if __name__ == "__main__":
+    main(sys.argv)

@@ -1,0 +1,78 @@
+# ============================================================================
+# power.tcl : supply nets and power grid
+# ============================================================================
+
+set stage_input 5_taps
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2 under every row, straps on M5 and M6 over the core. The
+# partition's supply pins are its M6 straps, the top's its M9 straps, where
+# the bumps land.
+set pin_layer [dict get {wfs_part M6 wfs_top M9} $design]
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The top adds M7 to M9; M8 and M9 carry power alone. pdngen's default via
+# arrays break the kit's cut spacing above M6, hence the cut pitches.
+if {$design eq "wfs_top"} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
+
+# ----------------------------------------------------------------------------
+# Memory grids
+# ----------------------------------------------------------------------------
+# The memories' supply pins run on M4 across their width: M5 straps over each
+# memory reach them and the M6 straps of the core grid.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fake* $master] && $master ni $memories} {
+        lappend memories $master
+    }
+}
+if {[llength $memories]} {
+    define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+    add_pdn_connect -grid memories -layers {M4 M5}
+    add_pdn_connect -grid memories -layers {M5 M6}
+}
+
+# ----------------------------------------------------------------------------
+# Partition grids
+# ----------------------------------------------------------------------------
+# Each partition brings its own grid up to its M6 pins, which the top's M7
+# straps join.
+if {$design eq "wfs_top"} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells wfs_part -halo {0.5 0.5 0.5 0.5}
+    add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid partitions -layers {M7 M8}
+}
+
+pdngen
+
+check_supplies 1
+
+save_stage 6_power

@@ -1,0 +1,19 @@
+# ============================================================================
+# views.tcl : partition abstract and timing view for the top
+# ============================================================================
+
+# The views leave out the input drivers, which would count in every arc.
+set ::for_views 1
+set stage_input place
+source $::env(FLOW_DIR)/setup.tcl
+
+set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER)
+estimate_parasitics -placement
+
+set role [dict get {SS slow TT typical FF fast} $corner]
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+}
+
+set_mode func
+write_timing_model -scene func -library_name ${design}_$role -cell_name $design $level_dir/${design}_$role.lib
