@@ -167,7 +167,17 @@ module wfs_out_merge
       end
 
       if (return_valid[1] && !frm_start) begin
-        drv_data[48*return_word[1] +: 48] <= word_data;
+
+        // Constant slices only. A variable part-select write becomes a
+        // negative-offset shift in the synthesized netlist, which the
+        // simulator reads wrongly.
+        case (return_word[1])
+          2'd0:    drv_data[47:0]    <= word_data;
+          2'd1:    drv_data[95:48]   <= word_data;
+          2'd2:    drv_data[143:96]  <= word_data;
+          default: drv_data[191:144] <= word_data;
+        endcase
+
         if (last_word) begin
           valid_q           <= 1'b1;
           drv_data[255]     <= (beat == 7'd0);
