@@ -8,6 +8,8 @@ SHELL        := bash
 
 include tools/tools.mk
 
+FLOW_HOME    ?= /opt/orfs/flow
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_THREADS  ?= 4
 VT_FLAVOURS  ?= R L SL
@@ -17,7 +19,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PART := build/wfs_part
 TOP  := build/wfs_top
 
-PART_RTL ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv rtl/wfs_top.sv,$(wildcard rtl/*.sv))
+PART_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/wfs_part.json"))["files"]))')
 TOP_RTL  ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
 
 PART_MACROS := fakeram_256x64 fakeregfile_128x64
@@ -159,3 +161,16 @@ clean:
 	rm -rf $(PART) $(TOP)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+include mk/verify.mk
+
+.PHONY: ci
+
+# The test command of the project: model, unit benches, the bench and its
+# mutants under sign-off, the partition's flow through global placement with
+# its equivalence check, the early sign-off of both placed levels, and the
+# floorplan and scan targets.
+ci: model unit bench-top bench-part mutants-top part-global part-equiv early-part early-top targets-part targets-bad

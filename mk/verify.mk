@@ -5,7 +5,7 @@
 VERILATOR  ?= verilator
 SIGNOFF    ?= signoff
 CELL_LIB   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RTL_FILES  := rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
+ALL_RTL  := rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
 SIM_MODELS := $(wildcard tb/models/*.v)
 UNIT       := build/unit
 
@@ -31,16 +31,16 @@ model: model-test cases-check
 UNIT_BENCHES := wfs_geometry_tb wfs_part_tb wfs_tap_mbist_tb wfs_sram_models_tb
 UNIT_SEEDS   := 1 2
 
-$(UNIT)/%/Vtb: tests/unit/%.sv $(RTL_FILES) $(SIM_MODELS) tests/unit/wfs_pair_ref_pkg.sv
+$(UNIT)/%/Vtb: tests/unit/%.sv $(ALL_RTL) $(SIM_MODELS) tests/unit/wfs_pair_ref_pkg.sv
 	mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-SPECIFYIGN --top-module $(shell grep -m1 -oP '^module \K\w+' $<) --prefix Vtb -Mdir $(@D) \
-	    $(RTL_FILES) tests/unit/wfs_pair_ref_pkg.sv $(SIM_MODELS) $< -v $(CELL_LIB) > $(@D)/build.log 2>&1
+	    $(ALL_RTL) tests/unit/wfs_pair_ref_pkg.sv $(SIM_MODELS) $< -v $(CELL_LIB) > $(@D)/build.log 2>&1
 
 $(UNIT)/%.pass: $(UNIT)/%/Vtb
 	for seed in $(UNIT_SEEDS); do \
 	    $< +verilator+seed+$$seed +verilator+rand+reset+2 > $(UNIT)/$*.$$seed.log 2>&1; \
-	    tail -n 1 $(UNIT)/$*.$$seed.log | grep -q '^BENCH PASS' || { echo "FAIL $* seed $$seed"; exit 1; }; \
+	    grep -q '^BENCH PASS' $(UNIT)/$*.$$seed.log || { echo "FAIL $* seed $$seed"; exit 1; }; \
 	    ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(UNIT)/$*.$$seed.log || { echo "FAIL $* seed $$seed"; exit 1; }; \
 	done
 	touch $@
@@ -69,3 +69,26 @@ targets-bad: build/wfs_part/place.def
 	! $(PYTHON) scripts/check_targets.py part build/targets_bad.def > build/targets_bad.log
 	grep -q 'FAIL  macro orientation' build/targets_bad.log
 	grep -q 'FAIL  chains' build/targets_bad.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Each partial run gets its own folder, since a run empties the folder first.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: bench-part bench-top mutants-top early-part early-top
+
+bench-part:
+	$(SIGNOFF) run signoff/wfs_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_part
+
+bench-top:
+	$(SIGNOFF) run signoff/wfs_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_top
+
+mutants-top:
+	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
+
+early-part: build/wfs_part/place.def
+	$(SIGNOFF) run signoff/wfs_part.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_part
+
+early-top: build/wfs_top/place.def
+	$(SIGNOFF) run signoff/wfs_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_top

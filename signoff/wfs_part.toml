@@ -50,3 +50,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every partition port is registered on both sides, and the top's side of each
+# path (its register and the wire to the pin) takes half of the period.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "mbist"]
+input_ns   = [0.0, 0.470588]
+output_ns  = [0.0, 0.470588]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_ns   = [0.0, 5.0]
+output_ns  = [0.0, 5.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4.0

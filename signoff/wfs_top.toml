@@ -55,3 +55,46 @@ reason = "scan chains are stitched by location after the first global placement"
 name = "wfs_part"
 lef  = "build/wfs_part/wfs_part.lef"
 lib  = { slow = "build/wfs_part/wfs_part_slow.lib", fast = "build/wfs_part/wfs_part_fast.lib", typical = "build/wfs_part/wfs_part_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's streams
+# ----------------------------------------------------------------------------
+# The tester takes a quarter of the clk period on each side of a scan pin, and
+# a quarter of the tck period on each side of a TAP pin.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "mbist"]
+input_ns   = [0.0, 0.235294]
+output_ns  = [0.0, 0.235294]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["shift"]
+input_ns   = [0.0, 2.5]
+output_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name       = "tms"
+input_ns   = [0.0, 10.0]
+
+[[timing.port]]
+name       = "tdi"
+input_ns   = [0.0, 10.0]
+
+[[timing.port]]
+name       = "tdo"
+output_ns   = [0.0, 10.0]
+
+# The streams keep their budgets in scan shift, where clk runs at 10 ns.
+[[timing.port]]
+name       = "obj_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.375]
+output_ns  = [0.0, 0.375]
+
+[[timing.port]]
+name       = "drv_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.425]
+output_ns  = [0.0, 0.425]
+load_ff    = 10.0

@@ -360,10 +360,10 @@ module tb;
   int   errors       = 0;
 
   always @(posedge clk) begin
-    if (bist_start) begin
+    if (bist_start && rst_pin === 1'b1) begin
       start_pulses <= start_pulses + 1;
     end
-    if (bist_active && !active_q) begin
+    if (bist_active && !active_q && rst_pin === 1'b1) begin
       active_rises <= active_rises + 1;
     end
     active_q <= bist_active;
@@ -375,7 +375,13 @@ module tb;
   logic [20:0] engine_done_q;
   logic [20:0] engine_finished;
 
+  // Judged only after the first reset, since the power-up state is random
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
+    if (rst_pin !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
     mbist_done_q  <= mbist_done;
     engine_done_q <= {part_done, top_done};
     if (bist_start) begin
@@ -383,7 +389,7 @@ module tb;
     end else begin
       engine_finished <= engine_finished | ({part_done, top_done} & ~engine_done_q);
     end
-    if (mbist_done && !mbist_done_q && !(&engine_finished)) begin
+    if (reset_seen && rst_pin === 1'b1 && mbist_done && !mbist_done_q && !(&engine_finished)) begin
       errors++;
       $error("done reported before every engine finished");
     end
