@@ -1,0 +1,76 @@
+.. ============================================================================
+.. index.rst : table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that reached a stage is listed below with its figures. Timing is at
+SS 0.63 V 100 C with 5% derates and 28 ps setup uncertainty, in the ``func``
+mode unless noted, with ideal clocks before the clock tree. Placement figures
+rest on the SRAMs' typical-only views and are estimates. A record of each run
+that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - R1
+     - wfs_part
+     - synthesis
+     - estimate met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,004 cells, 1,966 macros
+     - be13052
+   * - R1
+     - wfs_top
+     - synthesis
+     - estimate met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 71,614 with macros and partitions
+     - be13052
+   * - R2
+     - wfs_part
+     - detailed placement
+     - +54.1
+     - 0
+     - -1.0
+     - not routed
+     - not run
+     - core 9,555, 56.4% used
+     - be13052
+   * - R2
+     - wfs_top
+     - detailed placement
+     - -29.9
+     - -2,955
+     - +29.2
+     - not routed
+     - not run
+     - die 623.70 x 311.85 um, 49.6% used
+     - be13052
+
+1 Records
+=========
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_first_placement
+   r03_bench_and_mutants
