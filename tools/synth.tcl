@@ -69,7 +69,8 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort high
+# The stages guide the equivalence check through the datapath.
+synthesize -effort high -stages $out_dir/stages
 
 report_results                          > $out_dir/synth_results.rpt
 report_cell_usage -flat                 > $out_dir/synth_cells.rpt

@@ -12,3 +12,5 @@ LAYOUT       = laypnr -exit
 # Files whose change redoes every step that they drive
 TOOL_FILES   = tools/tools.mk tools/synth.tcl
 TOOL_VERSION = $(shell gatesyn --version 2>/dev/null | head -1) $(shell laypnr -version 2>/dev/null | tail -1)
+
+include tools/equivalence.mk

@@ -1,0 +1,127 @@
+#!/usr/bin/env bash
+# ============================================================================
+# equivalence.sh : stage netlist proved against the RTL
+# ============================================================================
+set -euo pipefail
+
+mutate=0
+if [ "${1:-}" = "--mutate" ]; then
+    mutate=1
+    shift
+fi
+if [ $# -ne 1 ]; then
+    echo "usage: equivalence.sh [--mutate] FOLDER"
+    exit 5
+fi
+
+# eqcheck refuses a path through a symbolic link, and build/ is one.
+folder=$(realpath -m "$1")
+inputs=$folder/in
+level_dir=$(realpath "$LEVEL_DIR")
+rm -rf "$folder"
+mkdir -p "$inputs"
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+libraries=()
+for vt in $VT_FLAVOURS; do
+    for group in SEQ INVBUF SIMPLE AO OA; do
+        for file in "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*; do
+            libraries+=("$(realpath "$file")")
+        done
+    done
+done
+for file in $MACRO_LIBS; do
+    libraries+=("$(realpath "$file")")
+done
+
+# ----------------------------------------------------------------------------
+# Reference
+# ----------------------------------------------------------------------------
+library_options=()
+for file in "${libraries[@]}"; do
+    library_options+=(--lib "$file")
+done
+removed_options=()
+for port in $EQUIV_OMIT_PORTS; do
+    removed_options+=(--remove-port "$port")
+done
+
+gatesyn ref --top "$DESIGN" --threads "$NUM_THREADS" "${library_options[@]}" "${removed_options[@]}" \
+    --findings "$inputs/ref.findings" -o "$inputs/ref.v" $RTL_FILES
+
+# Findings other than names are shown, because an x or an undriven net in
+# the RTL would need golden_x: dont_care in the job.
+grep -v -E '^(file|module|wire|memory) ' "$inputs/ref.findings" || true
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+NETLIST_STAGE=$EQUIV_STAGE NETLIST_DIR=$inputs OMIT_PORTS="$EQUIV_OMIT_PORTS" \
+    $LAYOUT flow/netlist.tcl
+netlist=$inputs/${DESIGN}_check.v
+
+# One AND gate becomes an OR gate, which the check has to find.
+if [ "$mutate" = 1 ]; then
+    cp "$netlist" "$inputs/${DESIGN}_good.v"
+    sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
+    diff "$inputs/${DESIGN}_good.v" "$netlist" && { echo "equivalence: no gate to change"; exit 5; }
+    rm "$inputs/${DESIGN}_good.v"
+fi
+
+# Synthesis stages guide the search through the datapath.
+stages=$level_dir/stages
+if [ ! -f "$stages/hints.lec" ]; then
+    echo "equivalence: no synthesis stages in $stages"
+    exit 5
+fi
+cp -r "$stages" "$inputs/stages"
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+quoted() {
+    local IFS=,
+    local items=()
+    for item in "$@"; do
+        items+=("'$item'")
+    done
+    echo "[${items[*]}]"
+}
+
+constants=()
+for pair in $EQUIV_CONSTANTS; do
+    constants+=("${pair%%=*}: ${pair#*=}")
+done
+
+cat > "$folder/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/${DESIGN}_check.v', 'in/ref.v.boxes']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: $(quoted "${libraries[@]}")
+mode:          replace
+golden_x:      free
+coarse_cells:  true
+clock:         $(quoted $EQUIV_CLOCKS)
+constants:     {$(IFS=,; echo "${constants[*]}")}
+hints:         ['in/stages']
+threads:       $NUM_THREADS
+budget_wall_s: $EQUIV_BUDGET
+report_json:   report.json
+log_file:      eqcheck.log
+EOF
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+# The outer limit stops a run that outlives its own budget, for example
+# while its certificate is checked. Only exit 0 is a proof.
+cd "$folder"
+status=0
+timeout --kill-after=30 $((EQUIV_BUDGET + 120)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+grep -h 'Verdict' eqcheck.log eqcheck.out 2>/dev/null | tail -1 || tail -5 eqcheck.out
+echo "equivalence: $EQUIV_STAGE of $DESIGN, eqcheck exit $status"
+exit $status
