@@ -12,9 +12,10 @@ module wfs_decoder
   // Object stream
   input  logic         obj_valid,
   output logic         obj_ready,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [255:0] obj_data,
-  // verilator lint_on UNUSEDSIGNAL
+
+  // Accepted packet, one cycle after the transfer
+  output logic [255:0] packet,
 
   // Acceptance conditions of the next cycle
   input  logic         init_done_next,
@@ -30,6 +31,8 @@ module wfs_decoder
   input  logic [13:0]  cycle,
 
   // Decoded packets
+  output logic         audio_push_next,
+  output logic         state_push_next,
   output logic         audio_push,
   output logic         state_push,
   output logic         ctrl_valid,
@@ -59,13 +62,13 @@ module wfs_decoder
 
   logic        ready_q;
   logic        accept;
-  logic [3:0]  pkt_type;
-  logic        is_audio;
-  logic        is_state;
-  logic        is_table;
-  logic        is_ctrl;
-  logic        phase_bad;
-  logic        is_error;
+  logic [3:0]  port_type;
+  logic        port_phase_bad;
+  logic        port_audio;
+  logic        port_state;
+  logic        port_table;
+  logic        port_ctrl;
+  logic        port_error;
   logic        start_now;
 
   // ==========================================================================
@@ -77,19 +80,64 @@ module wfs_decoder
   assign obj_ready = ready_q && rst_sync_n;
   assign accept    = obj_valid && obj_ready;
 
-  assign pkt_type  = obj_data[255:252];
-  assign phase_bad = (obj_data[244:240] > 5'(PATTERN_LEN - 1));
-  assign is_audio  = (pkt_type == PKT_AUDIO);
-  assign is_state  = (pkt_type == PKT_STATE);
-  assign is_table  = (pkt_type == PKT_DRV) || (pkt_type == PKT_COEF);
-  assign is_ctrl   = (pkt_type == PKT_ALIGN) && !phase_bad;
-  assign is_error  = (pkt_type > PKT_ALIGN) || ((pkt_type == PKT_ALIGN) && phase_bad);
+  // Only the type, phase and run bits are decoded at the pins, for the ready
+  // lookahead and the push strobes. The rest waits in the input register.
+  assign port_type      = obj_data[255:252];
+  assign port_phase_bad = (obj_data[244:240] > 5'(PATTERN_LEN - 1));
+  assign port_audio     = accept && (port_type == PKT_AUDIO);
+  assign port_state     = accept && (port_type == PKT_STATE);
+  assign port_table     = accept && ((port_type == PKT_DRV) || (port_type == PKT_COEF));
+  assign port_ctrl      = accept && (port_type == PKT_ALIGN) && !port_phase_bad;
+  assign port_error     = accept && ((port_type > PKT_ALIGN) || ((port_type == PKT_ALIGN) && port_phase_bad));
 
-  assign audio_push = accept && is_audio;
-  assign state_push = accept && is_state;
+  assign audio_push_next = port_audio;
+  assign state_push_next = port_state;
 
   // A start packet closes the stream for the cycles before the first frame.
-  assign start_now = accept && is_ctrl && obj_data[248] && stopped;
+  assign start_now = port_ctrl && obj_data[248] && stopped;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  logic input_clk;
+  logic table_push;
+  logic error_seen;
+
+  wfs_clock_gate u_input_gate (
+    .clk     (clk),
+    .en      (rst || accept),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (rst) begin
+      packet <= '0;
+    end else begin
+      packet <= obj_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      audio_push <= 1'b0;
+      state_push <= 1'b0;
+      table_push <= 1'b0;
+      ctrl_valid <= 1'b0;
+      error_seen <= 1'b0;
+    end else begin
+      audio_push <= port_audio;
+      state_push <= port_state;
+      table_push <= port_table;
+      ctrl_valid <= port_ctrl;
+      error_seen <= port_error;
+    end
+  end
+
+  assign ctrl_run   = packet[248];
+  assign ctrl_phase = packet[244:240];
+  assign ctrl_frame = packet[233:224];
 
   // ==========================================================================
   // Table-write queue
@@ -100,27 +148,24 @@ module wfs_decoder
   logic [2:0] rd_ptr;
   logic [3:0] count;
   logic [3:0] count_d;
-  logic       table_push;
   logic       table_pop;
   logic       drain_window;
   table_t     entry_in;
   table_t     head;
   logic [3:0] targets;
 
-  assign table_push = accept && is_table;
-
   // Coefficient writes with the broadcast bit reach all four partitions.
   always_comb begin
-    targets = 4'b0001 << obj_data[241:240];
-    if ((pkt_type == PKT_COEF) && obj_data[243]) begin
+    targets = 4'b0001 << packet[241:240];
+    if ((packet[255:252] == PKT_COEF) && packet[243]) begin
       targets = 4'b1111;
     end
   end
 
   // The queue registers have no reset of their own. Every gate is open in
   // reset and they load a cleared entry.
-  assign entry_in = rst ? '0 : '{coef: (pkt_type == PKT_COEF), targets: targets,
-                                 addr: obj_data[239:232], data: obj_data[63:0]};
+  assign entry_in = rst ? '0 : '{coef: (packet[255:252] == PKT_COEF), targets: targets,
+                                 addr: packet[239:232], data: packet[63:0]};
 
   // Drained at once while no frame runs, else in the update window.
   assign drain_window = !running ||
@@ -181,36 +226,16 @@ module wfs_decoder
   end
 
   // ==========================================================================
-  // Control packet
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ctrl_valid <= 1'b0;
-      ctrl_run   <= 1'b0;
-      ctrl_phase <= '0;
-      ctrl_frame <= '0;
-    end else begin
-      ctrl_valid <= accept && is_ctrl;
-      if (accept && is_ctrl) begin
-        ctrl_run   <= obj_data[248];
-        ctrl_phase <= obj_data[244:240];
-        ctrl_frame <= obj_data[233:224];
-      end
-    end
-  end
-
-  // ==========================================================================
   // Frame counts
   // ==========================================================================
 
-  // Both counts restart in cycle 0. Late samples arrive two cycles after the
-  // beat, which the end window leaves room for.
+  // Both counts restart in cycle 0. Late samples arrive three cycles after
+  // the beat is accepted, which the end window leaves room for.
   logic [8:0] late_sum;
   logic [8:0] error_sum;
 
   assign late_sum  = {1'b0, frm_start ? 8'd0 : late_total} + 9'(late_valid ? late_count : 4'd0);
-  assign error_sum = {1'b0, frm_start ? 8'd0 : error_total} + 9'(accept && is_error);
+  assign error_sum = {1'b0, frm_start ? 8'd0 : error_total} + 9'(error_seen);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,9 +251,10 @@ module wfs_decoder
   // Ready
   // ==========================================================================
 
+  // The queue must also hold the write waiting in the input register.
   logic table_ok_next;
 
-  assign table_ok_next = (count_d < 4'(TABLE_DEPTH));
+  assign table_ok_next = ((count_d + 4'(port_table)) < 4'(TABLE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin

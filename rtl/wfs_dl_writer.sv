@@ -9,8 +9,11 @@ module wfs_dl_writer
   input  logic         scan_en,
 
   // Audio beats from the decoder
+  input  logic         audio_push_next,
   input  logic         audio_push,
-  input  logic [255:0] obj_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [255:0] packet,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [9:0]   frame,
   output logic         audio_ok_next,
   output logic         late_valid,
@@ -88,8 +91,8 @@ module wfs_dl_writer
   beat_t       beat_in;
   beat_t       beat_clean;
 
-  assign object = obj_data[244:240];
-  assign first  = obj_data[233:224];
+  assign object = packet[244:240];
+  assign first  = packet[233:224];
   assign shift  = first[2:0];
 
   // Sample k is written iff 1 <= (first + k - frame) mod 1024 <= 8, which is
@@ -118,7 +121,7 @@ module wfs_dl_writer
     for (int lane = 0; lane < 8; lane++) begin
       logic [2:0] k;
       k                           = 3'(lane) - shift;
-      beat_in.lanes[24*lane +: 24] = obj_data[24*k +: 24];
+      beat_in.lanes[24*lane +: 24] = packet[24*k +: 24];
       lane_written[lane]          = written[k];
       lane_low[lane]              = (3'(lane) >= shift);
     end
@@ -160,6 +163,8 @@ module wfs_dl_writer
 
   beat_t       stored [AUDIO_DEPTH];
   beat_t       head;
+  logic        bypass;
+  logic [2:0]  read_group;
   logic [2:0]  wr_ptr;
   logic [2:0]  rd_ptr;
   logic [3:0]  count;
@@ -186,7 +191,9 @@ module wfs_dl_writer
 
   assign head          = stored[rd_ptr];
   assign count_d       = count + 4'(audio_push) - 4'(pop);
-  assign audio_ok_next = (count_d < 4'(AUDIO_DEPTH));
+
+  // The beat in the decoder's input register counts as buffered.
+  assign audio_ok_next = ((count_d + 4'(audio_push_next)) < 4'(AUDIO_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,15 +225,22 @@ module wfs_dl_writer
   logic [191:0] old_even;
   logic [191:0] old_odd;
 
+  // A beat that finds the buffer empty is read in the cycle in which it is
+  // stored, with the addresses taken from the input register, so the input
+  // register costs the writer no cycle. Merge and write use the stored copy.
+  assign bypass     = (count == 4'd0);
+  assign read_group = bypass ? beat_in.group : head.group;
+
   // Window reads own the group whenever the request register addresses it.
-  assign want     = (phase == PH_WRITE) || ((phase == PH_READ) && (count != 4'd0) && !init_active);
-  assign wr_go    = want && !group_busy[head.group];
+  assign want     = (phase == PH_WRITE) ||
+                    ((phase == PH_READ) && ((count != 4'd0) || audio_push) && !init_active);
+  assign wr_go    = want && !group_busy[read_group];
   assign wr_write = (phase == PH_WRITE);
   assign pop      = wr_go && wr_write;
 
-  assign wr_group     = head.group;
-  assign wr_addr_even = head.addr_even;
-  assign wr_addr_odd  = head.addr_odd;
+  assign wr_group     = read_group;
+  assign wr_addr_even = bypass ? beat_in.addr_even : head.addr_even;
+  assign wr_addr_odd  = bypass ? beat_in.addr_odd  : head.addr_odd;
 
   always_ff @(posedge clk) begin
     if (rst) begin

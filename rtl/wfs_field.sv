@@ -106,6 +106,27 @@ module wfs_field
   end
 
   // ==========================================================================
+  // BIST select
+  // ==========================================================================
+
+  // bist_active is static through a run, so it is copied down a register
+  // tree, one copy for the field, then one for each group and each write
+  // data bus. The wrappers switch two cycles after the controller, well
+  // inside its lead on bist_start.
+  logic       bist_field;
+  logic [1:0] bist_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_field <= 1'b0;
+      bist_data  <= '0;
+    end else begin
+      bist_field <= bist_active;
+      bist_data  <= {2{bist_field}};
+    end
+  end
+
+  // ==========================================================================
   // Write data
   // ==========================================================================
 
@@ -116,8 +137,8 @@ module wfs_field
   logic [255:0] wdata_even;
   logic [255:0] wdata_odd;
 
-  assign wdata_even = bist_active ? bist_wdata_even[0] : {64'd0, wr_data_even};
-  assign wdata_odd  = bist_active ? bist_wdata_odd[0]  : {64'd0, wr_data_odd};
+  assign wdata_even = bist_data[0] ? bist_wdata_even[0] : {64'd0, wr_data_even};
+  assign wdata_odd  = bist_data[1] ? bist_wdata_odd[0]  : {64'd0, wr_data_odd};
 
   // ==========================================================================
   // Groups: macros, row alignment, edge 3
@@ -145,7 +166,7 @@ module wfs_field
       .window         (window[g]),
       .rd_even        (rd_data[2*g]),
       .rd_odd         (rd_data[2*g+1]),
-      .bist_active    (bist_active),
+      .bist_active    (bist_field),
       .bist_start     (bist_start),
       .bist_done      (bist_done[2*g +: 2]),
       .bist_fail      (bist_fail[2*g +: 2]),

@@ -62,6 +62,16 @@ module wfs_field_group
   logic         bist_ce    [2];
   logic         bist_we    [2];
   logic [7:0]   bist_addr  [2];
+  logic         bist_select;
+
+  // Group's own copy of the BIST select
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_select <= 1'b0;
+    end else begin
+      bist_select <= bist_active;
+    end
+  end
 
   // The write data already carries the BIST background, so both inputs of
   // the wrapper's data multiplexer are the same bus.
@@ -72,7 +82,7 @@ module wfs_field_group
     .addr       (addr_even),
     .wdata      (wdata_even),
     .rdata      (rdata_even),
-    .bist_en    (bist_active),
+    .bist_en    (bist_select),
     .bist_ce    (bist_ce[0]),
     .bist_we    (bist_we[0]),
     .bist_addr  (bist_addr[0]),
@@ -86,7 +96,7 @@ module wfs_field_group
     .addr       (addr_odd),
     .wdata      (wdata_odd),
     .rdata      (rdata_odd),
-    .bist_en    (bist_active),
+    .bist_en    (bist_select),
     .bist_ce    (bist_ce[1]),
     .bist_we    (bist_we[1]),
     .bist_addr  (bist_addr[1]),

@@ -23,7 +23,9 @@ module wfs_mbist_ctrl (
 );
 
   // bist_start follows bist_active by LEAD_CYCLES, so that every macro
-  // multiplexer has switched to its engine before the first access.
+  // multiplexer has switched to its engine before the first access. The
+  // select reaches the wrappers through at most two register stages, and the
+  // first access comes two cycles after bist_start.
   localparam int LEAD_CYCLES = 4;
 
   typedef enum logic [2:0] {

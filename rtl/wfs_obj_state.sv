@@ -9,9 +9,10 @@ module wfs_obj_state
   input  logic         scan_en,
 
   // State updates from the decoder
+  input  logic         state_push_next,
   input  logic         state_push,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [255:0] obj_data,
+  input  logic [255:0] packet,
   // verilator lint_on UNUSEDSIGNAL
   output logic         state_ok_next,
 
@@ -109,6 +110,7 @@ module wfs_obj_state
   // only stops when both are full ahead of a scheduled read.
   update_t update_in;
   update_t stage1;
+  update_t stage1_view;
   update_t stage2;
   logic    full1;
   logic    full2;
@@ -127,8 +129,11 @@ module wfs_obj_state
   logic [5:0]   motion_addr;
   obj_entry_t   motion_wdata;
 
-  // Stage 1 loads a cleared update in reset, and stage 2 copies it.
-  assign update_in = rst ? '0 : '{direct: stopped, object: obj_data[244:240], payload: obj_data[175:0]};
+  // Stage 1 counts as full from the cycle after acceptance, while the update
+  // is still in the decoder's input register, and is taken from there in that
+  // cycle, so the input register costs the staging no cycle.
+  assign update_in   = '{direct: stopped, object: packet[244:240], payload: packet[175:0]};
+  assign stage1_view = state_push ? update_in : stage1;
 
   assign busy      = init_active || motion_ce || read_q;
   assign port_free = !busy;
@@ -136,7 +141,7 @@ module wfs_obj_state
   assign write1    = full1 && !full2 && port_free;
   assign move      = full1 && !write1 && (!full2 || write2);
   assign full2_d   = (full2 && !write2) || move;
-  assign full1_d   = (full1 && !write1 && !move) || state_push;
+  assign full1_d   = (full1 && !write1 && !move) || state_push_next;
 
   assign state_ok_next = !(read_d && full1_d && full2_d);
 
@@ -155,11 +160,19 @@ module wfs_obj_state
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1 <= update_in;
+    if (rst) begin
+      stage1 <= '0;
+    end else begin
+      stage1 <= update_in;
+    end
   end
 
   always_ff @(posedge stage2_clk) begin
-    stage2 <= stage1;
+    if (rst) begin
+      stage2 <= '0;
+    end else begin
+      stage2 <= stage1_view;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -180,7 +193,7 @@ module wfs_obj_state
     if (rst !== 1'b0) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
-      assert (!state_push || !full1 || write1 || move)
+      assert (!state_push_next || !full1 || write1 || move)
         else $error("state update staging overflow");
     end
   end
@@ -198,7 +211,7 @@ module wfs_obj_state
   logic [255:0] mem_wdata;
   logic [255:0] mem_rdata;
 
-  assign update_out = write2 ? stage2 : stage1;
+  assign update_out = write2 ? stage2 : stage1_view;
 
   // Stopped renderer: the update is the current state, at rest and audible.
   always_comb begin
@@ -245,6 +258,16 @@ module wfs_obj_state
   logic         bist_we;
   logic [5:0]   bist_addr;
   logic [255:0] bist_wdata;
+  logic         bist_select;
+
+  // Own copy of the BIST select for the wrapper's multiplexers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_select <= 1'b0;
+    end else begin
+      bist_select <= bist_active;
+    end
+  end
 
   wfs_ram_64x256 u_ram (
     .clk        (clk),
@@ -253,7 +276,7 @@ module wfs_obj_state
     .addr       (mem_addr),
     .wdata      (mem_wdata),
     .rdata      (mem_rdata),
-    .bist_en    (bist_active),
+    .bist_en    (bist_select),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),

@@ -72,18 +72,21 @@ module wfs_top
   logic        held;
 
   // Decoded packets
-  logic        audio_push;
-  logic        state_push;
-  logic        ctrl_valid;
-  logic        ctrl_run;
-  logic [4:0]  ctrl_phase;
-  logic [9:0]  ctrl_frame;
-  logic        audio_ok_next;
-  logic        state_ok_next;
-  logic        late_valid;
-  logic [3:0]  late_count;
-  logic [7:0]  late_total;
-  logic [7:0]  error_total;
+  logic [255:0] packet;
+  logic         audio_push_next;
+  logic         state_push_next;
+  logic         audio_push;
+  logic         state_push;
+  logic         ctrl_valid;
+  logic         ctrl_run;
+  logic [4:0]   ctrl_phase;
+  logic [9:0]   ctrl_frame;
+  logic         audio_ok_next;
+  logic         state_ok_next;
+  logic         late_valid;
+  logic [3:0]   late_count;
+  logic [7:0]   late_total;
+  logic [7:0]   error_total;
 
   // Initialisation and delay-line writes
   logic          init_active;
@@ -160,36 +163,39 @@ module wfs_top
   // ==========================================================================
 
   wfs_decoder u_decoder (
-    .clk            (clk),
-    .rst            (rst),
-    .rst_sync_n     (rst_sync_n),
-    .scan_en        (scan_en),
-    .obj_valid      (obj_valid),
-    .obj_ready      (obj_ready),
-    .obj_data       (obj_data),
-    .init_done_next (init_done_next),
-    .held           (held),
-    .block_next     (block_next),
-    .audio_ok_next  (audio_ok_next),
-    .state_ok_next  (state_ok_next),
-    .running        (running),
-    .stopped        (stopped),
-    .frm_start      (frm_start),
-    .cycle          (cycle),
-    .audio_push     (audio_push),
-    .state_push     (state_push),
-    .ctrl_valid     (ctrl_valid),
-    .ctrl_run       (ctrl_run),
-    .ctrl_phase     (ctrl_phase),
-    .ctrl_frame     (ctrl_frame),
-    .cfg_valid      (cfg_valid),
-    .cfg_table      (cfg_table),
-    .cfg_addr       (cfg_addr),
-    .cfg_data       (cfg_data),
-    .late_valid     (late_valid),
-    .late_count     (late_count),
-    .late_total     (late_total),
-    .error_total    (error_total)
+    .clk             (clk),
+    .rst             (rst),
+    .rst_sync_n      (rst_sync_n),
+    .scan_en         (scan_en),
+    .obj_valid       (obj_valid),
+    .obj_ready       (obj_ready),
+    .obj_data        (obj_data),
+    .packet          (packet),
+    .init_done_next  (init_done_next),
+    .held            (held),
+    .block_next      (block_next),
+    .audio_ok_next   (audio_ok_next),
+    .state_ok_next   (state_ok_next),
+    .running         (running),
+    .stopped         (stopped),
+    .frm_start       (frm_start),
+    .cycle           (cycle),
+    .audio_push_next (audio_push_next),
+    .state_push_next (state_push_next),
+    .audio_push      (audio_push),
+    .state_push      (state_push),
+    .ctrl_valid      (ctrl_valid),
+    .ctrl_run        (ctrl_run),
+    .ctrl_phase      (ctrl_phase),
+    .ctrl_frame      (ctrl_frame),
+    .cfg_valid       (cfg_valid),
+    .cfg_table       (cfg_table),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .late_valid      (late_valid),
+    .late_count      (late_count),
+    .late_total      (late_total),
+    .error_total     (error_total)
   );
 
   // ==========================================================================
@@ -197,27 +203,28 @@ module wfs_top
   // ==========================================================================
 
   wfs_dl_writer u_writer (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .audio_push     (audio_push),
-    .obj_data       (obj_data),
-    .frame          (frame),
-    .audio_ok_next  (audio_ok_next),
-    .late_valid     (late_valid),
-    .late_count     (late_count),
-    .init_active    (init_active),
-    .init_addr      (init_addr),
-    .init_done_next (init_done_next),
-    .group_busy     (group_busy),
-    .wr_go          (wr_go),
-    .wr_write       (wr_write),
-    .wr_group       (wr_group),
-    .wr_addr_even   (wr_addr_even),
-    .wr_addr_odd    (wr_addr_odd),
-    .wr_data_even   (wr_data_even),
-    .wr_data_odd    (wr_data_odd),
-    .rd_data        (rd_data)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .audio_push_next (audio_push_next),
+    .audio_push      (audio_push),
+    .packet          (packet),
+    .frame           (frame),
+    .audio_ok_next   (audio_ok_next),
+    .late_valid      (late_valid),
+    .late_count      (late_count),
+    .init_active     (init_active),
+    .init_addr       (init_addr),
+    .init_done_next  (init_done_next),
+    .group_busy      (group_busy),
+    .wr_go           (wr_go),
+    .wr_write        (wr_write),
+    .wr_group        (wr_group),
+    .wr_addr_even    (wr_addr_even),
+    .wr_addr_odd     (wr_addr_odd),
+    .wr_data_even    (wr_data_even),
+    .wr_data_odd     (wr_data_odd),
+    .rd_data         (rd_data)
   );
 
   // ==========================================================================
@@ -225,30 +232,31 @@ module wfs_top
   // ==========================================================================
 
   wfs_obj_state u_obj_state (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .state_push    (state_push),
-    .obj_data      (obj_data),
-    .state_ok_next (state_ok_next),
-    .running       (running),
-    .starting      (starting),
-    .stopped       (stopped),
-    .start_count   (start_count),
-    .cycle         (cycle),
-    .init_active   (init_active),
-    .init_addr     (init_addr),
-    .src_valid     (src_valid),
-    .src_obj       (src_obj),
-    .src_pos_x     (src_pos_x),
-    .src_pos_y     (src_pos_y),
-    .src_pos_z     (src_pos_z),
-    .src_gain      (src_gain),
-    .src_bulk      (src_bulk),
-    .bist_active   (bist_active),
-    .bist_start    (bist_start),
-    .bist_done     (top_bist_done[16]),
-    .bist_fail     (top_bist_fail[16])
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .state_push_next (state_push_next),
+    .state_push      (state_push),
+    .packet          (packet),
+    .state_ok_next   (state_ok_next),
+    .running         (running),
+    .starting        (starting),
+    .stopped         (stopped),
+    .start_count     (start_count),
+    .cycle           (cycle),
+    .init_active     (init_active),
+    .init_addr       (init_addr),
+    .src_valid       (src_valid),
+    .src_obj         (src_obj),
+    .src_pos_x       (src_pos_x),
+    .src_pos_y       (src_pos_y),
+    .src_pos_z       (src_pos_z),
+    .src_gain        (src_gain),
+    .src_bulk        (src_bulk),
+    .bist_active     (bist_active),
+    .bist_start      (bist_start),
+    .bist_done       (top_bist_done[16]),
+    .bist_fail       (top_bist_fail[16])
   );
 
   // ==========================================================================
