@@ -350,9 +350,11 @@ def case_workload():
 
     All 32 objects sit 39 to 46 m behind the wall, audible on every pair
     (no clamp, non-zero gain), with velocities above the slew clamp on every
-    axis, so every object moves at the slew limit. Full-scale uncorrelated
-    noise arrives for every object in every 8-frame cycle, each beat in frame
-    P-1, staggered four objects a frame. The first frame number is 7, so the
+    axis in either direction, so every object moves at the slew limit. An
+    object moving toward the wall is placed with the fraction of its nearest
+    delay at 1/2 or more, so that pair never reaches D = -1 in the run.
+    Full-scale uncorrelated noise arrives for every object in every 8-frame
+    cycle, each beat in frame P-1, staggered four objects a frame. The first frame number is 7, so the
     beats taken while STOPPED (positions 0 to 7) lie just behind it, frame 0
     carries one more beat per object to keep the streams gap-free, and from
     frame 2 on every window holds noise.
@@ -362,10 +364,12 @@ def case_workload():
     case.load_tables()
 
     for obj in range(OBJECTS):
-        place = far_place(rng)
         speed = [rng.randrange(300, 1500) for _ in range(3)]
-        velocity = [speed[0] * rng.choice((-1, 1)), -speed[1], speed[2] * rng.choice((-1, 1))]
+        velocity = [axis * rng.choice((-1, 1)) for axis in speed]
         gain = 0xC000 + rng.randrange(0x4000)
+        place = far_place(rng)
+        while velocity[1] > 0 and min(distances(case.model, place)) & 255 < 128:
+            place = far_place(rng)
         case.load(pack_state(obj, place, velocity, gain, case.bulk_for(place, "nearest")))
     for obj in range(OBJECTS):
         case.load(case.beat(obj, 0))
@@ -412,6 +416,14 @@ def case_review():
     R6: object 20 plays when a 0.5 m step toward the wall arrives in frame 3.
     It approaches the target by 1/16 sample per frame, and every pair's delay
     changes by at most 30/256 sample per frame.
+    Motion: objects 22 and 23 get a target step on every axis in frame 3,
+    22 toward negative and 23 toward positive coordinates, crossing zero in x
+    and z and reaching the target after two or three clamped steps. Object 24
+    moves below or at the clamp on each axis from the start, so it reaches
+    its target every frame. Object 26 starts just in front of the wall,
+    silent, and a step in frame 3 takes it behind the wall across y = 0.
+    Object 27 starts there too and steps away from the wall, so it stays
+    silent and its pairs are never clamped.
     Bulk change (object 25): a new bulk delay in frame 2 is held pending while
     the object plays (frames 3 to 5 keep the old one). Muting it in frame 5
     and restoring the gain in frame 6 applies the bulk in the update window
@@ -425,7 +437,7 @@ def case_review():
     configured, so it stays silent. Object 1 sits 0.2 m from the wall, where
     the driving factor saturates.
     """
-    case = Case("review", 2002, trace=(20,))
+    case = Case("review", 2002, trace=(20, 22, 23, 24, 26, 27))
     rng = case.random
     case.load_tables()
 
@@ -449,14 +461,20 @@ def case_review():
         14: (position(100, -1100, -100), 0x7fff, ("farthest", 1012)),
         15: (position(100, -1100, -100), 0x7fff, ("farthest", 1013)),
         20: (far_place(rng), 0xB000, ("nearest", 1)),
+        22: (position(0.05, -2000, 0.1), 0x9000, ("nearest", 0)),
+        23: (position(-0.05, -3000, -0.1), 0x9000, ("nearest", 0)),
+        24: (position(0.02, -1500, 0), 0xA000, ("nearest", 0)),
         25: (far_place(rng), 0xC000, ("nearest", 0)),
+        26: (position(3, 0.1, -3), 0x6000, ("nearest", 0)),
+        27: (position(-3, 0.1, 3), 0x6000, ("nearest", 0)),
         30: (far_place(rng), 0x8000, ("nearest", 0)),
     }
+    velocities = {24: [-255, 100, -256]}
     bulks = {}
     for obj, (place, gain, rule) in setup.items():
         bulks[obj] = case.bulk_for(place, *rule)
-        case.load(pack_state(obj, place, [0, 0, 0], gain, bulks[obj]))
-    streams = (1, 5, 10, 11, 20, 25)
+        case.load(pack_state(obj, place, velocities.get(obj, [0, 0, 0]), gain, bulks[obj]))
+    streams = (1, 5, 10, 11, 20, 22, 23, 24, 25, 26)
     for obj in streams + (14, 15):
         case.load(case.beat(obj, 0, fresh=True))
 
@@ -464,7 +482,7 @@ def case_review():
     for frame in range(8):
         number = case.number(frame)
         for i, obj in enumerate(streams):
-            case.send(frame, 200 + 500 * i, case.beat(obj, number + 1, fresh=True))
+            case.send(frame, 200 + 300 * i, case.beat(obj, number + 1, fresh=True))
         offset = 3500
 
         if frame == 1:
@@ -479,6 +497,11 @@ def case_review():
             stepped = [place[0], place[1] + 140 * SAMPLE, place[2]]
             case.send(3, offset, pack_state(20, stepped, [0, 0, 0], gain, bulks[20]))
             case.send(3, offset + 600, case.beat(30, number + 4, fresh=True))
+            steps = {22: (-845, -589, -818), 23: (845, 642, 818), 26: (0, -868, 0), 27: (0, 868, 0)}
+            for obj, step in steps.items():
+                place, gain, _ = setup[obj]
+                target = [axis + change for axis, change in zip(place, step)]
+                case.send(3, 5000 + 10 * obj, pack_state(obj, target, [0, 0, 0], gain, bulks[obj]))
             case.send(3, 9500, pack_control(1, 4, 4))
         if frame == 4:
             case.send(4, offset, case.beat(30, number + 9, fresh=True))
@@ -508,7 +531,12 @@ def case_review():
         raise ModelError("review: object 25 bulk and hold unexpected")
     if not all(bank.clamped > 0 for bank in banks):
         raise ModelError("review: clamped pairs missing")
-    check_slew(case, (20,))
+    state = case.model.objects
+    if state[22].position != state[22].target or state[23].position != state[23].target:
+        raise ModelError("review: objects 22 and 23 never reach their targets")
+    if any(26 not in bank.audible or 27 not in bank.audible for bank in banks):
+        raise ModelError("review: object 26 or 27 muted")
+    check_slew(case, (20, 22, 23, 24, 26, 27))
     return case
 
 

@@ -12,6 +12,8 @@ module wfs_tb;
   localparam int  POWER_ON_CYCLES = 32;
   localparam int  HOLD_LIMIT      = 200;
   localparam int  MBIST_POLLS     = 400;
+  localparam int  MBIST_SPREAD    = 130;
+  localparam int  DONE_SYNC_TCK   = 3;
   localparam int  TRANSFER_FIRST      = -4;
   localparam int  TRANSFER_MARGIN     = 4;
   localparam real TCK_PHASE_NS    = 7.3137;
@@ -185,6 +187,8 @@ module wfs_tb;
   endtask
 
   task automatic finish_bench();
+    $display("reset: initialisation length checked after %0d releases of rst_n", init_checks);
+    if (init_checks == 0) fail("obj_ready never rose, so the initialisation length was not checked");
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -211,6 +215,8 @@ module wfs_tb;
   int   reset_edges      = 0;
   int   release_edges    = 0;
   int   init_cycles      = INIT_LIMIT;
+  int   init_expected    = 0;
+  int   init_checks      = 0;
   bit   power_on_done    = 1'b0;
   bit   reset_reported   = 1'b0;
   bit   unknown_reported = 1'b0;
@@ -357,10 +363,15 @@ module wfs_tb;
       end else if (c == 0) begin
         segment_known <= 1'b1;
         segment_cycle <= 1;
-        if (release_edges != init_cycles) begin
-          $display("reset: obj_ready rose %0d cycles after rst_n was released", release_edges);
+
+        // obj_ready is sampled before each edge, so the one it rises after is counted too
+        init_expected = INIT_EDGES + 1 - ((test_mode === 1'b1) ? SYNC_STAGES : 0);
+        if (release_edges != init_expected) begin
+          fail($sformatf("obj_ready rose after edge %0d from the release of rst_n (test_mode %b), expected edge %0d",
+                         release_edges - 1, test_mode, init_expected - 1));
         end
         init_cycles = release_edges;
+        init_checks++;
       end
 
       // Timebase for the next cycle
@@ -495,6 +506,9 @@ module wfs_tb;
   // ==========================================================================
   // rst_n for the minimum length from now. The next segment is loaded while
   // the probe packet is on offer, so no packet of the old one can be taken.
+  // test_mode is static, so it takes test_mode_next only inside the reset.
+  logic test_mode_next = 1'b0;
+
   task automatic clk_reset(input int next_segment, output bit ok);
     realtime release_at;
     release_at    = $realtime + RST_CYCLES * period_ns;
@@ -504,7 +518,14 @@ module wfs_tb;
     ready_watch   = 1'b0;
     probe         = 1'b1;
     rst_n         = 1'b0;
+
+    // Both streams fall with rst_n, without waiting for an edge
+    #(0.1 * period_ns);
+    if (obj_ready !== 1'b0 || drv_valid !== 1'b0) begin
+      fail($sformatf("obj_ready %b drv_valid %b just after rst_n fell (test_mode %b)", obj_ready, drv_valid, test_mode));
+    end
     repeat (2) @(posedge clk);
+    test_mode = test_mode_next;
     ok = 1'b1;
     if (next_segment >= 0) open_segment(next_segment, ok);
     wait_until(release_at);
@@ -567,6 +588,8 @@ module wfs_tb;
   endfunction
 
   // Update-DR with bit 0 set; returns the clk edge count at the update
+  realtime update_time = 0.0;
+
   task automatic mbist_start(output longint update_edge);
     int exits_seen;
     exits_seen = u_tap.exit1_count;
@@ -576,6 +599,7 @@ module wfs_tb;
         wait (u_tap.exit1_count != exits_seen);
         wait_until(u_tap.exit1_time + 1.5 * TCK_PERIOD_NS);
         update_edge = edges;
+        update_time = $realtime;
       end
     join
   endtask
@@ -615,18 +639,93 @@ module wfs_tb;
 
   // One-bit reads of done, six tck cycles each. The update then loads the
   // captured fail bit into bit 0, which is zero while a passing run goes on.
-  task automatic mbist_wait_done(input longint update_edge, output longint run_cycles);
+  // The captures around the rise of done bound the run in clk cycles.
+  task automatic mbist_wait_done(input longint update_edge, output longint run_cycles,
+                                 output int not_done_at, output int done_at);
     logic [127:0] captured;
     int           polls;
-    polls = 0;
+    polls       = 0;
+    not_done_at = 0;
+    done_at     = 0;
     do begin
       u_tap.scan_dr(1, '0, captured);
       polls++;
+      if (captured[0] !== 1'b1) not_done_at = int'((u_tap.capture_time - update_time) / period_ns);
     end while (captured[0] !== 1'b1 && polls < MBIST_POLLS);
     run_cycles = edges - update_edge;
+    done_at    = int'((u_tap.capture_time - update_time) / period_ns);
     if (captured[0] !== 1'b1) begin
       fail($sformatf("MBIST not done after %0d reads", polls));
     end
+  endtask
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++) begin
+      random_state       = next_random(random_state);
+      word[32 * i +: 32] = random_state;
+    end
+    return word;
+  endfunction
+
+  // The initialisation clears the delay macros and the state macro, so
+  // nonzero words are written into each of them before a run, where a March
+  // element that failed to write would read them back. Row 0 of each group
+  // is written while stopped at frame 1023, and row 1 in the first frame of
+  // a run started at frame 7.
+  task automatic fill_memories();
+    int           group_order [8];
+    longint       at;
+    int           index;
+    int           waited;
+    logic [255:0] word;
+    u_source.clear_packets();
+    at    = cycle_now + 1;
+    index = 0;
+
+    // Odd groups first, because they are free in the first block of a frame
+    group_order = '{1, 3, 5, 7, 0, 2, 4, 6};
+
+    // Object states
+    for (int obj = 0; obj < 32; obj += 9) begin
+      word          = random_word();
+      word[255:176] = '0;
+      word[255:252] = TYPE_STATE;
+      word[244:240] = 5'(obj);
+      u_source.add_packet(at + index, at + index + 100, word);
+      index++;
+    end
+
+    // One beat per group in row 0, then a start, then one per group in row 1
+    for (int row = 0; row < 2; row++) begin
+      if (row == 1) begin
+        word          = '0;
+        word[255:252] = TYPE_CONTROL;
+        word[248]     = 1'b1;
+        word[233:224] = 10'd7;
+        u_source.add_packet(at + index, at + index + 200, word);
+        index++;
+      end
+      for (int i = 0; i < 8; i++) begin
+        word          = random_word() | {64'h0, {8{24'h000001}}};
+        word[255:192] = '0;
+        word[255:252] = TYPE_AUDIO;
+        word[244:240] = 5'(4 * group_order[i] + i % 4);
+        word[233:224] = 10'(8 * row);
+        u_source.add_packet(at + index, at + index + 2000, word);
+        index++;
+      end
+    end
+
+    source_enable = 1'b1;
+    waited        = 0;
+    while (!u_source.done() && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_source.done()) fail("packets that fill the memories were not taken");
+    repeat (2500) @(posedge clk);
+    source_enable = 1'b0;
   endtask
 
   function automatic void check_result(input logic [127:0] status, input logic [32:0] expected_map);
@@ -755,9 +854,11 @@ module wfs_tb;
   // ==========================================================================
   // Reset tests
   // ==========================================================================
-  // rst_n alone in mid-traffic, during a bypass scan that must not notice it
+  // rst_n alone in mid-traffic, during a bypass scan that must not notice it.
+  // The last segment runs with the reset synchroniser bypassed.
   task automatic run_reset_clk();
     bit           ok;
+    int           waited;
     logic [3:0]   ir;
     logic [127:0] captured;
     find_segments();
@@ -779,6 +880,7 @@ module wfs_tb;
       wait_for_beat(u_sink.frames / 2, BEATS / 2, ok);
       if (!ok) break;
       u_sink.summary();
+      test_mode_next = (k + 1 == segments - 1);
       fork
         u_tap.bypass_stream(64);
         begin
@@ -795,6 +897,20 @@ module wfs_tb;
       if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read %h after rst_n", captured[31:0]));
       u_tap.scan_ir(IR_BYPASS, ir);
     end
+    if (!ok) return;
+
+    // Test-mode reset with a beat on offer, then back through the synchroniser
+    if (test_mode !== 1'b1) fail("the last reset_clk segment did not run in test mode");
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+      waited++;
+    end while (drv_valid !== 1'b1 && waited < 2 * FRAME_LONG);
+    if (drv_valid !== 1'b1) fail("no driver beat on offer for the test-mode reset");
+    test_mode_next = 1'b0;
+    clk_reset(-1, ok);
+    wait_cycle_zero(ok);
   endtask
 
   // trst_n alone in mid-traffic, while the TAP shifts; rendering must not notice it
@@ -1119,6 +1235,11 @@ module wfs_tb;
     longint       first_run;
     longint       second_run;
     int           polls;
+    int           not_done_at [2];
+    int           done_at [2];
+    int           busy_bound;
+    int           done_bound;
+    int           latest_done;
     expected_map = '0;
     if (test_name == "mbist_fault") begin
       if (fault_text == "" || fault_bit < 0 || fault_bit >= MACROS) begin
@@ -1132,6 +1253,7 @@ module wfs_tb;
     end
     power_on(-1, ok);
     wait_cycle_zero(ok);
+    fill_memories();
     u_tap.scan_ir(IR_MBIST, ir);
     if (ir !== IR_CAPTURE) fail($sformatf("IR captured %b", ir));
     u_tap.scan_dr(MBIST_BITS, '0, status);
@@ -1142,7 +1264,7 @@ module wfs_tb;
     expect_hold();
     u_tap.idle(8);
     if (test_name == "mbist") begin
-      mbist_wait_done(update_edge, first_run);
+      mbist_wait_done(update_edge, first_run, not_done_at[0], done_at[0]);
     end
     mbist_wait(status, polls);
     check_result(status, expected_map);
@@ -1163,12 +1285,27 @@ module wfs_tb;
       end else begin
         $display("mbist: run too short to place a start inside it, that check skipped");
       end
-      mbist_wait_done(update_edge, second_run);
+      mbist_wait_done(update_edge, second_run, not_done_at[1], done_at[1]);
       mbist_wait(status, polls);
       check_result(status, '0);
       if (second_run > first_run + 600 || second_run < first_run - 600) begin
         fail($sformatf("second run took %0d cycles against %0d, so a start while busy was not ignored",
                        second_run, first_run));
+      end
+
+      // Run length within 5% of the nominal, from the captures either side
+      // of done in both runs. Done reaches the register through the tck
+      // synchroniser, which adds up to DONE_SYNC_TCK tck cycles.
+      busy_bound  = (not_done_at[0] > not_done_at[1]) ? not_done_at[0] : not_done_at[1];
+      done_bound  = (done_at[0] < done_at[1]) ? done_at[0] : done_at[1];
+      latest_done = MBIST_CYCLES + MBIST_SPREAD + int'(DONE_SYNC_TCK * TCK_PERIOD_NS / period_ns);
+      $display("mbist: done rose between %0d and %0d clk cycles after the update", busy_bound, done_bound);
+      if (busy_bound >= done_bound) begin
+        fail($sformatf("the two runs differ in length: busy at %0d in one, done at %0d in the other", busy_bound, done_bound));
+      end
+      if (done_bound < MBIST_CYCLES - MBIST_SPREAD || busy_bound > latest_done) begin
+        fail($sformatf("MBIST run done between %0d and %0d cycles, expected %0d to %0d",
+                       busy_bound, done_bound, MBIST_CYCLES - MBIST_SPREAD, latest_done));
       end
     end
 

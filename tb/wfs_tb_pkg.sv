@@ -20,6 +20,8 @@ package wfs_tb_pkg;
   // Resets and TAP
   // ==========================================================================
   localparam int          RST_CYCLES    = 16;
+  localparam int          INIT_EDGES    = 260;
+  localparam int          SYNC_STAGES   = 2;
   localparam real         TCK_PERIOD_NS = 40.0;
   localparam logic [31:0] IDCODE        = 32'h1574_6001;
   localparam logic [3:0]  IR_CAPTURE    = 4'b0001;
@@ -28,11 +30,13 @@ package wfs_tb_pkg;
   localparam logic [3:0]  IR_BYPASS     = 4'b1111;
   localparam int          MBIST_BITS    = 36;
   localparam int          MACROS        = 33;
+  localparam int          MBIST_CYCLES  = 2600;
 
   // ==========================================================================
   // Packet and header fields
   // ==========================================================================
   localparam logic [3:0] TYPE_AUDIO   = 4'd0;
+  localparam logic [3:0] TYPE_STATE   = 4'd1;
   localparam logic [3:0] TYPE_CONTROL = 4'd4;
 
   // Header bits [221:214] hold the dropped-frame count, checked by rule

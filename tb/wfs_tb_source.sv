@@ -120,6 +120,29 @@ module wfs_tb_source
   endtask
 
   // ==========================================================================
+  // Packets from the testbench itself
+  // ==========================================================================
+  function automatic void clear_packets();
+    count             = 0;
+    next_packet       = 0;
+    last_deadline     = 0;
+    deadline_reported = 1'b0;
+    stim[0]           = '0;
+    loaded            = 1'b1;
+  endfunction
+
+  function automatic void add_packet(input longint earliest, input longint deadline, input logic [255:0] data);
+    if (count >= STIM_MAX || (count > 0 && earliest < earliest_of(count - 1))) begin
+      fail($sformatf("packet %0d cannot be added at cycle %0d", count, earliest));
+      return;
+    end
+    stim[count + 1] = {32'(earliest), 32'(deadline), data};
+    count++;
+    stim[0] = 320'(count);
+    if (deadline > last_deadline) last_deadline = deadline;
+  endfunction
+
+  // ==========================================================================
   // Offer, acceptance and deadlines
   // ==========================================================================
   always @(posedge clk) begin

@@ -38,6 +38,7 @@ module wfs_tb_tap
   realtime     last_fall;
   realtime     exit1_time;
   int          exit1_count;
+  realtime     capture_time;
   int          errors;
   logic [31:0] random_state;
 
@@ -51,6 +52,7 @@ module wfs_tb_tap
     last_fall        = 0.0;
     exit1_time       = 0.0;
     exit1_count      = 0;
+    capture_time     = 0.0;
     errors           = 0;
     random_state     = 32'h7A9D_0C31;
   end
@@ -89,6 +91,9 @@ module wfs_tb_tap
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state(state, tms);
+      if (state == CAPTURE_DR) begin
+        capture_time = $realtime;
+      end
       if (next_state(state, tms) == EXIT1_DR) begin
         exit1_time = $realtime;
         exit1_count++;
