@@ -79,10 +79,10 @@ SIGNOFF_JOBS ?= 4
 .PHONY: bench-part bench-top mutants-top early-part early-top
 
 bench-part:
-	$(SIGNOFF) run signoff/wfs_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_part
+	$(SIGNOFF) run signoff/wfs_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/bench_part
 
 bench-top:
-	$(SIGNOFF) run signoff/wfs_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_top
+	$(SIGNOFF) run signoff/wfs_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/bench_top
 
 mutants-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
