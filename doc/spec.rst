@@ -719,7 +719,8 @@ When the reset releases, the initialisation clears the object state macro, the
 pending flags and all 16 delay-line macros, one address of every macro a cycle
 for 256 cycles. With the synchroniser and the reset pipeline, ``obj_ready``
 first rises after the 260th rising edge of ``clk`` that follows the release of
-``rst_n``. The driver and coefficient tables
+``rst_n``. With ``test_mode`` high the synchroniser is bypassed, and
+``obj_ready`` first rises after the 258th edge. The driver and coefficient tables
 are not cleared, because the host loads them, and every object starts muted.
 
 11.2 Reset of ``tck``
