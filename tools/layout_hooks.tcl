@@ -1,0 +1,25 @@
+# ============================================================================
+# layout_hooks.tcl : laypnr's own commands for the layout stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# aims its slew at the libraries' limit unless -max_slew is given.
+proc clock_tree_limits {slew skew} {
+    return [list -max_slew $slew -max_skew $skew]
+}
+
+# Evens out a standing tree after clock pins were added to it by hand.
+proc even_clock_tree {skew} {
+    repair_clock_tree -max_skew $skew
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Opens, dead ends and rings in the wiring, by metal alone
+proc wiring_faults {} {
+    return [check_wiring]
+}
