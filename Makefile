@@ -53,11 +53,16 @@ PART_ENV = $(COMMON_ENV) DESIGN=wfs_part LEVEL_DIR=$(PART) SDC=constraints/wfs_p
 TOP_ENV = $(COMMON_ENV) DESIGN=wfs_top LEVEL_DIR=$(TOP) SDC=constraints/wfs_top.sdc \
           RTL_FILES="$(TOP_RTL)" BLACKBOXES=wfs_part KEEP_MODULES=wfs_field_group MAX_SIGNAL_LAYER=M7 \
           MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_slow.lib" \
+          MACRO_LIBS_TT="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_typical.lib" \
+          MACRO_LIBS_FF="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_fast.lib" \
           MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef"
 
-# The top's stages also follow the partition's views.
+# The top's stages also follow the partition's views, and its layout holds
+# the partition's own.
 PART_ENV_DEPS :=
 TOP_ENV_DEPS   = $(PART_VIEWS)
+PART_BLOCK_GDS :=
+TOP_BLOCK_GDS  := $(PART)/final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -114,6 +119,23 @@ $(call stage,$(1),$(2),global_place,7_global,$(1)/6_power.odb)
 $(call stage,$(1),$(2),stitch,8_stitch,$(1)/7_global.odb)
 $(call stage,$(1),$(2),repair,9_repair,$(1)/8_stitch.odb)
 $(call stage,$(1),$(2),detail_place,place,$(1)/9_repair.odb)
+$(call stage,$(1),$(2),clock_tree,10_cts,$(1)/place.odb)
+$(call stage,$(1),$(2),global_route,11_groute,$(1)/10_cts.odb $(1)/clock_cts.rpt)
+$(call stage,$(1),$(2),detail_route,12_route,$(1)/11_groute.odb)
+$(call stage,$(1),$(2),final,final,$(1)/12_route.odb)
+
+$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb
+	@test -f $$@
+
+# Clock tree figures, which stop the flow where slew or skew miss
+$(1)/clock_cts.rpt: $(1)/10_cts.odb flow/clock_report.tcl $$(FLOW_FILES)
+	$$($(2)) CLOCK_STAGE=10_cts $$(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(1)/logs/clock_cts.log
+
+$(1)/clock_final.rpt: $(1)/final.odb $(1)/final.spef flow/clock_report.tcl $$(FLOW_FILES)
+	$$($(2)) CLOCK_STAGE=final $$(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(1)/logs/clock_final.log
+
+$(1)/final.gds: $(1)/final.def flow/stream.py $$($(2)_DEPS) $$($(2:_ENV=)_BLOCK_GDS)
+	$$($(2)) $$(LAYOUT_PYTHON) flow/stream.py $(1)/final.def $$@ $$($(2:_ENV=)_BLOCK_GDS) 2>&1 | tee $(1)/logs/stream.log
 endef
 
 $(eval $(call level_stages,$(PART),PART_ENV))
@@ -124,8 +146,8 @@ $(eval $(call level_stages,$(TOP),TOP_ENV))
 # ----------------------------------------------------------------------------
 # One run for each corner, since a run with several corners gives every view
 # the slow corner's clock-to-output times.
-$(PART)/views.stamp: FORCE $(PART)/place.odb
-	$(call stamp,$(PART)/place.odb flow/views.tcl $(FLOW_FILES) constraints/wfs_part.sdc,$(PART_ENV))
+$(PART)/views.stamp: FORCE $(PART)/final.odb $(PART)/final.spef
+	$(call stamp,$(PART)/final.odb $(PART)/final.spef flow/views.tcl $(FLOW_FILES) constraints/wfs_part.sdc,$(PART_ENV))
 
 $(PART_VIEWS) &: $(PART)/views.stamp
 	$(PART_ENV) CORNER=SS $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_slow.log
@@ -144,17 +166,24 @@ $(TOP)/place.png: $(TOP)/place.odb flow/picture.py
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: part-synth part-floorplan part-global part-place part-views top-synth top-floorplan top-global top-place place clean FORCE
+.PHONY: part-synth part-floorplan part-global part-place part-cts part-route part-final part-views
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-final place clean FORCE
 
 part-synth:     $(PART)/synth.v
 part-floorplan: $(PART)/6_power.odb
 part-global:    $(PART)/7_global.odb
 part-place:     $(PART)/place.odb $(PART)/place.png
+part-cts:       $(PART)/10_cts.odb $(PART)/clock_cts.rpt
+part-route:     $(PART)/12_route.odb
+part-final:     $(PART)/final.odb $(PART)/final.gds $(PART)/clock_final.rpt $(PART_VIEWS)
 part-views:     $(PART_VIEWS)
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/6_power.odb
 top-global:     $(TOP)/7_global.odb
 top-place:      $(TOP)/place.odb $(TOP)/place.png
+top-cts:        $(TOP)/10_cts.odb $(TOP)/clock_cts.rpt
+top-route:      $(TOP)/12_route.odb
+top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/clock_final.rpt
 place:          part-place top-place
 
 clean:

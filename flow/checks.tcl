@@ -98,10 +98,10 @@ proc check_supplies {with_grid} {
 # Timing summary
 # ----------------------------------------------------------------------------
 proc report_modes {stage} {
-    foreach mode $::modes {
-        set wns  [worst_slack -max -scene $mode]
-        set tns  [total_negative_slack -max -scene $mode]
-        set hold [worst_slack -min -scene $mode]
-        puts [format "timing %-7s %-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $stage $mode $wns $tns $hold]
+    foreach scene $::scenes {
+        set wns  [worst_slack -max -scene $scene]
+        set tns  [total_negative_slack -max -scene $scene]
+        set hold [worst_slack -min -scene $scene]
+        puts [format "timing %-7s %-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $stage $scene $wns $tns $hold]
     }
 }

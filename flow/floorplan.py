@@ -23,6 +23,12 @@ ALIGN_CHANNEL = 20.0         # row-alignment logic between a group's macros
 STATE_MARGIN = 4.0           # around the state macro
 MACRO_HALO = 2.16            # logic kept off each macro edge
 
+# The memories' pins lie on M4 at 12 nm above a multiple of 48 nm, as the M4
+# tracks do, and the router reaches a pin only on a track. A memory's origin
+# is therefore on a grid of both the rows and the M4 and M5 track pitches.
+MACRO_Y_GRID = 2.160         # rows of 0.27 and M4 tracks of 0.048
+MACRO_X_GRID = 0.432         # sites of 0.054 and M5 tracks of 0.048
+
 # ----------------------------------------------------------------------------
 # Macro roles
 # ----------------------------------------------------------------------------
@@ -173,15 +179,15 @@ def plan_partition(netlist):
     driver = pick(tables, ("drv", "driver")) or (tables[0] if tables else None)
     coefficient = pick([t for t in tables if t != driver], ("coef",)) or next(
         (t for t in tables if t != driver), None)
-    table_y = on_rows(y1 - table_height, y0, ROW_HEIGHT)
+    table_y = on_rows(y1 - table_height, 0, MACRO_Y_GRID)
     if driver:
         places.append((driver, TABLE_MACRO, x0, table_y, "MY"))
     if coefficient:
-        places.append((coefficient, TABLE_MACRO, on_rows(x1 - table_width, x0, SITE_WIDTH), table_y, "R0"))
+        places.append((coefficient, TABLE_MACRO, on_rows(x1 - table_width, 0, MACRO_X_GRID), table_y, "R0"))
     bank_top = table_y - 2 * MACRO_HALO
     for index, bank in enumerate(banks):
         bank_y = bank_top - (index + 1) * bank_height - index * 2 * MACRO_HALO
-        places.append((bank, ACCUM_MACRO, x0, on_rows(bank_y, y0, ROW_HEIGHT), "MY"))
+        places.append((bank, ACCUM_MACRO, x0, on_rows(bank_y, 0, MACRO_Y_GRID), "MY"))
 
     window_top = table_y - 2 * MACRO_HALO
     pins = [

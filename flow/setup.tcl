@@ -8,21 +8,48 @@ set platform  $::env(PLATFORM_DIR)
 
 set_thread_count $::env(NUM_THREADS)
 
+# The layout tool's own commands come from its hooks. A stage leaves out a
+# step whose hook is missing.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Layout works at the slow corner; the partition's views are also written
-# at the typical and fast ones.
+# Layout works at the slow corner, and from the clock tree on at the fast one
+# too (stage_corners). The partition's views are written one corner a run.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set liberty_files {}
-foreach vt $::env(VT_FLAVOURS) {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]
-    }
+if {![info exists stage_corners]} {
+    set stage_corners [list $corner]
 }
-lappend liberty_files {*}$::env(MACRO_LIBS)
-foreach file $liberty_files {
-    read_liberty $file
+
+# The kit holds two releases of some fast views; these are the ones that
+# sign-off reads.
+set liberty_dates {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
+set liberty_by_corner {}
+foreach stage_corner $stage_corners {
+    set files {}
+    foreach vt $::env(VT_FLAVOURS) {
+        dict for {group date} $liberty_dates {
+            lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${stage_corner}_nldm_${date}.lib*]
+        }
+    }
+    # A hardened block brings a view for each corner, the kit's memories one
+    # for all.
+    if {[info exists ::env(MACRO_LIBS_$stage_corner)]} {
+        lappend files {*}$::env(MACRO_LIBS_$stage_corner)
+    } else {
+        lappend files {*}$::env(MACRO_LIBS)
+    }
+    dict set liberty_by_corner $stage_corner $files
+}
+set liberty_read {}
+foreach file [concat {*}[dict values $liberty_by_corner]] {
+    if {$file ni $liberty_read} {
+        read_liberty $file
+        lappend liberty_read $file
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -51,19 +78,44 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-# Any warning while the constraints are read (a name that matches nothing
-# among them) stops the stage.
+# Each mode is timed at every corner of the stage. The scene of the first
+# corner carries the mode's own name.
 set modes {func shift mbist}
+set scenes {}
 foreach mode $modes {
-    set ::mode $mode
-    with_output_to_variable sdc_log { read_sdc -mode $mode $::env(SDC) }
-    puts -nonewline $sdc_log
-    if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_log line]} {
-        error "constraints of mode $mode: $line"
+    set_mode $mode
+    foreach stage_corner $stage_corners {
+        set scene $mode
+        if {$stage_corner ne [lindex $stage_corners 0]} {
+            append scene _[dict get {SS slow TT typical FF fast} $stage_corner]
+        }
+        define_scene $scene -mode $mode -liberty [dict get $liberty_by_corner $stage_corner]
+        lappend scenes $scene
     }
-    define_scene $mode -mode $mode -liberty $liberty_files
 }
-set_mode func
+
+# Any warning while the constraints are read (a name that matches nothing
+# among them) stops the stage. Two are no faults of the constraints: that a
+# mode has several scenes, and the fast library's arcs that its cells lack,
+# which the first timing update after the tree prints. Once the tree is built
+# the constraints are read again, since the port budgets then count from its
+# mean arrival.
+proc read_modes {} {
+    foreach mode $::modes {
+        set ::mode $mode
+        with_output_to_variable sdc_log { read_sdc -mode $mode $::env(SDC) }
+        puts -nonewline $sdc_log
+        if {[regexp -line {^(?!.*STA-(1556|1122)).*(WARNING|ERROR).*$} $sdc_log line]} {
+            error "constraints of mode $mode: $line"
+        }
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+read_modes
 
 source $::env(FLOW_DIR)/checks.tcl
 

@@ -3,12 +3,13 @@
 # ============================================================================
 
 # The views leave out the input drivers, which would count in every arc.
+# They are written from the routed design with its extracted parasitics.
 set ::for_views 1
-set stage_input place
+set ::clock_tree_built 1
+set stage_input final
 source $::env(FLOW_DIR)/setup.tcl
 
-set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER)
-estimate_parasitics -placement
+read_spef $level_dir/final.spef
 
 set role [dict get {SS slow TT typical FF fast} $corner]
 if {$role eq "slow"} {

@@ -6,7 +6,8 @@ design  = "designs/wfs_part.json"
 
 [files]
 synth = "build/wfs_part/synth.v"
-def   = "build/wfs_part/place.def"
+def   = "build/wfs_part/final.def"
+gds   = "build/wfs_part/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -71,3 +72,11 @@ input_ns   = [0.0, 5.0]
 output_ns  = [0.0, 5.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+# The partition's activity is that of u_part0 in the top's workload run. Its
+# supplies are fed over its M6 pins, where the top's M7 straps join them.
+[power]
+workload = "test=workload"

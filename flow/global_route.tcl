@@ -1,0 +1,62 @@
+# ============================================================================
+# global_route.tcl : global routes, repair on their parasitics
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input 10_cts
+set stage_corners {SS FF}
+source $::env(FLOW_DIR)/setup.tcl
+
+set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M5-$::env(MAX_SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.25
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+# Without -allow_congestion the router stops on overflow, so no design with
+# overflow reaches detailed routing.
+global_route -congestion_report_file $level_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_modes groute
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+check_supplies 1
+
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $level_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_modes repair
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's LEFs state no antenna rules, so the check can find nothing here.
+set antenna_faults [check_antennas]
+puts "antennas: $antenna_faults nets over the rules (the technology LEF has none)"
+if {$antenna_faults} {
+    error "$antenna_faults antenna faults"
+}
+
+# ----------------------------------------------------------------------------
+# Gate to detailed routing
+# ----------------------------------------------------------------------------
+# Detailed routing starts only with setup within 1% of the period and hold
+# met in every scene.
+set period [get_property [get_clocks clk] period]
+foreach scene $scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold  [worst_slack -min -scene $scene]
+    if {$setup < -0.01 * $period || $hold < 0} {
+        error [format "scene %s: setup %.1f ps, hold %.1f ps at global route" $scene $setup $hold]
+    }
+}
+
+save_stage 11_groute
