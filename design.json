@@ -81,7 +81,7 @@
       "+test=reset_xfer",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_fault +mem_fault=u_part2.u_coef_table +fault_bit=26"
+      "+test=mbist_fault +mem_fault=u_part0. +fault_bit=17 +fault_count=4"
     ],
     "timescale": "1ns/1ps"
   },

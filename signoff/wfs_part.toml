@@ -80,3 +80,16 @@ load_ff    = 4.0
 # supplies are fed over its M6 pins, where the top's M7 straps join them.
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["win_rsp_valid", "win_rsp_frac"]
+reason = "the window returns on a fixed 7-cycle schedule, so only the RTL assertion reads the response's valid and echoed fraction"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchroniser to bypass; the pin keeps its test interface the same as the top's"

@@ -25,6 +25,7 @@ module wfs_tb;
   string       case_root;
   string       fault_text;
   int          fault_bit;
+  int          fault_count;
   int          seed;
   real         period_ns;
   bit          options_read = 1'b0;
@@ -37,6 +38,7 @@ module wfs_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("mem_fault=%s", fault_text)) fault_text = "";
     if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = -1;
+    if (!$value$plusargs("fault_count=%d", fault_count)) fault_count = 1;
     random_state = next_random(32'(seed) * 32'h9E37_79B1 + 32'h1234_5679);
     options_read = 1'b1;
   endfunction
@@ -1242,12 +1244,15 @@ module wfs_tb;
     int           latest_done;
     expected_map = '0;
     if (test_name == "mbist_fault") begin
-      if (fault_text == "" || fault_bit < 0 || fault_bit >= MACROS) begin
-        fail("mbist_fault needs +mem_fault=<instance text> and +fault_bit=<macro 0 to 32>");
+      if (fault_text == "" || fault_bit < 0 || fault_count < 1 || fault_bit + fault_count > MACROS) begin
+        fail("mbist_fault needs +mem_fault=<instance text> and +fault_bit=<first macro>, +fault_count=<macros>");
         return;
       end
-      expected_map[fault_bit] = 1'b1;
-      $display("mbist: fault injected where the path holds %s, expected in macro %0d", fault_text, fault_bit);
+      for (int macro = fault_bit; macro < fault_bit + fault_count; macro++) begin
+        expected_map[macro] = 1'b1;
+      end
+      $display("mbist: fault injected where the path holds %s, expected in macros %0d to %0d", fault_text, fault_bit,
+               fault_bit + fault_count - 1);
     end else if (fault_text != "") begin
       fail("+mem_fault given to a run that expects MBIST to pass");
     end

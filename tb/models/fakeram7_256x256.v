@@ -45,6 +45,20 @@ module fakeram7_256x256 (
       name_length = name_length + 1;
     end
 
+    // A netlist escapes flattened names with a backslash, which the fault
+    // text never holds, so backslashes are dropped before matching.
+    j = 0;
+    for (i = 0; i < name_length; i = i + 1) begin
+      if (name_text[8*i +: 8] != 8'h5c) begin
+        name_text[8*j +: 8] = name_text[8*i +: 8];
+        j = j + 1;
+      end
+    end
+    for (i = j; i < name_length; i = i + 1) begin
+      name_text[8*i +: 8] = 8'd0;
+    end
+    name_length = j;
+
     // Text is right-aligned in both vectors, so a match at byte offset i
     // compares bytes i + j of the name with bytes j of the fault text.
     fault_mask   = {BITS{1'b0}};
