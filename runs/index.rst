@@ -65,12 +65,34 @@ that decided something follows the table.
      - not run
      - die 623.70 x 311.85 um, 49.6% used
      - be13052
+   * - R4
+     - wfs_part
+     - final, extracted
+     - +20.6
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (router)
+     - 3,497 cells, 58%
+     - 5f06910
+   * - R5
+     - wfs_part
+     - whole sign-off
+     - +21.2
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 3,497 cells, 57.6%
+     - 5f06910
 
 1 Records
 =========
 
-.. toctree::
+The records are listed below.
 
-   r01_first_synthesis
-   r02_first_placement
-   r03_bench_and_mutants
+- ``r01_first_synthesis.rst``: R1, cell counts against the estimates
+- ``r02_first_placement.rst``: R2, both levels placed
+- ``r03_bench_and_mutants.rst``: R3, bench figures and the first mutant draws
+- ``r04_partition_route.rst``: R4, partition clock tree and routing
+- ``r05_partition_signoff.rst``: R5, first whole sign-off of the partition
