@@ -2,9 +2,9 @@
 .. r04_partition_route.rst : partition clock tree, routing and GDS
 .. ============================================================================
 
-==================================
+===================================
 R4 Partition clock tree and routing
-==================================
+===================================
 
 The partition was taken from detailed placement through the clock tree,
 global routing, detailed routing, extraction, the GDS merge and the routed
