@@ -195,6 +195,7 @@ FORCE:
 # Checks
 # ----------------------------------------------------------------------------
 include mk/verify.mk
+include mk/netlist.mk
 
 .PHONY: ci
 

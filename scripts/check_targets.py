@@ -36,6 +36,7 @@ TOP_SIDES = [("obj_", "west"), ("drv_", "east"), ("clk", "north"), ("rst_n", "no
              ("tck", "south"), ("tms", "south"), ("tdi", "south"), ("tdo", "south"),
              ("trst_n", "south"), ("scan_", "south"), ("test_mode", "south")]
 MAX_CHANNEL = 12.0
+PLAIN_DENSITY = 0.10          # logic share below which a gap is plain
 
 failures = []
 
@@ -105,6 +106,14 @@ def read_def(path):
         if "SPECIALNETS" in text else ""))
     return {"die": die, "core": core, "components": components, "pins": pins, "nets": nets,
             "special_layers": special_layers}
+
+
+def is_logic(component, macros):
+    """A placed standard cell that is neither fill, decap nor tap."""
+    master = component["master"]
+    if macros.get(master, {}).get("class") != "CORE" or not component["xy"]:
+        return False
+    return not re.match(r"(FILLER|DECAP|TAPCELL)", master)
 
 
 def box(component, macros):
@@ -196,7 +205,7 @@ def next_link(net, sinks, driver_net, components, end, design):
     frontier = [net]
     hits = []
     visited = set()
-    for _ in range(16):
+    for _ in range(64):
         following = []
         for current in frontier:
             if current in visited:
@@ -255,6 +264,8 @@ def check_chains(design, level):
             inst, net = found
             if inst is not None:
                 length += 1
+                if inst.startswith(OFF_CHAIN):
+                    broken.append(f"chain {index} holds {inst}, which must stay off the chains")
         lengths.append(length)
     report(not broken, "chains", f"{CHAIN_COUNT[level]} chains, lengths {lengths}"
            + (f" ({broken[0]})" if broken else ""))
@@ -287,8 +298,7 @@ def check_part(design, macros, synth, makefile):
         report(abs(start - PART_UTILISATION) <= UTILISATION_TOLERANCE, "start utilisation",
                f"{start:.1%} of the core from the synthesized netlist, target {PART_UTILISATION:.0%}")
     placed = sum((b[2] - b[0]) * (b[3] - b[1]) for n, c in design["components"].items()
-                 if macros.get(c["master"], {}).get("class") == "CORE" and c["xy"]
-                 for b in [box(c, macros)]) + macro_area
+                 if is_logic(c, macros) for b in [box(c, macros)]) + macro_area
     report(placed / core_area <= PLACED_UTILISATION_MAX, "placed utilisation",
            f"{placed / core_area:.1%} of the core, at most {PLACED_UTILISATION_MAX:.0%}")
 
@@ -321,30 +331,48 @@ def check_top(design, macros):
     check_pins(design, wanted)
     blocks = check_keepouts(design, macros)
 
-    # Delay macros face their group partner across the alignment channel.
+    # Each group's even and odd delay macros face each other across its channel.
     delay = {n: b for n, b in blocks.items() if design["components"][n]["master"] == "fakeram7_256x256"}
+    groups = {}
+    for name in delay:
+        match = re.search(r"g_group\[(\d+)\].*u_ram_(even|odd)", name)
+        if match:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
     wrong = []
-    for name, (x0, y0, x1, y1) in delay.items():
-        partner = min((other for other in delay if other != name),
-                      key=lambda other: abs(delay[other][1] - y0) + abs(delay[other][0] - x0))
-        toward = "east" if delay[partner][0] > x0 else "west"
-        if pin_edge(design["components"][name]["orient"]) != toward:
-            wrong.append(name)
-    report(len(delay) == 16 and not wrong, "macro orientation",
-           f"{len(delay)} delay macros facing their partner" + (f", wrong: {wrong[:3]}" if wrong else ""))
+    for group, pair in sorted(groups.items()):
+        if set(pair) != {"even", "odd"}:
+            wrong.append(f"group {group} incomplete")
+            continue
+        even, odd = delay[pair["even"]], delay[pair["odd"]]
+        toward_odd = "east" if odd[0] > even[0] else "west"
+        toward_even = "west" if toward_odd == "east" else "east"
+        if pin_edge(design["components"][pair["even"]]["orient"]) != toward_odd or \
+           pin_edge(design["components"][pair["odd"]]["orient"]) != toward_even:
+            wrong.append(f"group {group}")
+    report(len(groups) == 8 and not wrong, "macro orientation",
+           f"{len(groups)} groups with even and odd macros facing each other" + (f", wrong: {wrong}" if wrong else ""))
 
-    # Plain channels between neighbouring blocks in one row band.
+    # A gap between neighbouring blocks in one row band is a plain channel
+    # when it holds almost no logic; plain channels stay narrow.
+    logic = [box(c, macros) for c in design["components"].values() if is_logic(c, macros)]
     wide = []
     for name, (x0, y0, x1, y1) in blocks.items():
         right = [b for other, b in blocks.items() if other != name and b[0] >= x1
                  and min(y1, b[3]) - max(y0, b[1]) > 0]
-        if right:
-            gap = min(b[0] for b in right) - x1
-            if gap > MAX_CHANNEL and not any(
-                    design["components"][n]["master"] == "fakeram7_256x256" for n in (name,)):
-                wide.append((name, round(gap, 2)))
-    report(not wide, "channels", f"widest plain gap beside a macro at most {MAX_CHANNEL} um"
-           + (f", over: {wide[:3]}" if wide else ""))
+        if not right:
+            continue
+        neighbour = min(right, key=lambda b: b[0])
+        gap = neighbour[0] - x1
+        low, high = max(y0, neighbour[1]), min(y1, neighbour[3])
+        if gap <= MAX_CHANNEL or high <= low:
+            continue
+        area = sum(max(0.0, min(c[2], neighbour[0]) - max(c[0], x1)) * max(0.0, min(c[3], high) - max(c[1], low))
+                   for c in logic)
+        density = area / (gap * (high - low))
+        if density < PLAIN_DENSITY:
+            wide.append((name, round(gap, 2), f"{density:.0%}"))
+    report(not wide, "channels", f"gaps wider than {MAX_CHANNEL} um hold logic"
+           + (f", plain and wide: {wide[:3]}" if wide else ""))
 
 
 # ----------------------------------------------------------------------------
