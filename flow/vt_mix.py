@@ -30,9 +30,13 @@ def main(path):
         share = counts[flavour] / total if total else 0.0
         print(f"{flavour:<8}{counts[flavour]:>10}{share:>9.1%}")
     print(f"{'total':<8}{total:>10}")
-    slvt = counts["SLVT"] / total if total else 0.0
+    if not total:
+        print("no standard cells found")
+        return 1
+    slvt = counts["SLVT"] / total
     print(f"SLVT share {slvt:.1%} against the limit of {SLVT_LIMIT:.0%}: {'met' if slvt <= SLVT_LIMIT else 'MISSED'}")
+    return 0 if slvt <= SLVT_LIMIT else 1
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    sys.exit(main(sys.argv[1]))

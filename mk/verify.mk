@@ -92,3 +92,27 @@ early-part: build/wfs_part/place.def
 
 early-top: build/wfs_top/place.def
 	$(SIGNOFF) run signoff/wfs_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_top
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of both levels and the project's own checks
+# ----------------------------------------------------------------------------
+# Run with make -k, so that every check runs and each miss shows.
+.PHONY: signoff signoff-part signoff-top own-checks vt-mix-final targets-final
+
+signoff-part: part-final
+	$(SIGNOFF) run signoff/wfs_part.toml -j 8
+
+signoff-top: top-final signoff-part
+	$(SIGNOFF) run signoff/wfs_top.toml -j 8
+
+vt-mix-final: part-final top-final
+	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
+	$(PYTHON) flow/vt_mix.py build/wfs_top/final.v
+
+targets-final: part-final top-final
+	$(PYTHON) scripts/check_targets.py part build/wfs_part/final.def --synth build/wfs_part/synth.v
+	$(PYTHON) scripts/check_targets.py top build/wfs_top/final.def --lef build/wfs_part/wfs_part.lef
+
+own-checks: vt-mix-final targets-final netlist-checks
+
+signoff: signoff-part signoff-top own-checks
