@@ -26,7 +26,7 @@ from wfs_model import (
     DRIVERS, END_WINDOW, OBJECTS, PAIR_CYCLES, PART_DRIVERS, PATTERN_FRAMES,
     QUEUE_DEPTH, UPDATE_END, TAPS, TYPE_AUDIO, TYPE_COEF, TYPE_DRIVER,
     ModelError, Renderer, bits_of, pack_audio, pack_coef,
-    pack_control, pack_driver, pack_invalid, pack_state, pair_delay, pair_gain,
+    pack_control, pack_driver, pack_invalid, pack_state, pair_delay, pair_gain, sat24,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -71,6 +71,13 @@ def wall():
 
 def position(x, y, z):
     return [round(x * SAMPLE), round(y * SAMPLE), round(z * SAMPLE)]
+
+
+def behind(column, row, depth):
+    """A source depth samples behind a wall driver, a little off its axis."""
+    x = (column * WALL_SPACING - WALL_OFFSET) / 16 + 0.3
+    z = (row * WALL_SPACING - WALL_OFFSET) / 16 - 0.4
+    return position(x, -depth, z)
 
 
 def distances(model, place):
@@ -241,17 +248,17 @@ class Case:
     # Audio
     # -------------------------------------------------------------------------
 
-    def noise(self):
-        return self.random.randrange(-FULL_SCALE, FULL_SCALE)
+    def noise(self, scale=FULL_SCALE):
+        return self.random.randrange(-scale, scale)
 
-    def beat(self, obj, first, fresh=False, junk=0):
+    def beat(self, obj, first, fresh=False, junk=0, scale=FULL_SCALE):
         """Beat of one object. Samples stay the same at a position unless fresh."""
         store = self.samples[obj]
         samples = []
         for k in range(8):
             where = (first + k) & 1023
             if fresh or where not in store:
-                store[where] = self.noise()
+                store[where] = self.noise(scale)
             samples.append(store[where])
         return pack_audio(obj, first, samples, junk)
 
@@ -268,8 +275,10 @@ class Case:
         for phi in range(256):
             self.load(pack_coef(0, phi, lagrange(phi), broadcast=True))
 
-    def bulk_for(self, place, rule, value=0):
+    def bulk_for(self, place, rule, value=0, part=None):
         r8 = distances(self.model, place)
+        if part is not None:
+            r8 = r8[part * PART_DRIVERS:(part + 1) * PART_DRIVERS]
         if rule == "nearest":
             return (min(r8) >> 8) - value
         return (max(r8) >> 8) - value
@@ -322,6 +331,21 @@ def far_place(rng, spread=16):
     """A source 39 to 46 m behind the wall, whose pairs span D = 0 to 7."""
     distance = rng.uniform(11000, 13000)
     return position(rng.uniform(-spread, spread), -distance, rng.uniform(-spread, spread))
+
+
+def partition_pairs(case, objects, part=0):
+    """Squared distance, r8, D, clamp, f, a and G of each pair in one partition."""
+    pairs = []
+    for obj in objects:
+        state = case.model.objects[obj]
+        source = state.source()
+        for entry in case.model.drivers[part]:
+            delay, _, clamped, factor, r8 = pair_delay(source, state.bulk, entry)
+            square = sum((axis - place) ** 2 for axis, place in zip(entry[:3], source))
+            product = (state.geff() * entry[3]) >> 15
+            gain = pair_gain(state.geff(), entry[3], factor, clamped)
+            pairs.append((square, r8, delay, clamped, factor, product, gain))
+    return pairs
 
 
 def check_slew(case, objects, moving=True, rewritten=()):
@@ -436,6 +460,12 @@ def case_review():
     must not align the timebase. Object 31 gets a beat but was never
     configured, so it stays silent. Object 1 sits 0.2 m from the wall, where
     the driving factor saturates.
+    Distance ladder: objects 2 to 4, 6 to 9, 12, 13 and 16 to 18 lie from 2.5
+    to about 28,000 samples from partition 0, with bulk delays taken from
+    their pairs there, so that every bit of r8 from 8 to 22 takes both values
+    and some audible pairs have s between 2^36 and 2^37. Object 17's farthest
+    pair in partition 0 is at D = 1,013 and object 18's nearest at D = -2,
+    so both clamp. Their beats come at half scale in zone B.
     """
     case = Case("review", 2002, trace=(20, 22, 23, 24, 26, 27))
     rng = case.random
@@ -469,6 +499,23 @@ def case_review():
         27: (position(-3, 0.1, 3), 0x6000, ("nearest", 0)),
         30: (far_place(rng), 0x8000, ("nearest", 0)),
     }
+
+    # distance ladder, bulk delays taken from partition 0
+    ladder = {
+        2:  (behind(12, 3, 2.5), 0x2000, ("nearest", 0, 0)),
+        3:  (behind(20, 5, 9), 0x2800, ("nearest", 0, 0)),
+        4:  (behind(6, 6, 40), 0x3000, ("nearest", 0, 0)),
+        6:  (behind(26, 2, 130), 0x4000, ("nearest", 0, 0)),
+        7:  (position(-60, -600, -200), 0x5000, ("nearest", 0, 0)),
+        8:  (position(100, -1500, -190), 0x6000, ("nearest", 0, 0)),
+        9:  (position(-400, -3000, 300), 0x7000, ("nearest", 0, 0)),
+        12: (position(1500, -6000, -900), 0x8000, ("nearest", 0, 0)),
+        13: (position(-9000, -14000, -3000), 0xA000, ("nearest", 0, 0)),
+        16: (position(8000, -16000, -10000), 0xC000, ("nearest", 0, 0)),
+        17: (position(-12000, -16384, -14000), 0xE000, ("farthest", 1013, 0)),
+        18: (position(-16384, -16384, 16383.9), 0xFFFF, ("nearest", -2, 0)),
+    }
+    setup.update(ladder)
     velocities = {24: [-255, 100, -256]}
     bulks = {}
     for obj, (place, gain, rule) in setup.items():
@@ -477,44 +524,56 @@ def case_review():
     streams = (1, 5, 10, 11, 20, 22, 23, 24, 25, 26)
     for obj in streams + (14, 15):
         case.load(case.beat(obj, 0, fresh=True))
+    for obj in ladder:
+        case.load(case.beat(obj, 0, fresh=True, scale=FULL_SCALE >> 1))
 
     case.start(1016, 0)
     for frame in range(8):
         number = case.number(frame)
-        for i, obj in enumerate(streams):
-            case.send(frame, 200 + 300 * i, case.beat(obj, number + 1, fresh=True))
         offset = 3500
+        packets = []
+        for i, obj in enumerate(streams):
+            packets.append((200 + 300 * i, case.beat(obj, number + 1, fresh=True)))
+
+        # ladder beats in zone B, where no group is read
+        for i, obj in enumerate(ladder):
+            packets.append((8600 + 80 * i, case.beat(obj, number + 1, fresh=True, scale=FULL_SCALE >> 1)))
 
         if frame == 1:
-            case.send(1, offset, case.beat(31, number + 1))
-            case.send(1, case.last_offset(1), case.beat(0, number + 1, fresh=True), exact=True)
+            packets.append((offset, case.beat(31, number + 1)))
         if frame == 2:
             place, gain, _ = setup[25]
-            case.send(2, offset, pack_state(25, place, [0, 0, 0], gain, bulks[25] + 3))
-            case.send(2, offset + 600, case.beat(30, number - 2, fresh=True))
+            packets.append((offset, pack_state(25, place, [0, 0, 0], gain, bulks[25] + 3)))
+            packets.append((offset + 600, case.beat(30, number - 2, fresh=True)))
         if frame == 3:
             place, gain, _ = setup[20]
             stepped = [place[0], place[1] + 140 * SAMPLE, place[2]]
-            case.send(3, offset, pack_state(20, stepped, [0, 0, 0], gain, bulks[20]))
-            case.send(3, offset + 600, case.beat(30, number + 4, fresh=True))
+            packets.append((offset, pack_state(20, stepped, [0, 0, 0], gain, bulks[20])))
+            packets.append((offset + 600, case.beat(30, number + 4, fresh=True)))
             steps = {22: (-845, -589, -818), 23: (845, 642, 818), 26: (0, -868, 0), 27: (0, 868, 0)}
             for obj, step in steps.items():
                 place, gain, _ = setup[obj]
                 target = [axis + change for axis, change in zip(place, step)]
-                case.send(3, 5000 + 10 * obj, pack_state(obj, target, [0, 0, 0], gain, bulks[obj]))
-            case.send(3, 9500, pack_control(1, 4, 4))
+                packets.append((5000 + 10 * obj, pack_state(obj, target, [0, 0, 0], gain, bulks[obj])))
+            packets.append((9500, pack_control(1, 4, 4)))
         if frame == 4:
-            case.send(4, offset, case.beat(30, number + 9, fresh=True))
-            case.send(4, offset + 300, pack_invalid(7, rng.getrandbits(256)))
-            case.send(4, offset + 600, pack_control(1, 30, 5))
+            packets.append((offset, case.beat(30, number + 9, fresh=True)))
+            packets.append((offset + 300, pack_invalid(7, rng.getrandbits(256))))
+            packets.append((offset + 600, pack_control(1, 30, 5)))
         if frame == 5:
             place, _, _ = setup[25]
-            case.send(5, offset, pack_state(25, place, [0, 0, 0], 0, bulks[25] + 3))
-            case.send(5, offset + 600, case.beat(30, number + 1, fresh=True))
-            case.send(5, 9000, pack_invalid(15, rng.getrandbits(256)))
+            packets.append((offset, pack_state(25, place, [0, 0, 0], 0, bulks[25] + 3)))
+            packets.append((offset + 600, case.beat(30, number + 1, fresh=True)))
+            packets.append((9000, pack_invalid(15, rng.getrandbits(256))))
         if frame == 6:
             place, gain, _ = setup[25]
-            case.send(6, offset, pack_state(25, place, [0, 0, 0], gain, bulks[25] + 3))
+            packets.append((offset, pack_state(25, place, [0, 0, 0], gain, bulks[25] + 3)))
+
+        # zone B deadlines stay clear of the exact R5 beat
+        for when, word in sorted(packets, key=lambda packet: packet[0]):
+            case.send(frame, when, word, slack=1000 if when >= UPDATE_END else 3000)
+        if frame == 1:
+            case.send(1, case.last_offset(1), case.beat(0, number + 1, fresh=True), exact=True)
 
     case.finish(8)
     banks = case.model.banks[:8]
@@ -536,6 +595,14 @@ def case_review():
         raise ModelError("review: objects 22 and 23 never reach their targets")
     if any(26 not in bank.audible or 27 not in bank.audible for bank in banks):
         raise ModelError("review: object 26 or 27 muted")
+    pairs = partition_pairs(case, ladder)
+    for bit in range(8, 23):
+        if len({(r8 >> bit) & 1 for _, r8, *_ in pairs}) != 2:
+            raise ModelError(f"review: bit {bit} of r8 never changes in the ladder")
+    if not any(square >> 36 == 1 and not clamped for square, _, _, clamped, *_ in pairs):
+        raise ModelError("review: no audible pair with 2^36 <= s < 2^37")
+    if not any(clamped for _, _, _, clamped, *_ in pairs):
+        raise ModelError("review: no clamped pair in the ladder")
     check_slew(case, (20, 22, 23, 24, 26, 27))
     return case
 
@@ -655,8 +722,17 @@ def case_updates():
     which fill the queue, so obj_ready stays low until the update window,
     and object 7 gets a new bulk delay while it plays, which stays pending.
     In frame 3 object 2 gets a velocity (moving from frame 5), and object 5
-    is unmuted in zone B (audible from frame 5). Half the packets carry
-    random reserved bits.
+    is unmuted in zone B (audible from frame 5).
+    Objects 10 to 14 sit 25 to 800 samples behind partition 0, and 25 of its
+    drivers have tapers from 1.5 to 2.0, so the nearest pairs reach pair
+    gains of 1.0 and more, both at the limit of 65,535 and below it, and gain
+    products of 2.0 and more. Object 14 has a saturated driving factor under
+    a small gain. An update in frame 1 raises object 12 from 0.75 to 2.0, and
+    driver 139 of partition 0 gets a taper of 1.75 in frame 3 (heard from
+    frame 4). Objects 10 and 14 play at full scale and the others at a
+    quarter or an eighth of it, so only some outputs of partition 0 saturate.
+    Half the packets of objects 1 to 9 and the table writes carry random
+    reserved bits.
     """
     case = Case("updates", 5005, trace=(2, 3, 4))
     rng = case.random
@@ -673,6 +749,27 @@ def case_updates():
     for obj in players + (9,):
         case.load(case.beat(obj, 0))
 
+    # driver gains above 1.0 in one corner of partition 0
+    for row in range(3, 8):
+        for column in range(19, 24):
+            taper = 0xC000 + 0x0CCC * (row - 3) + 0x0333 * (column - 19)
+            case.load(pack_driver(0, 32 * row + column, column * WALL_SPACING - WALL_OFFSET, 0,
+                                  row * WALL_SPACING - WALL_OFFSET, taper))
+
+    # close sources, pair gains of 1.0 and more
+    loud = {
+        10: (behind(4, 4, 40), 0xFFFF, FULL_SCALE),
+        11: (behind(11, 4, 340), 0xF800, FULL_SCALE >> 2),
+        12: (behind(16, 2, 150), 0x6000, FULL_SCALE >> 3),
+        13: (behind(21, 5, 800), 0xFFFF, FULL_SCALE >> 2),
+        14: (behind(27, 3, 25), 0x0C00, FULL_SCALE),
+    }
+    for obj, (place, gain, _) in loud.items():
+        bulks[obj] = case.bulk_for(place, "nearest", 0, part=0)
+        case.load(pack_state(obj, place, [0, 0, 0], gain, bulks[obj]))
+    for obj, (_, _, scale) in loud.items():
+        case.load(case.beat(obj, 0, scale=scale))
+
     def junk():
         return case.junk() if rng.random() < 0.5 else 0
 
@@ -680,6 +777,11 @@ def case_updates():
         number = case.number(frame)
         for i, obj in enumerate(o for o in players + (9,) if o not in skip):
             case.send(frame, 100 + 250 * i, case.beat(obj, number + 1, junk=junk()))
+
+    def loud_stream(frame):
+        number = case.number(frame)
+        for i, (obj, (_, _, scale)) in enumerate(loud.items()):
+            case.send(frame, 8700 + 80 * i, case.beat(obj, number + 1, scale=scale))
 
     case.start(7, 23)
 
@@ -701,6 +803,7 @@ def case_updates():
                                  broadcast=True, junk=junk()))
     case.send(0, 8520, pack_state(5, places[5], [0, 0, 0], 0, bulks[5], junk()))
     case.send(0, 8530, pack_driver(1, 17, -3968 + 17 * 256, -64, -3968 + 8 * 256, 0x9000, junk()))
+    loud_stream(0)
 
     # frame 1
     number = case.number(1)
@@ -711,6 +814,8 @@ def case_updates():
     case.send(1, 4030, case.beat(8, number + 1, junk=junk()))
     jumped = [places[9][0] + 30 * SAMPLE, places[9][1] - 2 * SAMPLE, places[9][2]]
     case.send(1, 4040, pack_state(9, jumped, [0, 0, 0], 0x4000, bulks[9], junk()))
+    case.send(1, 4050, pack_state(12, loud[12][0], [0, 0, 0], 0xFFF0, bulks[12], junk()))
+    loud_stream(1)
 
     # frame 2: a full table-write queue, then zone B
     stream(2)
@@ -720,14 +825,19 @@ def case_updates():
     case.send(2, 5006, pack_coef(0, phi, [0, 0x4000, 0, 0], junk=junk()))
     case.send(2, 5007, pack_coef(3, (phi + 7) & 255, [0x0800, 0x0800, 0x0800, 0x0800], junk=junk()))
     case.send(2, 8400, pack_state(7, places[7], [0, 0, 0], 0x4000, bulks[7] + 1, junk()))
+    loud_stream(2)
 
     # frames 3 to 6
     stream(3)
     case.send(3, 6000, pack_state(2, places[2], [-700, -300, 900], 0x3800, bulks[2], junk()))
+    case.send(3, 6010, pack_driver(0, 32 * 4 + 11, 11 * WALL_SPACING - WALL_OFFSET, 0,
+                                   4 * WALL_SPACING - WALL_OFFSET, 0xE000, junk()))
     case.send(3, 8450, pack_state(5, places[5], [0, 0, 0], 0x5000, bulks[5], junk()))
     case.send(3, 8460, pack_driver(2, 3, 0, 0, 0, 0x8000, junk()))
-    stream(4)
-    stream(5)
+    loud_stream(3)
+    for frame in (4, 5):
+        stream(frame)
+        loud_stream(frame)
     stream(6)
 
     case.finish(6)
@@ -741,6 +851,18 @@ def case_updates():
         raise ModelError("updates: bulk of object 7 should still be pending")
     if case.model.objects[4].gain != 0x7000:
         raise ModelError("updates: last update of object 4 did not win")
+    heard = [pair for pair in partition_pairs(case, loud) if pair[2] <= 4 and not pair[3]]
+    if not any(32768 <= gain < 65535 for *_, gain in heard):
+        raise ModelError("updates: no heard pair with an unsaturated gain of 1.0 or more")
+    if not any(gain == 65535 for *_, gain in heard):
+        raise ModelError("updates: no heard pair with a saturated gain")
+    if not any(product >= 65536 and gain < 65535 for *_, product, gain in heard):
+        raise ModelError("updates: no heard pair with a gain product of 2.0 or more")
+    if not any(factor >= 32768 and gain < 32768 for *_, factor, _, gain in heard):
+        raise ModelError("updates: no heard pair with a large factor and a small gain")
+    outputs = [total for bank in banks[:6] for total in bank.sums[:PART_DRIVERS]]
+    if not any(total != sat24(total) for total in outputs):
+        raise ModelError("updates: no output of partition 0 saturates")
     check_slew(case, (2, 3, 4), rewritten={273, 968, 515} | set(range(100, 106)))
     return case
 
