@@ -59,7 +59,7 @@ grep -v -E '^(file|module|wire|memory) ' "$inputs/ref.findings" || true
 # Netlist
 # ----------------------------------------------------------------------------
 NETLIST_STAGE=$EQUIV_STAGE NETLIST_DIR=$inputs OMIT_PORTS="$EQUIV_OMIT_PORTS" \
-    $LAYOUT flow/netlist.tcl
+    env $LAYOUT flow/netlist.tcl
 netlist=$inputs/${DESIGN}_check.v
 
 # One AND gate becomes an OR gate, which the check has to find.
