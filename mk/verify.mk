@@ -55,17 +55,17 @@ unit: $(foreach b,$(UNIT_BENCHES),$(UNIT)/$(b).pass)
 # ----------------------------------------------------------------------------
 .PHONY: targets-part targets-top targets-bad
 
-targets-part: build/wfs_part/place.def
-	$(PYTHON) scripts/check_targets.py part $< --synth build/wfs_part/synth.v
+targets-part: build/wfs_part/place.odb
+	$(PYTHON) scripts/check_targets.py part build/wfs_part/place.def --synth build/wfs_part/synth.v
 
-targets-top: build/wfs_top/place.def
-	$(PYTHON) scripts/check_targets.py top $< --lef build/wfs_part/wfs_part.lef
+targets-top: build/wfs_top/place.odb
+	$(PYTHON) scripts/check_targets.py top build/wfs_top/place.def --lef build/wfs_part/wfs_part.lef
 
 # The check must fail on a placed partition with one macro turned the wrong way
 # and one chain cut.
-targets-bad: build/wfs_part/place.def
+targets-bad: build/wfs_part/place.odb
 	sed -e '/u_driver_table.u_macro fakeram_256x64/s/ FN ;/ N ;/' \
-	    -e '0,/ SI )/s/ SI )/ D )/' $< > build/targets_bad.def
+	    -e '0,/ SI )/s/ SI )/ D )/' build/wfs_part/place.def > build/targets_bad.def
 	! $(PYTHON) scripts/check_targets.py part build/targets_bad.def > build/targets_bad.log
 	grep -q 'FAIL  macro orientation' build/targets_bad.log
 	grep -q 'FAIL  chains' build/targets_bad.log
@@ -87,11 +87,11 @@ bench-top:
 mutants-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
 
-early-part: build/wfs_part/place.def
-	$(SIGNOFF) run signoff/wfs_part.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_part
+early-part: build/wfs_part/place.odb
+	$(SIGNOFF) run signoff/wfs_part.toml --early build/wfs_part/place.def -j $(SIGNOFF_JOBS) --out build/ci/early_part
 
-early-top: build/wfs_top/place.def
-	$(SIGNOFF) run signoff/wfs_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_top
+early-top: build/wfs_top/place.odb
+	$(SIGNOFF) run signoff/wfs_top.toml --early build/wfs_top/place.def -j $(SIGNOFF_JOBS) --out build/ci/early_top
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of both levels and the project's own checks
