@@ -113,6 +113,6 @@ targets-final: part-final top-final
 	$(PYTHON) scripts/check_targets.py part build/wfs_part/final.def --synth build/wfs_part/synth.v
 	$(PYTHON) scripts/check_targets.py top build/wfs_top/final.def --lef build/wfs_part/wfs_part.lef
 
-own-checks: vt-mix-final targets-final netlist-checks
+own-checks: vt-mix-final targets-final netlist-checks flat-timing
 
 signoff: signoff-part signoff-top own-checks
