@@ -983,3 +983,14 @@ Figure                            Measures                        Goal
                                   acceptance to its first sample
                                   at the drivers
 ================================  ==============================  =============
+
+15 Design status
+================
+
+15.1 RTL freeze
+---------------
+
+The RTL is frozen at commit 76382df, from which the layouts of both levels in
+the run records were built. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded in the
+run records with that reason.
