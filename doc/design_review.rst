@@ -17,7 +17,7 @@ specification and interface.
 
 The tests named are runs of the self-checking testbench, whose case files the
 reference model generates, and an assertion in the RTL. The table records what
-covers each finding, not the results. A test marked planned does not exist yet.
+covers each finding, not the results.
 
 2 Findings
 ==========
@@ -76,15 +76,15 @@ and the test or run that covers it.
 | R7   | With floor(64 / TAPS)-bit          | Medium   | Coefficients are 16 bits at      | The first synthesis at   |
 |      | coefficients the interpolator's    |          | every TAPS. Up to 4 taps fit the | TAPS = 4, cell counts of |
 |      | product array stays near 1,500     |          | 256x64 table, and 5 or 6 need    | each level against the   |
-|      | bits from 2 to 6 taps, so the      |          | the 256x128 macro.               | estimates (planned)      |
+|      | bits from 2 to 6 taps, so the      |          | the 256x128 macro.               | estimates (run R1)       |
 |      | parameter moves the partition's    |          |                                  |                          |
 |      | size by under 2%.                  |          |                                  |                          |
 +------+------------------------------------+----------+----------------------------------+--------------------------+
 | R8   | A reset asserted while the motion  | Medium   | Every clock gate's enable        | ``reset_clk``, resets in |
-|      | unit's clock gate is closed never  |          | includes its unit's reset, and   | mid-traffic. The scan    |
-|      | reaches its registers. The reset   |          | the minimum reset covers the     | check, which lists the   |
-|      | synchroniser needs an asynchronous |          | reset pipeline and one gated     | excluded flops by name   |
-|      | reset, which no ASAP7 scan flop    |          | edge. The synchroniser flops are | (planned)                |
+|      | unit's clock gate is closed never  |          | includes its unit's reset, and   | mid-traffic. The target  |
+|      | reaches its registers. The reset   |          | the minimum reset covers the     | check and the scan shift |
+|      | synchroniser needs an asynchronous |          | reset pipeline and one gated     | simulation, which exempt |
+|      | reset, which no ASAP7 scan flop    |          | edge. The synchroniser flops are | those flops by name      |
 |      | has.                               |          | the only clk registers off the   |                          |
 |      |                                    |          | chains, and test_mode bypasses   |                          |
 |      |                                    |          | them.                            |                          |
