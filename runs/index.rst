@@ -85,6 +85,16 @@ that decided something follows the table.
      - 0
      - 3,497 cells, 57.6%
      - 5f06910
+   * - R6
+     - wfs_top
+     - detailed placement
+     - +12.8
+     - 0
+     - +29.6
+     - not routed
+     - not run
+     - 36,128 cells
+     - 76382df
 
 1 Records
 =========
@@ -96,3 +106,4 @@ The records are listed below.
 - ``r03_bench_and_mutants.rst``: R3, bench figures and the first mutant draws
 - ``r04_partition_route.rst``: R4, partition clock tree and routing
 - ``r05_partition_signoff.rst``: R5, first whole sign-off of the partition
+- ``r06_top_input_register.rst``: R6, the top placed after the object input register
