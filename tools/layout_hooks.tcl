@@ -23,3 +23,10 @@ proc even_clock_tree {skew} {
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# Opens the rings of wire that the router counts as no violation and mends
+# the markers it left; returns the wiring faults that remain.
+proc mend_wiring {} {
+    finish_route
+    return [check_wiring]
+}
