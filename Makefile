@@ -155,6 +155,14 @@ $(PART_VIEWS) &: $(PART)/views.stamp
 	$(PART_ENV) CORNER=FF $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_fast.log
 
 # ----------------------------------------------------------------------------
+# Supply bumps of the top
+# ----------------------------------------------------------------------------
+# Sign-off feeds the top's grid at its bumps, which land on its M9 straps, so
+# their list follows the grid.
+signoff/wfs_top.bumps.toml: $(TOP)/6_power.def flow/bumps.py
+	$(PYTHON) flow/bumps.py $< $@
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 $(PART)/place.png: $(PART)/place.odb flow/picture.py
@@ -183,7 +191,7 @@ top-global:     $(TOP)/7_global.odb
 top-place:      $(TOP)/place.odb $(TOP)/place.png
 top-cts:        $(TOP)/10_cts.odb $(TOP)/clock_cts.rpt
 top-route:      $(TOP)/12_route.odb
-top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/clock_final.rpt
+top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
 place:          part-place top-place
 
 clean:
@@ -196,6 +204,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 include mk/verify.mk
 include mk/netlist.mk
+include mk/flat.mk
 
 .PHONY: ci
 

@@ -105,9 +105,12 @@ set_output_delay {*}$on_tck -min 0           [get_ports tdo]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# The resets carry a zero input delay, so that their bounds below count from the pins.
-set_input_delay {*}$on_clk 0 [get_ports rst_n]
-set_input_delay {*}$on_tck 0 [get_ports trst_n]
+# The resets carry a zero input delay on the ideal clock edge, so that their
+# bounds below count from the pins. Against the tree's mean arrival, the
+# launch would take the clock latency that -ignore_clock_latency drops at the
+# capture, and rst_n to obj_ready would lose about 500 ps once the tree is built.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 
 # rst_n asserts at once, also through the synchroniser's clear into the logic
 # behind it, and is released through the synchroniser, so its paths are

@@ -36,17 +36,32 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
-set violations 0
-if {[file exists $level_dir/route_drc.rpt]} {
-    set report [open $level_dir/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
+proc route_violations {} {
+    set violations 0
+    if {[file exists $::level_dir/route_drc.rpt]} {
+        set report [open $::level_dir/route_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    return $violations
 }
+
+set violations [route_violations]
 set wiring_faults 0
 if {[info commands wiring_faults] ne ""} {
     set wiring_faults [wiring_faults]
 }
 puts "route: $violations router violations, $wiring_faults wiring faults"
+
+# The router leaves rings of wire, which it counts as no violation and the
+# wiring check does. They are opened, with any markers mended, and the rules
+# checked again.
+if {($violations || $wiring_faults) && [info commands mend_wiring] ne ""} {
+    set wiring_faults [mend_wiring]
+    drt::check_drc -output_file $level_dir/route_drc.rpt
+    set violations [route_violations]
+    puts "route: $violations router violations, $wiring_faults wiring faults after mending"
+}
 if {$violations || $wiring_faults} {
     write_db $level_dir/12_route_failed.odb
     error "$violations router violations and $wiring_faults wiring faults left"

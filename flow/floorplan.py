@@ -19,15 +19,25 @@ UTILISATION = 0.52           # partition: (cells + macros) / core
 
 PLAIN_CHANNEL = 10.0         # partition to field, at most 12
 MIDDLE_BAND = 30.0           # decoder, crossbar and merge band
+FIELD_BAND = 50.0            # rotation and crossbar band between the field rows
 ALIGN_CHANNEL = 20.0         # row-alignment logic between a group's macros
 STATE_MARGIN = 4.0           # around the state macro
 MACRO_HALO = 2.16            # logic kept off each macro edge
+BACK_TO_BACK = 0.072         # M4 spacing of wide shapes, between abutting macros
 
 # The memories' pins lie on M4 at 12 nm above a multiple of 48 nm, as the M4
 # tracks do, and the router reaches a pin only on a track. A memory's origin
 # is therefore on a grid of both the rows and the M4 and M5 track pitches.
 MACRO_Y_GRID = 2.160         # rows of 0.27 and M4 tracks of 0.048
 MACRO_X_GRID = 0.432         # sites of 0.054 and M5 tracks of 0.048
+
+# At the top, mirrored macros and the partition's own pins move the pins off
+# that grid, so each origin there is chosen from the pins of its LEF in its
+# orientation (on_tracks).
+TRACK_PITCH = 0.048          # M4 and M5
+TRACK_OFFSET = 0.012
+FLIPS_X = ("MY", "R180")
+FLIPS_Y = ("MX", "R180")
 
 # ----------------------------------------------------------------------------
 # Macro roles
@@ -75,6 +85,41 @@ def on_rows(value, origin, step):
 def on_rows_above(value, origin, step):
     """The nearest grid point at or above value, counted from the core origin."""
     return round(origin + math.ceil((value - origin) / step - 1e-9) * step, 4)
+
+
+def pin_offset(lef, layer, axis):
+    """Centre of the signal pins on one layer along one axis, measured from
+    the macro's low edge and reduced to the track pitch, or None."""
+    text = Path(lef).read_text()
+    offsets = set()
+    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", text, flags=re.S | re.M):
+        body = match.group(2)
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        for shape in re.finditer(r"LAYER\s+(\w+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body):
+            if shape.group(1) != layer:
+                continue
+            x_low, y_low, x_high, y_high = map(float, shape.groups()[1:])
+            centre = (x_low + x_high) / 2 if axis == "x" else (y_low + y_high) / 2
+            offsets.add(round(centre * 1000) % round(TRACK_PITCH * 1000))
+    if len(offsets) > 1:
+        raise ValueError(f"{lef}: {layer} pins lie on {len(offsets)} different track offsets")
+    return offsets.pop() / 1000 if offsets else None
+
+
+def on_tracks(value, origin, step, pin, size, flipped, upward=False):
+    """The grid point nearest value (at or below it, or at or above it) that
+    puts a pin at offset pin from the macro's low edge on a track, once the
+    macro is flipped or not along this axis."""
+    start = on_rows_above(value, origin, step) if upward else on_rows(value, origin, step)
+    if pin is None:
+        return start
+    position = size - pin if flipped else pin
+    for count in range(round(TRACK_PITCH * 1000)):
+        candidate = start + (count if upward else -count) * step
+        if (round((candidate + position) * 1000) - round(TRACK_OFFSET * 1000)) % round(TRACK_PITCH * 1000) == 0:
+            return round(candidate, 4)
+    raise ValueError(f"no origin near {value} puts the pins on the tracks")
 
 
 def natural_key(name):
@@ -219,12 +264,28 @@ def plan_top(netlist, partition_lef):
 
     # Partitions at the corners, each turned so that its window edge (east in
     # its own frame) faces the field and its other pins the middle band.
+    # Each is pulled in from its corner until its pins sit on the tracks.
+    part_x_pin = pin_offset(partition_lef, "M5", "x")
+    part_y_pin = pin_offset(partition_lef, "M4", "y")
+
+    def partition_place(orient, west, south):
+        flip_x, flip_y = orient in FLIPS_X, orient in FLIPS_Y
+        if west:
+            x = on_tracks(x0, x0, SITE_WIDTH, part_x_pin, part_width, flip_x, upward=True)
+        else:
+            x = on_tracks(x1 - part_width, x0, SITE_WIDTH, part_x_pin, part_width, flip_x)
+        if south:
+            y = on_tracks(y0, y0, ROW_HEIGHT, part_y_pin, part_height, flip_y, upward=True)
+        else:
+            y = on_tracks(y1 - part_height, y0, ROW_HEIGHT, part_y_pin, part_height, flip_y)
+        return x, y, orient
+
     places = []
     corners = {
-        "u_part0": (x0, on_rows(y1 - part_height, y0, ROW_HEIGHT), "R0"),
-        "u_part1": (x0, y0, "MX"),
-        "u_part2": (on_rows(x1 - part_width, x0, SITE_WIDTH), on_rows(y1 - part_height, y0, ROW_HEIGHT), "MY"),
-        "u_part3": (on_rows(x1 - part_width, x0, SITE_WIDTH), y0, "R180"),
+        "u_part0": partition_place("R0", west=True, south=False),
+        "u_part1": partition_place("MX", west=True, south=True),
+        "u_part2": partition_place("MY", west=False, south=False),
+        "u_part3": partition_place("R180", west=False, south=True),
     }
     partitions = {name for master, name in instances if master == PARTITION}
     for name in PARTITION_INSTANCES:
@@ -240,15 +301,19 @@ def plan_top(netlist, partition_lef):
     field_x1 = x1 - part_width - PLAIN_CHANNEL
     row_width = 4 * (2 * delay_width + ALIGN_CHANNEL)
     row_x = on_rows((field_x0 + field_x1 - row_width) / 2, x0, SITE_WIDTH)
+    # The band between the rows carries every group's window to the crossbar
+    # and the writer's data to every group. At the partitions' 30 um it ran
+    # out of horizontal tracks in its middle, so the south row stands lower.
+    delay_pin = pin_offset(PLATFORM / "lef" / f"{DELAY_MACRO}.lef", "M4", "y")
     middle = (y0 + y1) / 2
-    north_y = on_rows(middle + MIDDLE_BAND / 2, y0, ROW_HEIGHT)
-    south_y = on_rows(middle - MIDDLE_BAND / 2 - delay_height, y0, ROW_HEIGHT)
+    north_y = on_tracks(middle + MIDDLE_BAND / 2, y0, ROW_HEIGHT, delay_pin, delay_height, False)
+    south_y = on_tracks(north_y - FIELD_BAND - delay_height, y0, ROW_HEIGHT, delay_pin, delay_height, True)
     columns = []
     x = row_x
     for _ in range(4):
         odd_x = on_rows_above(x + delay_width + ALIGN_CHANNEL, x0, SITE_WIDTH)
         columns.append((x, odd_x))
-        x = on_rows_above(odd_x + delay_width, x0, SITE_WIDTH)
+        x = on_rows_above(odd_x + delay_width + BACK_TO_BACK, x0, SITE_WIDTH)
     for index, name in enumerate(delay):
         group, parity = divmod(index, 2)
         y = north_y if group < 4 else south_y
@@ -259,9 +324,10 @@ def plan_top(netlist, partition_lef):
         places.append((name, DELAY_MACRO, x, y, orient))
 
     state_width, state_height = lef_size(STATE_MACRO)
+    state_pin = pin_offset(PLATFORM / "lef" / f"{STATE_MACRO}.lef", "M4", "y")
     for name in macros_of(instances, STATE_MACRO):
         x = on_rows((x0 + x1 - state_width) / 2, x0, SITE_WIDTH)
-        y = on_rows(y1 - STATE_MARGIN - state_height, y0, ROW_HEIGHT)
+        y = on_tracks(y1 - STATE_MARGIN - state_height, y0, ROW_HEIGHT, state_pin, state_height, False)
         places.append((name, STATE_MACRO, x, y, "R0"))
 
     centre = die_width / 2
@@ -281,6 +347,9 @@ def plan_top(netlist, partition_lef):
         "field_width": field_x1 - field_x0,
         "row_width": row_width,
         "channel_part_field": row_x - (x0 + part_width),
+        "band_field": north_y - south_y - delay_height,
+        "band_partitions": corners["u_part0"][1] - corners["u_part1"][1] - part_height,
+        "channel_field_state": y - north_y - delay_height,
     }
     return (0, 0, die_width, die_height), (x0, y0, x1, y1), places, pins, figures
 

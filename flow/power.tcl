@@ -31,10 +31,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The top adds M7 to M9; M8 and M9 carry power alone. pdngen's default via
 # arrays break the kit's cut spacing above M6, hence the cut pitches.
+# The bumps feed M9 at points 50 um apart, and most of the drop is the
+# spreading of current towards them, so M8 and M9 are filled with straps at
+# the kit's largest width (2 um) and the spacing that width needs (1 um).
 if {$design eq "wfs_top"} {
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
+    add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -63,10 +66,11 @@ if {[llength $memories]} {
 # Partition grids
 # ----------------------------------------------------------------------------
 # Each partition brings its own grid up to its M6 pins, which the top's M7
-# straps join.
+# straps join. Each partition draws about a sixth of the top's current
+# through them, so they stand four times as dense as the core's.
 if {$design eq "wfs_top"} {
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells wfs_part -halo {0.5 0.5 0.5 0.5}
-    add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.448 -pitch 2.7  -offset 2.0
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid partitions -layers {M7 M8}
 }

@@ -93,7 +93,11 @@ def main():
             top.shapes(layout.layer(number, DRAWN)).insert(pins)
             copied += pins.size()
 
-    layout.write(gds_file)
+    # Without dates the same database streams to the same bytes, which
+    # sign-off needs to match a block's GDS to its own run.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"stream: {gds_file}, {len(subcells(top))} cells, {copied} port shapes drawn, dbu {layout.dbu} um")
 
 

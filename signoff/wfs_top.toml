@@ -1,12 +1,13 @@
 # ============================================================================
 # wfs_top.toml : sign-off configuration of the renderer top level
 # ============================================================================
-include = "signoff/wfs_top.limits.toml"
+include = ["signoff/wfs_top.limits.toml", "signoff/wfs_top.bumps.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/wfs_top/synth.v"
-def   = "build/wfs_top/place.def"
+def   = "build/wfs_top/final.def"
+gds   = "build/wfs_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,6 +55,7 @@ reason = "scan chains are stitched by location after the first global placement"
 [[macro]]
 name = "wfs_part"
 lef  = "build/wfs_part/wfs_part.lef"
+gds  = "build/wfs_part/final.gds"
 lib  = { slow = "build/wfs_part/wfs_part_slow.lib", fast = "build/wfs_part/wfs_part_fast.lib", typical = "build/wfs_part/wfs_part_typical.lib" }
 
 # ----------------------------------------------------------------------------
