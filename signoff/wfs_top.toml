@@ -4,6 +4,10 @@
 include = ["signoff/wfs_top.limits.toml", "signoff/wfs_top.bumps.toml"]
 design  = "design.json"
 
+# The top's layout is read flat with the four partitions, and its rule check
+# takes several times the partition's.
+patience = 2
+
 [files]
 synth = "build/wfs_top/synth.v"
 def   = "build/wfs_top/final.def"
