@@ -95,6 +95,16 @@ that decided something follows the table.
      - not run
      - 36,128 cells
      - 76382df
+   * - R7
+     - wfs_top
+     - final, extracted
+     - +36.2
+     - 0
+     - +9.7 (FF)
+     - 32,285 over adjusted capacity
+     - 0 (router)
+     - 49,567 nets
+     - e054ed4
 
 1 Records
 =========
@@ -107,3 +117,4 @@ The records are listed below.
 - ``r04_partition_route.rst``: R4, partition clock tree and routing
 - ``r05_partition_signoff.rst``: R5, first whole sign-off of the partition
 - ``r06_top_input_register.rst``: R6, the top placed after the object input register
+- ``r07_top_route.rst``: R7, the top's clock tree, routing and GDS
