@@ -47,6 +47,13 @@ if {[info commands clock_tree_limits] ne ""} {
     set tree_limits [clock_tree_limits $clock_slew $clock_skew]
 }
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# The top's tree spans the die. Where BUFx4 drove its long branches, routing
+# put port registers 47 ps off the mean at the slow corner, against 30 ps
+# placed, so the top builds from BUFx6f up.
+if {$design eq "wfs_top"} {
+    set clock_buffers [lrange $clock_buffers 1 end]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$tree_limits
 
 # ----------------------------------------------------------------------------

@@ -22,9 +22,13 @@ report_modes groute
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The top's routed hold paths came out up to 10 ps short of their global
+# routes, so its hold margin is twice the partition's.
+set hold_margin [dict get {wfs_part 10 wfs_top 20} $design]
+
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_supplies 1
@@ -49,12 +53,14 @@ if {$antenna_faults} {
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
 # Detailed routing starts only with setup within 1% of the period and hold
-# met in every scene.
-set period [get_property [get_clocks clk] period]
+# met in every scene. The top's long field wires read 40 to 80 ps slower on
+# global routes than once extracted, so its bar is 5% of the period.
+set period      [get_property [get_clocks clk] period]
+set setup_share [dict get {wfs_part 0.01 wfs_top 0.05} $design]
 foreach scene $scenes {
     set setup [worst_slack -max -scene $scene]
     set hold  [worst_slack -min -scene $scene]
-    if {$setup < -0.01 * $period || $hold < 0} {
+    if {$setup < -$setup_share * $period || $hold < 0} {
         error [format "scene %s: setup %.1f ps, hold %.1f ps at global route" $scene $setup $hold]
     }
 }
