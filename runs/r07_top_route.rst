@@ -43,3 +43,12 @@ Not run at this commit: the top's whole sign-off, flat timing on the routed
 top, and the scan shift simulation on the routed top. The TAP's six ``tck``
 synchroniser flops are still swapped into chain 17, which the scan shift
 simulation showed on the placed top.
+
+A later run built the top's tree from BUFx6f up, with a hold margin of 20 ps
+and a setup gate of 5% at global route. The flow's extracted figures became
++46.8 ps setup at SS and +5.2 ps hold at FF, with the worst port register
+22.1 ps from the mean and 62.7 ps of skew at SS, and the clock report passes.
+The top's whole sign-off on that layout gave setup +63.4 ps at SS, hold
++5.3 ps at FF, IR 1.19% (limit 1.8%), 123.8 mW, and clean DRC and LVS. It
+failed gatesim (the partition's window assertion from some random start
+states), structure, crossings, mutants, levels and record.
