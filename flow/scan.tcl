@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} {
         continue
     }
-    if {[dict exists $off_chain $name]} {
+    # The timer's names carry no escapes, odb's keep them before brackets.
+    if {[dict exists $off_chain [string map {\\ {}} $name]]} {
         continue
     }
     set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
@@ -54,6 +55,15 @@ foreach inst [$block getInsts] {
     [$scan findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan: $swapped flip-flops swapped, [dict size $off_chain] tck registers left plain"
+set left_plain 0
+foreach inst [$block getInsts] {
+    if {[dict exists $off_chain [string map {\\ {}} [$inst getName]]]} {
+        incr left_plain
+    }
+}
+if {$left_plain != [dict size $off_chain]} {
+    error "scan: [dict size $off_chain] tck registers, $left_plain of them found in the layout"
+}
+puts "scan: $swapped flip-flops swapped, $left_plain tck registers left plain"
 
 save_stage 4_scan

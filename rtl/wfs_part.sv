@@ -510,12 +510,21 @@ module wfs_part
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
-  // Checks start after the first reset, since the power-up state is random.
-  bit reset_seen = 1'b0;
+  // Checks start after the first reset that has held for the window's
+  // length, since the power-up state is random: a reset register that powers
+  // up low for a cycle or two would otherwise arm them while the window path
+  // still holds its power-up values.
+  bit          reset_seen = 1'b0;
+  int unsigned reset_run = 0;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      reset_seen <= 1'b1;
+      reset_run <= reset_run + 1;
+      if (reset_run >= 6) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_run <= 0;
     end
   end
 

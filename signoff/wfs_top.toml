@@ -104,3 +104,50 @@ modes      = ["shift"]
 input_ns   = [0.0, 0.425]
 output_ns  = [0.0, 0.425]
 load_ff    = 10.0
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["obj_data[192]", "obj_data[193]", "obj_data[194]", "obj_data[195]",
+          "obj_data[196]", "obj_data[197]", "obj_data[198]", "obj_data[199]",
+          "obj_data[200]", "obj_data[201]", "obj_data[202]", "obj_data[203]",
+          "obj_data[204]", "obj_data[205]", "obj_data[206]", "obj_data[207]",
+          "obj_data[208]", "obj_data[209]", "obj_data[210]", "obj_data[211]",
+          "obj_data[212]", "obj_data[213]", "obj_data[214]", "obj_data[215]",
+          "obj_data[216]", "obj_data[217]", "obj_data[218]", "obj_data[219]",
+          "obj_data[220]", "obj_data[221]", "obj_data[222]", "obj_data[223]",
+          "obj_data[245]", "obj_data[246]", "obj_data[247]",
+          "obj_data[249]", "obj_data[250]", "obj_data[251]"]
+reason = "reserved in every packet format of the object stream (interface, section 3), which ignores them"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage"]
+reason = "rst_n clears the two-stage reset synchroniser at once and its release reaches clk through both stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "the assertion of rst_n through the synchroniser's clear: obj_ready falls with rst_n, as the interface requires, so the accept logic behind it (decoder push and input gate, object-state fill flag, reset pipeline) may sample its fall mid-cycle; the reset pipeline clears each of them one edge later and the memories are cleared after the release, which reaches them only through both synchroniser stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the TAP's asynchronous reset (IEEE 1149.1): tms is held high across its release, so the controller stays in Test-Logic-Reset and no tck register changes on the first edge after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_req", "u_mbist.mbist_ack", "u_mbist.mbist_busy", "u_mbist.mbist_done", "u_mbist.mbist_fail"]
+reason = "MBIST request and acknowledge levels of a four-phase handshake between tck and clk, and the status levels, which change once a run; each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.mbist_fail_map"]
+to     = ["u_tap.dr"]
+reason = "the fail map is held from the end of a run until the next request; the TAP captures it only while the synchronised done level is high"
