@@ -142,17 +142,25 @@ $(eval $(call level_stages,$(PART),PART_ENV))
 $(eval $(call level_stages,$(TOP),TOP_ENV))
 
 # ----------------------------------------------------------------------------
-# Partition views for the top
+# Timing views and abstracts
 # ----------------------------------------------------------------------------
 # One run for each corner, since a run with several corners gives every view
-# the slow corner's clock-to-output times.
-$(PART)/views.stamp: FORCE $(PART)/final.odb $(PART)/final.spef
-	$(call stamp,$(PART)/final.odb $(PART)/final.spef flow/views.tcl $(FLOW_FILES) constraints/wfs_part.sdc,$(PART_ENV))
+# the slow corner's clock-to-output times. The partition's views serve the
+# top, and both levels' views are handed off.
+TOP_VIEWS := $(TOP)/wfs_top.lef $(foreach role,slow typical fast,$(TOP)/wfs_top_$(role).lib)
 
-$(PART_VIEWS) &: $(PART)/views.stamp
-	$(PART_ENV) CORNER=SS $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_slow.log
-	$(PART_ENV) CORNER=TT $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_typical.log
-	$(PART_ENV) CORNER=FF $(LAYOUT) flow/views.tcl 2>&1 | tee $(PART)/logs/views_fast.log
+define level_views
+$(1)/views.stamp: FORCE $(1)/final.odb $(1)/final.spef
+	$$(call stamp,$(1)/final.odb $(1)/final.spef flow/views.tcl $$(FLOW_FILES) constraints/$(notdir $(1)).sdc,$$($(2)))
+
+$$($(3)) &: $(1)/views.stamp
+	$$($(2)) CORNER=SS $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_slow.log
+	$$($(2)) CORNER=TT $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_typical.log
+	$$($(2)) CORNER=FF $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_fast.log
+endef
+
+$(eval $(call level_views,$(PART),PART_ENV,PART_VIEWS))
+$(eval $(call level_views,$(TOP),TOP_ENV,TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Supply bumps of the top
@@ -205,6 +213,7 @@ FORCE:
 include mk/verify.mk
 include mk/netlist.mk
 include mk/flat.mk
+include mk/handoff.mk
 
 .PHONY: ci
 

@@ -54,7 +54,10 @@ set_case_analysis $test_level [get_ports test_mode]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off views leave the driver out, because it would count in every arc.
+if {![info exists ::for_views] || !$::for_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load -pin_load 4  [all_outputs]
 set_load -pin_load 10 [get_ports {drv_valid drv_data*}]
 
