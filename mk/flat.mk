@@ -10,8 +10,8 @@ FLAT_PART_SPEF ?= $(PART)/final.spef
 # them and never starts the flow, so a missing file fails the check.
 FLAT_ENV = $(COMMON_ENV) TOP_DIR=$(TOP) PART_DIR=$(PART) SDC=constraints/wfs_top.sdc \
            TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
-           TOP_REPORT=build/signoff/wfs_top_full/report.json \
-           PART_REPORT=build/signoff/wfs_part_full/report.json
+           TOP_REPORT=build/signoff/wfs_top/report.json \
+           PART_REPORT=build/signoff/wfs_part/report.json
 
 .PHONY: flat-timing flat-timing-bad
 
