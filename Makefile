@@ -176,6 +176,12 @@ signoff/wfs_top.bumps.toml: $(TOP)/6_power.def flow/bumps.py
 $(PART)/place.png: $(PART)/place.odb flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/picture.py $(PART) $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
+$(PART)/final.png: $(PART)/final.gds flow/routed_picture.py
+	$(LAYOUT_PYTHON) flow/routed_picture.py $< $@ M6 700
+
+$(TOP)/final.png: $(TOP)/final.gds flow/routed_picture.py
+	$(LAYOUT_PYTHON) flow/routed_picture.py $< $@ M7 1400
+
 $(TOP)/place.png: $(TOP)/place.odb flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/picture.py $(TOP) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef
 
@@ -191,7 +197,7 @@ part-global:    $(PART)/7_global.odb
 part-place:     $(PART)/place.odb $(PART)/place.png
 part-cts:       $(PART)/10_cts.odb $(PART)/clock_cts.rpt
 part-route:     $(PART)/12_route.odb
-part-final:     $(PART)/final.odb $(PART)/final.gds $(PART)/clock_final.rpt $(PART_VIEWS)
+part-final:     $(PART)/final.odb $(PART)/final.gds $(PART)/final.png $(PART)/clock_final.rpt $(PART_VIEWS)
 part-views:     $(PART_VIEWS)
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/6_power.odb
@@ -199,7 +205,7 @@ top-global:     $(TOP)/7_global.odb
 top-place:      $(TOP)/place.odb $(TOP)/place.png
 top-cts:        $(TOP)/10_cts.odb $(TOP)/clock_cts.rpt
 top-route:      $(TOP)/12_route.odb
-top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
+top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
 place:          part-place top-place
 
 clean:

@@ -614,7 +614,7 @@ Neighbouring groups stand back to back. The macro pins are on one long side,
 so with a 20 um alignment channel a group is 33.25 + 20 + 33.25 = 86.5 um
 wide, and a row of four groups is 346 um wide and 84 um high. The south row is
 also mirrored about x, so that its pins line up with those of the north row.
-The rotation and crossbar band, 30 um high, runs east-west between the two
+The rotation and crossbar band, 50 um high, runs east-west between the two
 rows, where it reaches every group. The state macro, the motion unit and the
 writer are placed north of the field, and the TAP and MBIST controller south
 of it.
@@ -665,7 +665,26 @@ signals up to M7. M8 and M9 carry power alone.
 ========================
 
 M8 and M9 are fed from VDD and VSS bumps that alternate at a 50 um pitch over
-the whole block. The static drop must be at most 3% per rail at 1.25 times the
+the whole block. The grid's straps are listed below (pitch is that of one
+VDD and VSS pair).
+
+=====  ==========================  ==========  ==========  =====================
+Layer  Where                       Width (um)  Pitch (um)  Direction
+=====  ==========================  ==========  ==========  =====================
+M1     Rails of every row          0.018       0.54        Horizontal
+M2     Rails of every row          0.018       0.54        Horizontal
+M5     Core of both levels         0.12        5.4         Vertical
+M5     Over every SRAM             0.12        2.7         Vertical
+M6     Core of both levels         0.288       5.4         Horizontal
+M7     Top core                    0.544       10.8        Vertical
+M7     Top, over each partition    0.544       2.7         Vertical
+M8     Top, whole die              2.0         6.0         Horizontal
+M9     Top, whole die              2.0         6.0         Vertical
+=====  ==========================  ==========  ==========  =====================
+
+The partitions' supply pins are their M6 straps, which the top's dense M7
+straps over them join. Most of the top's drop is the spreading of current
+from the bump points, so M8 and M9 are nearly filled with straps. The static drop must be at most 3% per rail at 1.25 times the
 power-virus power. Static drop is linear in current, so this is 3% / 1.25 =
 2.4% at the virus power that sign-off analyses. The drops of the two levels
 add, and the budget is shared as listed below.
@@ -678,10 +697,10 @@ Partition, from its pins to every cell           0.6%
 Sum                                              2.4%
 ===============================================  ============================
 
-A flat analysis of all four partitions at 1.25 times the power checks the 3%
-directly. The activity comes from the workload run (section 14.1). The hot spot
-is expected at the active macros with their alignment channels and the clock
-buffers that feed them. Straps and vias are added there and clock buffers
+The two levels are analysed apart, each at its own virus power, and the sum
+of their drops is held to 2.4%. The activity comes from the workload run
+(section 14.1). The hot spot is expected at the active macros with their
+alignment channels and the clock buffers that feed them. Straps and vias are added there and clock buffers
 spread, and timing is run again in every mode after each change.
 
 10 Clocking

@@ -60,6 +60,22 @@ def read_placement(def_file, sizes):
     return die, instances, pins
 
 
+def new_view():
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    return view
+
+
+def add_layer(view, source, fill, frame, stipple):
+    node = lay.LayerPropertiesNode()
+    node.source = source
+    node.fill_color = int(fill[1:], 16)
+    node.frame_color = int(frame[1:], 16)
+    node.dither_pattern = stipple
+    view.insert_layer(view.end_layers(), node)
+
+
 def draw(die, instances, pins, image, width):
     picture = db.Layout()
     picture.dbu = 0.001
@@ -81,19 +97,12 @@ def draw(die, instances, pins, image, width):
     for x, y in pins:
         canvas.shapes(layers["pins"]).insert(box(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
+    view = new_view()
     index = view.create_layout(True)
     view.cellview(index).layout().assign(picture)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
     for kind, (number, fill, frame, stipple) in STYLES.items():
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0@{index + 1}"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
-        node.dither_pattern = stipple
-        view.insert_layer(view.end_layers(), node)
+        add_layer(view, f"{number}/0@{index + 1}", fill, frame, stipple)
     view.max_hier()
     view.zoom_fit()
     height = max(200, int(width * (die[3] - die[1]) / max(die[2] - die[0], 1)))
