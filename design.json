@@ -72,14 +72,14 @@
     "plusargs": [
       "+test=workload",
       "+test=review",
-      "+test=pattern",
+      "+test=pattern +mem_word=u_obj_state +word_address=19 +word_bit=20",
       "+test=backpressure",
       "+test=updates",
       "+test=reset_clk",
       "+test=reset_tck",
       "+test=reset_both +seed=7",
       "+test=reset_xfer",
-      "+test=tap",
+      "+test=tap +mem_fault0=u_part0.u_driver_table:u_part0.accumulator%1%:g_group%7%.u_group.u_ram_odd +mem_couple=u_part2.accumulator%1% +fault_map=10128000",
       "+test=mbist",
       "+test=mbist_fault +mem_fault=u_part0. +fault_bit=17 +fault_count=4"
     ],

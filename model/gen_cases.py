@@ -621,11 +621,16 @@ def case_pattern():
     to 0 inside it. A second packet in zone B of frame 24 sets number 77 and
     phase 2 (a long frame where phase 6 would have been short). Objects 3 and
     22 play a beat stream that follows the frame numbers across both jumps.
+    The testbench runs this case with a bit of state word 19 stuck at 1, so
+    object 19 must stay silent while object 3, whose word differs from it
+    only in address bit 4, plays.
     """
     case = Case("pattern", 3003)
     rng = case.random
     case.load_tables()
     places = {3: far_place(rng), 22: far_place(rng)}
+    if 19 in places or 3 not in places:
+        raise ModelError("pattern: object 19 must stay silent and object 3 play")
     for obj, place in places.items():
         case.load(pack_state(obj, place, [0, 0, 0], 0xE000, case.bulk_for(place, "nearest")))
 

@@ -26,6 +26,9 @@ module wfs_tb;
   string       fault_text;
   int          fault_bit;
   int          fault_count;
+  string       low_text;
+  string       couple_text;
+  logic [32:0] planted_map;
   int          seed;
   real         period_ns;
   bit          options_read = 1'b0;
@@ -39,6 +42,9 @@ module wfs_tb;
     if (!$value$plusargs("mem_fault=%s", fault_text)) fault_text = "";
     if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = -1;
     if (!$value$plusargs("fault_count=%d", fault_count)) fault_count = 1;
+    if (!$value$plusargs("mem_fault0=%s", low_text)) low_text = "";
+    if (!$value$plusargs("mem_couple=%s", couple_text)) couple_text = "";
+    if (!$value$plusargs("fault_map=%h", planted_map)) planted_map = '0;
     random_state = next_random(32'(seed) * 32'h9E37_79B1 + 32'h1234_5679);
     options_read = 1'b1;
   endfunction
@@ -1226,6 +1232,40 @@ module wfs_tb;
     check_idle(captured, "after the TAP tests");
     if (ready_fell) fail("obj_ready fell during TAP accesses");
     ready_watch = 1'b0;
+    planted_faults();
+  endtask
+
+  // Faults that only some March elements find: a bit stuck at 0 needs the
+  // reads of ones, and the coupling fault needs a descending element. Each
+  // faulty macro is named in +fault_map, so an engine that skips an element
+  // leaves its bit clear.
+  task automatic planted_faults();
+    bit           ok;
+    longint       update_edge;
+    logic [127:0] status;
+    int           polls;
+    if (low_text == "" && couple_text == "" && fault_text == "") begin
+      if (planted_map != '0) fail("+fault_map given without a fault");
+      return;
+    end
+    if (planted_map == '0) begin
+      fail("planted faults need +fault_map=<macros, hex>");
+      return;
+    end
+    $display("mbist: faults planted (stuck at 0: %s, coupled: %s, stuck at 1: %s), expected map %h",
+             low_text, couple_text, fault_text, planted_map);
+    mbist_start(update_edge);
+    check_idle(branch_status, "before the run with planted faults");
+    expect_hold();
+    mbist_wait(status, polls);
+    check_result(status, planted_map);
+    $display("mbist: register %h after the run with planted faults", status[35:0]);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    clk_reset(-1, ok);
+    wait_cycle_zero(ok);
+    u_tap.scan_dr(MBIST_BITS, '0, status);
+    check_idle(status, "after rst_n");
   endtask
 
   task automatic run_mbist();
@@ -1253,8 +1293,8 @@ module wfs_tb;
       end
       $display("mbist: fault injected where the path holds %s, expected in macros %0d to %0d", fault_text, fault_bit,
                fault_bit + fault_count - 1);
-    end else if (fault_text != "") begin
-      fail("+mem_fault given to a run that expects MBIST to pass");
+    end else if (fault_text != "" || low_text != "" || couple_text != "") begin
+      fail("+mem_fault, +mem_fault0 or +mem_couple given to a run that expects MBIST to pass");
     end
     power_on(-1, ok);
     wait_cycle_zero(ok);

@@ -22,21 +22,69 @@ module fakeram7_256x256 (
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
 
+  // Coupling fault: the victim lies below the aggressor, so only a
+  // descending March element reads it after the aggressor rises.
+  localparam COUPLE_AGGRESSOR = 5;
+  localparam COUPLE_VICTIM    = 3;
+
   // ==========================================================================
   // Random start, fault injection
   // ==========================================================================
 `ifdef SYNTHESIS
-  wire [BITS-1:0] fault_mask = {BITS{1'b0}};
+  wire [BITS-1:0] stuck_high = {BITS{1'b0}};
+  wire [BITS-1:0] stuck_low  = {BITS{1'b0}};
+  wire            couple     = 1'b0;
+  wire [BITS-1:0] word_high  = {BITS{1'b0}};
+  wire [31:0]     word_index = 32'd0;
 `else
-  reg [BITS-1:0]  fault_mask;
+  reg [BITS-1:0]  stuck_high;
+  reg [BITS-1:0]  stuck_low;
+  reg             couple;
+  reg [BITS-1:0]  word_high;
+  reg [31:0]      word_index;
+  integer         word_bit;
   reg [8*512-1:0] name_text;
   reg [8*256-1:0] fault_text;
-  reg             match;
   integer         name_length;
-  integer         fault_length;
   integer         seed;
   integer         i;
   integer         j;
+
+  // Whether one of the texts in a list, separated by colons, is part of the
+  // instance name. A percent sign in a text stands for any one character,
+  // which keeps brackets out of the plusargs. Both vectors hold their text
+  // right-aligned, so a match at byte offset at compares bytes at + k of the
+  // name with bytes first + k of the list.
+  function listed;
+    input [8*256-1:0] list;
+    integer first;
+    integer last;
+    integer at;
+    integer k;
+    reg     same;
+    begin
+      listed = 1'b0;
+      first  = 0;
+      while (first < 256 && list[8*first +: 8] != 8'd0) begin
+        last = first;
+        while (last < 256 && list[8*last +: 8] != 8'd0 && list[8*last +: 8] != ":") begin
+          last = last + 1;
+        end
+        for (at = 0; last > first && at + last - first <= name_length; at = at + 1) begin
+          same = 1'b1;
+          for (k = 0; k < last - first; k = k + 1) begin
+            if (list[8*(first+k) +: 8] != "%" && list[8*(first+k) +: 8] != name_text[8*(at+k) +: 8]) begin
+              same = 1'b0;
+            end
+          end
+          if (same) begin
+            listed = 1'b1;
+          end
+        end
+        first = last + 1;
+      end
+    end
+  endfunction
 
   initial begin
     $sformat(name_text, "%m");
@@ -59,31 +107,43 @@ module fakeram7_256x256 (
     end
     name_length = j;
 
-    // Text is right-aligned in both vectors, so a match at byte offset i
-    // compares bytes i + j of the name with bytes j of the fault text.
-    fault_mask   = {BITS{1'b0}};
-    fault_text   = {(8*256){1'b0}};
-    fault_length = 0;
+    // Faults by plusarg, each naming a list of instance texts
+    stuck_high = {BITS{1'b0}};
+    stuck_low  = {BITS{1'b0}};
+    couple     = 1'b0;
+    fault_text = {(8*256){1'b0}};
     if ($value$plusargs("mem_fault=%s", fault_text)) begin
-      while (fault_length < 256 && fault_text[8*fault_length +: 8] != 8'd0) begin
-        fault_length = fault_length + 1;
-      end
+      stuck_high[0] = listed(fault_text);
     end
-    if (fault_length > 0) begin
-      for (i = 0; i + fault_length <= name_length; i = i + 1) begin
-        match = 1'b1;
-        for (j = 0; j < fault_length; j = j + 1) begin
-          if (name_text[8*(i+j) +: 8] != fault_text[8*j +: 8]) begin
-            match = 1'b0;
-          end
-        end
-        if (match) begin
-          fault_mask[0] = 1'b1;
-        end
-      end
+    fault_text = {(8*256){1'b0}};
+    if ($value$plusargs("mem_fault0=%s", fault_text)) begin
+      stuck_low[1] = listed(fault_text);
     end
-    if (fault_mask[0]) begin
+    fault_text = {(8*256){1'b0}};
+    if ($value$plusargs("mem_couple=%s", fault_text)) begin
+      couple = listed(fault_text);
+    end
+    fault_text = {(8*256){1'b0}};
+    word_high  = {BITS{1'b0}};
+    word_index = 32'd0;
+    if ($value$plusargs("mem_word=%s", fault_text) && listed(fault_text)) begin
+      if (!$value$plusargs("word_address=%d", word_index)) begin
+        word_index = 32'd0;
+      end
+      if (!$value$plusargs("word_bit=%d", word_bit)) begin
+        word_bit = 0;
+      end
+      word_high[word_bit] = 1'b1;
+      $display("%m: read data bit %0d of word %0d stuck at 1", word_bit, word_index);
+    end
+    if (stuck_high[0]) begin
       $display("%m: read data bit 0 stuck at 1");
+    end
+    if (stuck_low[1]) begin
+      $display("%m: read data bit 1 stuck at 0");
+    end
+    if (couple) begin
+      $display("%m: bit 2 of word %0d set by a rise of bit 2 of word %0d", COUPLE_VICTIM, COUPLE_AGGRESSOR);
     end
 
     // Every instance would draw the same words from one seed, so the seed
@@ -106,9 +166,12 @@ module fakeram7_256x256 (
   // Read before write, output held while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in] | fault_mask;
+      rd_out <= (mem[addr_in] | stuck_high | ((addr_in == word_index) ? word_high : {BITS{1'b0}})) & ~stuck_low;
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (couple && addr_in == COUPLE_AGGRESSOR && !mem[addr_in][2] && wd_in[2]) begin
+          mem[COUPLE_VICTIM][2] <= 1'b1;
+        end
       end
     end
   end
