@@ -9,7 +9,7 @@ SIM_STAGE   ?= place
 SIM_TIMEOUT ?= 900
 CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-PART_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+PART_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/sram_model.v
 TOP_MODELS  := $(wildcard tb/models/*.v)
 export SIM_TIMEOUT
 

@@ -29,19 +29,19 @@ sdc  = ["constraints/wfs_part.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
+model = ["tb/models/fakeram_256x64.v", "tb/models/sram_model.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
+model = ["tb/models/fakeregfile_128x64.v", "tb/models/sram_model.v"]
 
 [[macro]]
 name  = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.v"]
+model = ["tb/models/fakeram7_256x256.v", "tb/models/sram_model.v"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
+model = ["tb/models/fakeram7_64x256.v", "tb/models/sram_model.v"]
 
 # ----------------------------------------------------------------------------
 # Scan, inserted after synthesis
