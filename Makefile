@@ -11,7 +11,9 @@ include tools/tools.mk
 FLOW_HOME    ?= /opt/orfs/flow
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_THREADS  ?= 4
+NUM_THREADS  ?= 8
+PART_THREADS ?= 4
+TOP_THREADS  ?= 8
 VT_FLAVOURS  ?= R L SL
 PYTHON       ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -42,15 +44,16 @@ endef
 # ----------------------------------------------------------------------------
 # Settings of each level
 # ----------------------------------------------------------------------------
-COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) VT_FLAVOURS="$(VT_FLAVOURS)" \
-             FLOW_DIR=flow
+# Each level's thread count is pinned, since the placer and the repairs
+# give other results with other counts.
+COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVOURS="$(VT_FLAVOURS)" FLOW_DIR=flow
 
-PART_ENV = $(COMMON_ENV) DESIGN=wfs_part LEVEL_DIR=$(PART) SDC=constraints/wfs_part.sdc \
+PART_ENV = $(COMMON_ENV) NUM_THREADS=$(PART_THREADS) DESIGN=wfs_part LEVEL_DIR=$(PART) SDC=constraints/wfs_part.sdc \
            RTL_FILES="$(PART_RTL)" BLACKBOXES="" KEEP_MODULES="" MAX_SIGNAL_LAYER=M6 \
            MACRO_LIBS="$(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
            MACRO_LEFS="$(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)"
 
-TOP_ENV = $(COMMON_ENV) DESIGN=wfs_top LEVEL_DIR=$(TOP) SDC=constraints/wfs_top.sdc \
+TOP_ENV = $(COMMON_ENV) NUM_THREADS=$(TOP_THREADS) DESIGN=wfs_top LEVEL_DIR=$(TOP) SDC=constraints/wfs_top.sdc \
           RTL_FILES="$(TOP_RTL)" BLACKBOXES=wfs_part KEEP_MODULES=wfs_field_group MAX_SIGNAL_LAYER=M7 \
           MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_slow.lib" \
           MACRO_LIBS_TT="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_typical.lib" \
@@ -122,7 +125,8 @@ $(call stage,$(1),$(2),detail_place,place,$(1)/9_repair.odb)
 $(call stage,$(1),$(2),clock_tree,10_cts,$(1)/place.odb)
 $(call stage,$(1),$(2),global_route,11_groute,$(1)/10_cts.odb $(1)/clock_cts.rpt)
 $(call stage,$(1),$(2),detail_route,12_route,$(1)/11_groute.odb)
-$(call stage,$(1),$(2),final,final,$(1)/12_route.odb)
+$(call stage,$(1),$(2),eco,13_eco,$(1)/12_route.odb)
+$(call stage,$(1),$(2),final,final,$(1)/13_eco.odb)
 
 $(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb
 	@test -f $$@

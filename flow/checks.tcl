@@ -105,3 +105,42 @@ proc report_modes {stage} {
         puts [format "timing %-7s %-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $stage $scene $wns $tns $hold]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# scan_en and test_mode are constant in each mode, so the timer gives their
+# trees no slew, yet they switch between shift and capture and sign-off holds
+# their slews to the limits. Repair and slew reports lift the case analysis.
+proc with_test_controls_free {script} {
+    set controls [get_ports {scan_en test_mode}]
+    foreach mode $::modes {
+        set_mode $mode
+        unset_case_analysis $controls
+    }
+    set_mode func
+    set status [catch {uplevel 1 $script} result]
+    foreach mode $::modes {
+        set_mode $mode
+        set_case_analysis [dict get {func 0 shift 1 mbist 0} $mode] $controls
+    }
+    set_mode func
+    return -code $status $result
+}
+
+proc report_slew_faults {stage} {
+    with_test_controls_free {
+        set count 0
+        foreach mode $::modes {
+            set_mode $mode
+            with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $mode }
+            incr count [regexp -all -line {\(VIOLATED\)} $text]
+            if {$mode eq "func"} {
+                puts $text
+            }
+        }
+        set_mode func
+        puts "slew $stage: $count slew and load violations over the modes, test controls free"
+    }
+    return $count
+}

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input 12_route
+set stage_input 13_eco
 set stage_corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -66,4 +66,5 @@ report_checks -scenes func -path_delay max -format full_clock
 report_checks -scenes func_fast -path_delay min -format full_clock
 report_clock_latency -scenes func
 report_clock_latency -scenes func_fast
+report_slew_faults final
 report_design_area
