@@ -810,9 +810,23 @@ done qualifies the fail map. From the start of a run until the next ``rst_n``
 the function is held, with ``obj_ready`` and ``drv_valid`` low and the
 timebase stopped. A run overwrites every macro, tables included.
 
-The project's behavioural SRAM models accept the plusarg ``+mem_fault=TEXT``.
-A model whose instance path (``%m``) contains TEXT keeps data bit 0 stuck at 1,
-which the ``mbist_fault`` run uses.
+The project's behavioural SRAM models take the fault plusargs below. Each
+names a list of texts separated by colons, and a model takes the fault when
+its instance path (``%m``, without escapes) contains one of them. A ``%`` in a
+text stands for any one character, which keeps brackets out of plusargs.
+
+========================================================  ==========================================
+Plusarg                                                   Fault
+========================================================  ==========================================
+``+mem_fault=LIST``                                       Read data bit 0 stuck at 1
+``+mem_fault0=LIST``                                      Read data bit 1 stuck at 0
+``+mem_couple=LIST``                                      Bit 2 of word 3 set when bit 2 of word 5
+                                                          rises, found only by a descending element
+``+mem_word=LIST +word_address=N +word_bit=B``            Bit B of word N stuck at 1 on reads
+========================================================  ==========================================
+
+The state macro holds object o's current state in word o and its pending
+update in word 32 + o.
 
 12.3 Operating modes
 --------------------
@@ -933,7 +947,9 @@ Run                Checks
                    delays at the ends of the range, a beat in the last
                    accepting cycle, a step on an audible object, a bulk delay
                    change, late samples and decode errors.
-``pattern``        One whole 24-frame pattern, and alignment by packet.
+``pattern``        One whole 24-frame pattern, and alignment by packet, with
+                   the state word of a silent object stuck, which a fault in
+                   the state macro's addressing would make audible.
 ``backpressure``   ``drv_ready`` held low for 11,000 cycles and for two frames,
                    and a full audio write buffer.
 ``updates``        Table writes and object state updates while running, in
@@ -947,7 +963,9 @@ Run                Checks
 ``reset_xfer``     Each reset in each cycle of a start and of a status
                    transfer between the clocks.
 ``tap``            IDCODE, BYPASS and the instruction register through IEEE
-                   1149.1 sequences.
+                   1149.1 sequences, then an MBIST run with stuck-at-0 and
+                   coupling faults planted so that every March element and
+                   both orders are needed, against an expected fail map.
 ``mbist``          A full MBIST run through the TAP, passing.
 ``mbist_fault``    An MBIST run with one injected fault per macro, seen in the
                    fail map.
