@@ -68,7 +68,7 @@
       "+test=reset_tck",
       "+test=reset_both +seed=7",
       "+test=reset_xfer",
-      "+test=tap +mem_fault0=u_part0.u_driver_table:u_part0.accumulator%1%:g_group%7%.u_group.u_ram_odd +mem_couple=u_part2.accumulator%1% +fault_map=10128000",
+      "+test=tap +mem_fault0=u_part0.u_driver_table:u_part0.u_u_driver_table:u_part0.accumulator%1%:u_part0.u_accumulator%1%:g_group%7%.u_group.u_ram_odd +mem_couple=u_part2.accumulator%1%:u_part2.u_accumulator%1% +fault_map=10128000",
       "+test=mbist",
       "+test=mbist_fault +mem_fault=u_part0. +fault_bit=17 +fault_count=4"
     ],
