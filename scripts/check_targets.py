@@ -218,7 +218,7 @@ def next_link(net, sinks, driver_net, components, end, design):
                 if pin == "SI":
                     outputs = driver_net.get(inst, {})
                     hits.append((inst, outputs.get("QN", outputs.get("Q"))))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", master):
                     output = driver_net.get(inst, {}).get("Y")
                     if output:
                         following.append(output)
