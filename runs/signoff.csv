@@ -8,7 +8,7 @@ wfs_part,excepted_endpoints,0
 wfs_part,exceptions,2
 wfs_part,hold_slack_ns,0.009181
 wfs_part,period_ns,0.941176
-wfs_part,power_mw,33.1735
+wfs_part,power_mw,33.1737
 wfs_part,setup_slack_ns,0.021213
 wfs_part,synth_cells,20734
 wfs_part,timed_endpoints,26388
