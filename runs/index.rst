@@ -106,6 +106,27 @@ that decided something follows the table.
      - 49,567 nets
      - e054ed4
 
+   * - R8
+     - wfs_part
+     - whole sign-off, SIGNOFF PASS
+     - +21.2
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 3,497 cells, 57.6%
+     - 7e86cf5
+   * - R8
+     - wfs_top
+     - final after the ECO stage
+     - +64.8
+     - 0
+     - +14.3 (FF)
+     - 29,016 over adjusted capacity
+     - 0 (router)
+     - 36,128 cells at synthesis
+     - 7e86cf5
+
 1 Records
 =========
 
@@ -118,3 +139,5 @@ The records are listed below.
 - ``r05_partition_signoff.rst``: R5, first whole sign-off of the partition
 - ``r06_top_input_register.rst``: R6, the top placed after the object input register
 - ``r07_top_route.rst``: R7, the top's clock tree, routing and GDS
+- ``r08_second_top_pass.rst``: R8, check arming, scan swap, crossings, mutants,
+  the top's slew ECO and both levels' whole sign-off
