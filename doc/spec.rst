@@ -1030,4 +1030,6 @@ Figure                            Measures                        Goal
 The RTL is frozen at commit 76382df, from which the layouts of both levels in
 the run records were built. A later change to ``rtl/`` needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded in the
-run records with that reason.
+run records with that reason. One such change has been made, to the
+partition's simulation-only checks, after a failing gate-level run (run
+record R8).

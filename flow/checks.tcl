@@ -144,3 +144,50 @@ proc report_slew_faults {stage} {
     }
     return $count
 }
+
+# ----------------------------------------------------------------------------
+# Fill and routed wiring
+# ----------------------------------------------------------------------------
+# Every row is filled, decaps first. The kit's DRC wants full rows, and each
+# gap takes fill of its neighbours' threshold flavour.
+proc fill_rows {} {
+    set fill_cells {}
+    foreach vt $::env(VT_FLAVOURS) {
+        foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${size}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies 1
+}
+
+proc route_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $violations
+}
+
+# The router leaves rings of wire, which it counts as no violation and the
+# wiring check does. They are opened, with any markers mended, and the rules
+# checked again. Returns the violations and the wiring faults left.
+proc route_faults {step report} {
+    set violations [route_violations $report]
+    set wiring_faults 0
+    if {[info commands wiring_faults] ne ""} {
+        set wiring_faults [wiring_faults]
+    }
+    puts "$step: $violations router violations, $wiring_faults wiring faults"
+    if {($violations || $wiring_faults) && [info commands mend_wiring] ne ""} {
+        set wiring_faults [mend_wiring]
+        drt::check_drc -output_file $report
+        set violations [route_violations $report]
+        puts "$step: $violations router violations, $wiring_faults wiring faults after mending"
+    }
+    return [list $violations $wiring_faults]
+}

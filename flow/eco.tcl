@@ -133,16 +133,7 @@ if {$faults} {
     global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
 
     # Fill and routes
-    set fill_cells {}
-    foreach vt $::env(VT_FLAVOURS) {
-        foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${size}_ASAP7_75t_$vt
-        }
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    check_supplies 1
+    fill_rows
 
     set_thread_count 8
     detailed_route \
@@ -150,21 +141,7 @@ if {$faults} {
         -droute_end_iter 64 \
         -verbose 1
 
-    set report [open $level_dir/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-    set wiring_faults 0
-    if {[info commands wiring_faults] ne ""} {
-        set wiring_faults [wiring_faults]
-    }
-    if {($violations || $wiring_faults) && [info commands mend_wiring] ne ""} {
-        set wiring_faults [mend_wiring]
-        drt::check_drc -output_file $level_dir/eco_drc.rpt
-        set report [open $level_dir/eco_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
-    }
-    puts "eco: $violations router violations, $wiring_faults wiring faults"
+    lassign [route_faults eco $level_dir/eco_drc.rpt] violations wiring_faults
     if {$violations || $wiring_faults} {
         write_db $level_dir/13_eco_failed.odb
         error "$violations router violations and $wiring_faults wiring faults left after the repair"

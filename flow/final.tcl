@@ -21,9 +21,7 @@ if {[info commands wiring_faults] ne ""} {
     set wiring_faults [wiring_faults]
 }
 drt::check_drc -output_file $level_dir/final_drc.rpt
-set report [open $level_dir/final_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+set violations [route_violations $level_dir/final_drc.rpt]
 puts "final: $violations router rule violations, $wiring_faults wiring faults"
 if {$violations || $wiring_faults} {
     error "$violations rule violations and $wiring_faults wiring faults in the routed design"
