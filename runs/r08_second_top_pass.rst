@@ -172,5 +172,9 @@ The project's target check on the routed layouts (``make targets-final``)
 passes at the partition. At the top it fails on plain channels, as it does on
 the placed top: the alignment channels of groups 0 and 3 are 20.05 um wide
 with 2% logic, and the gap east of group 3's odd macro is 60.66 um with 1%,
-against 12 um. The die is wider than the partitions, field and channels need,
-and the floorplan leaves that width in the field's gaps. This stays open.
+against 12 um. The partitions' height is held at its minimum of 138.78 um by
+the field's macro rows, and the 2:1 die is then about 107 um wider than the
+partitions, the field and their channels need, so the floorplan leaves that
+width in the gaps between the field and the partitions. Closing them means
+moving that width into the partitions or the alignment channels, at both
+levels. This stays open.
