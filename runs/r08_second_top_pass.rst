@@ -178,3 +178,8 @@ partitions, the field and their channels need, so the floorplan leaves that
 width in the gaps between the field and the partitions. Closing them means
 moving that width into the partitions or the alignment channels, at both
 levels. This stays open.
+
+The fill and routed-wiring code was then shared between the routing, ECO and
+final stages (commit eebb3c5). A full rebuild of both levels from that commit
+gave GDS and DEF equal byte for byte to those signed off above, and a
+clean-clone run of ``make ci`` passed in about 19 minutes.
