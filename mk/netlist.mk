@@ -1,5 +1,5 @@
 # ============================================================================
-# netlist.mk : scan, reset and MBIST runs on the layout netlists
+# netlist.mk : scan, reset, MBIST and virus runs on the layout netlists
 # ============================================================================
 
 include tools/simulate.mk
@@ -168,3 +168,90 @@ mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v
 
 netlist-checks: scan-part scan-top fourstate-part fourstate-top mbist-netlist
 netlist-checks: scan-part-bad fourstate-bad mbist-netlist-bad
+
+# ----------------------------------------------------------------------------
+# Power virus on the routed netlists
+# ----------------------------------------------------------------------------
+# The workload runs twice with the virus monitor bound in. The first run gives
+# the verdict and the figures, the window among them. The second records the
+# activity from virus_from_ns and stops at the end of the window, because the
+# simulator can start its record at a given time but not end it. The
+# simulation copies give every cell its RVT name, so the activity and power
+# are taken onto the routed netlists themselves, with their parasitics.
+VIRUS_FINAL     := build/virus/final
+VIRUS_THREADS   ?= 4
+VIRUS_MIN_SHARE ?= 0.90
+VIRUS_FIGURES   := frames pairs_min slew_objects_min noise_objects_min delay_step_max \
+                   sample_high_min sample_low_max from_ns to_ns
+VIRUS_POWER_ENV  = $(COMMON_ENV) NUM_THREADS=$(VIRUS_THREADS) SDC=constraints/wfs_top.sdc \
+                   TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
+                   TOP_NETLIST=$(TOP)/final.v PART_NETLIST=$(PART)/final.v \
+                   TOP_SPEF=$(TOP)/final.spef PART_SPEF=$(PART)/final.spef \
+                   ACTIVITY_SCOPE=wfs_tb/dut MIN_SHARE=$(VIRUS_MIN_SHARE)
+
+# $(1) log, $(2) figure: its value
+log_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1))
+
+# $(1) log of the activity run: the time at which it stopped, in ns
+virus_window_end = $$(awk '/^virus: run ended with the power window at/ { print $$(NF - 1) }' $(1))
+
+# $(1) log: fails on the first figure of the virus that is missing
+virus_figures = for figure in $(VIRUS_FIGURES); do \
+	    grep -q "^FIGURE virus_$$figure " $(1) || { echo "FAIL  no FIGURE virus_$$figure in $(1)"; exit 1; }; \
+	done
+
+$(VIRUS_FINAL)/top.v: $(TOP)/final.v scripts/netlist_copy.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/netlist_copy.py $< $@
+
+$(VIRUS_FINAL)/part.v: $(PART)/final.v scripts/netlist_copy.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/netlist_copy.py $< $@
+
+.PHONY: virus-final virus-final-bad
+
+virus-final: private NUM_THREADS = $(VIRUS_THREADS)
+virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(TOP)/final.spef $(PART)/final.spef
+	rm -f $(VIRUS_FINAL)/*.log $(VIRUS_FINAL)/*.saif $(VIRUS_FINAL)/power.rpt $(VIRUS_FINAL)/manifest.txt
+	$(call file_list,$(VIRUS_FINAL)/bench.f,$(BENCH_FILES) tb/wfs_tb_virus.sv $(filter %.v,$^) $(TOP_MODELS))
+
+	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/workload.log +test=workload
+	$(call verdict,$(VIRUS_FINAL)/workload.log)
+	$(call virus_figures,$(VIRUS_FINAL)/workload.log)
+	grep '^FIGURE virus_' $(VIRUS_FINAL)/workload.log
+
+	from=$(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns); \
+	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/window.log +test=workload +virus_window \
+	    $(call SIM_ACTIVITY,$(VIRUS_FINAL)/activity_nets.saif,wfs_tb.dut,$$from)
+	! grep 'BENCH FAIL' $(VIRUS_FINAL)/window.log
+	grep '^virus: run ended with the power window at' $(VIRUS_FINAL)/window.log
+
+	$(PYTHON) scripts/saif_pins.py $(VIRUS_FINAL)/activity_nets.saif $(VIRUS_FINAL)/activity.saif \
+	    $(TOP)/final.v $(PART)/final.v --scope wfs_tb/dut --top wfs_top --window-ns \
+	    $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) $(call virus_window_end,$(VIRUS_FINAL)/window.log)
+
+	cp tests/cases/workload/stim.mem $(VIRUS_FINAL)/stim.mem
+	{ echo "virus vectors of wfs_top on its routed netlists, written by make virus-final"; \
+	  echo "test     workload, seed 1, clk period 0.941176 ns"; \
+	  echo "window   $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) ns to $(call virus_window_end,$(VIRUS_FINAL)/window.log) ns"; \
+	  echo "scope    wfs_tb/dut"; \
+	  echo "files    activity.saif by cell pin, activity_nets.saif by net as simulated, stim.mem as run"; \
+	  ( cd $(VIRUS_FINAL) && sha256sum stim.mem activity.saif activity_nets.saif ); \
+	  sha256sum $(TOP)/final.v $(PART)/final.v; } > $(VIRUS_FINAL)/manifest.txt
+	cat $(VIRUS_FINAL)/manifest.txt
+
+	$(VIRUS_POWER_ENV) ACTIVITY=$(VIRUS_FINAL)/activity.saif POWER_REPORT=$(VIRUS_FINAL)/power.rpt \
+	    $(LAYOUT) flow/virus_power.tcl > $(VIRUS_FINAL)/power.log 2>&1 || { tail -n 3 $(VIRUS_FINAL)/power.log; exit 1; }
+	cat $(VIRUS_FINAL)/power.rpt
+	grep -q '^PASS annotated share' $(VIRUS_FINAL)/power.rpt
+
+# A log without virus_to_ns must fail the figures, and the simulator's own
+# file, whose nets name no cell pin, the annotated share.
+virus-final-bad: virus-final
+	mkdir -p $(VIRUS_FINAL)/bad
+	grep -v '^FIGURE virus_to_ns' $(VIRUS_FINAL)/workload.log > $(VIRUS_FINAL)/bad/workload.log
+	! ( $(call virus_figures,$(VIRUS_FINAL)/bad/workload.log) ) > $(VIRUS_FINAL)/bad/figures.log
+	grep 'FAIL  no FIGURE virus_to_ns' $(VIRUS_FINAL)/bad/figures.log
+	! $(VIRUS_POWER_ENV) ACTIVITY=$(VIRUS_FINAL)/activity_nets.saif POWER_REPORT=$(VIRUS_FINAL)/bad/power.rpt \
+	    $(LAYOUT) flow/virus_power.tcl > $(VIRUS_FINAL)/bad/power.log 2>&1
+	grep '^FAIL annotated share' $(VIRUS_FINAL)/bad/power.rpt

@@ -51,6 +51,47 @@ unit: $(foreach b,$(UNIT_BENCHES),$(UNIT)/$(b).pass)
 .SECONDARY:
 
 # ----------------------------------------------------------------------------
+# Power virus
+# ----------------------------------------------------------------------------
+# The monitor reads the partitions' ports, and the sign-off bench may not
+# reach inside the design, so the monitor is bound into a build of its own.
+VIRUS       := build/virus
+VIRUS_BENCH := tb/wfs_tb_pkg.sv $(filter-out tb/wfs_tb_pkg.sv,$(wildcard tb/*.sv))
+VIRUS_RUN   := +verilator+seed+1 +verilator+rand+reset+2
+
+$(VIRUS)/Vtb: $(ALL_RTL) $(SIM_MODELS) $(VIRUS_BENCH)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    --x-initial unique --x-assign unique --top-module wfs_tb --prefix Vtb -Mdir $(@D) \
+	    $(ALL_RTL) $(SIM_MODELS) $(VIRUS_BENCH) -v $(CELL_LIB) > $(@D)/build.log 2>&1
+
+.PHONY: virus virus-bad
+
+virus: $(VIRUS)/Vtb
+	$< +test=workload $(VIRUS_RUN) > $(VIRUS)/workload.log 2>&1
+	grep -q '^BENCH PASS$$' $(VIRUS)/workload.log && ! grep -q 'BENCH FAIL' $(VIRUS)/workload.log || \
+	    { grep -m 8 'BENCH FAIL' $(VIRUS)/workload.log; echo "FAIL  $(VIRUS)/workload.log"; exit 1; }
+	for figure in frames pairs_min slew_objects_min noise_objects_min delay_step_max sample_high_min sample_low_max from_ns to_ns; do \
+	    grep -q "^FIGURE virus_$$figure " $(VIRUS)/workload.log || { echo "FAIL  no FIGURE virus_$$figure"; exit 1; }; \
+	done
+	grep '^FIGURE virus_' $(VIRUS)/workload.log
+
+# The bad case has an object at half the clamp, one at half scale and one
+# without audio, and the planted faults add wrong pairs and a delay jump.
+# Each check must report its own miss.
+virus-bad: $(VIRUS)/Vtb
+	$< +test=virus_bad +virus_fault $(VIRUS_RUN) > $(VIRUS)/virus_bad.log 2>&1
+	grep 'BENCH FAIL virus_bad' $(VIRUS)/virus_bad.log
+	! grep -q '^BENCH PASS$$' $(VIRUS)/virus_bad.log
+	grep -q 'frame 4 misses: pairs issued (fewest 8160)' $(VIRUS)/virus_bad.log
+	grep -q 'frame 1 object 5 not at the slew limit: steps 0 0 0' $(VIRUS)/virus_bad.log
+	grep -q 'frame 2 object 24 not at the slew limit: steps 1 1 1, worst pair [0-9]*/256 sample over 1024 pairs' $(VIRUS)/virus_bad.log
+	grep -q '^FIGURE virus_delay_step_max [0-9]\{3,\}$$' $(VIRUS)/virus_bad.log
+	grep -q 'frame 1 object 21: 1024 of 1024 windows, [1-9][0-9]* silent samples' $(VIRUS)/virus_bad.log
+	grep -q 'BENCH FAIL virus_bad: object 12 peaks at' $(VIRUS)/virus_bad.log
+	grep -q 'BENCH FAIL virus_bad: power virus held in 0 frames, fewer than 3' $(VIRUS)/virus_bad.log
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 .PHONY: targets-part targets-top targets-bad
@@ -109,9 +150,18 @@ vt-mix-final: part-final top-final
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
 	$(PYTHON) flow/vt_mix.py build/wfs_top/final.v
 
+# The top's check must fail with the TAP's state register and the memory test
+# controller's active flag moved to the die's south-west corner.
 targets-final: part-final top-final
 	$(PYTHON) scripts/check_targets.py part build/wfs_part/final.def --synth build/wfs_part/synth.v
 	$(PYTHON) scripts/check_targets.py top build/wfs_top/final.def --lef build/wfs_part/wfs_part.lef
+	sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
+	    -e '/^ *- u_mbist\.bist_active/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
+	    build/wfs_top/final.def > build/targets_top_bad.def
+	! $(PYTHON) scripts/check_targets.py top build/targets_top_bad.def --lef build/wfs_part/wfs_part.lef \
+	    > build/targets_top_bad.log
+	grep -q 'FAIL  test logic' build/targets_top_bad.log
+	grep -q 'FAIL  memory test' build/targets_top_bad.log
 
 own-checks: vt-mix-final targets-final netlist-checks flat-timing
 

@@ -369,51 +369,115 @@ def check_slew(case, objects, moving=True, rewritten=()):
 # workload
 # =============================================================================
 
-def case_workload():
+WORKLOAD_DEPTH = (14600, 16000)
+WORKLOAD_SPREAD = 8
+WORKLOAD_FRAMES = 6
+RAIL_GAP = 1 << 19
+CLAMP_R8 = 16
+SLOW_SPEED = 128
+
+
+def workload_place(rng):
+    """A source 52 to 57 m behind the wall, whose pairs span D = 0 to 5."""
+    distance = rng.uniform(*WORKLOAD_DEPTH)
+    spread = WORKLOAD_SPREAD
+    return position(rng.uniform(-spread, spread), -distance, rng.uniform(-spread, spread))
+
+
+def rail_noise(case, count):
+    """Full-scale noise whose peaks come within RAIL_GAP of both rails."""
+    while True:
+        samples = [case.noise() for _ in range(count)]
+        if max(samples) >= FULL_SCALE - 1 - RAIL_GAP and min(samples) <= RAIL_GAP - FULL_SCALE:
+            return samples
+
+
+def worst_steps(case):
+    """Largest r8 change of each object's pairs, for each frame after the first."""
+    banks = case.model.banks[:case.frames]
+    return [[max(abs(a - b) for a, b in zip(before.r8[obj], after.r8[obj])) for obj in range(OBJECTS)]
+            for before, after in zip(banks, banks[1:])]
+
+
+def case_workload(name="workload", slow=(), quiet=(), silent=()):
     """Power virus and throughput run.
 
-    All 32 objects sit 39 to 46 m behind the wall, audible on every pair
-    (no clamp, non-zero gain), with velocities above the slew clamp on every
-    axis in either direction, so every object moves at the slew limit. An
-    object moving toward the wall is placed with the fraction of its nearest
-    delay at 1/2 or more, so that pair never reaches D = -1 in the run.
-    Full-scale uncorrelated noise arrives for every object in every 8-frame
-    cycle, each beat in frame P-1, staggered four objects a frame. The first frame number is 7, so the
-    beats taken while STOPPED (positions 0 to 7) lie just behind it, frame 0
-    carries one more beat per object to keep the streams gap-free, and from
-    frame 2 on every window holds noise.
+    All 32 objects sit 52 to 57 m behind the wall, audible on every pair
+    (no clamp, non-zero gain), with velocities above the speed clamp on every
+    axis in either direction, so every object moves at the slew limit from
+    the first update window on. An object moving toward the wall is placed
+    with the fraction of its nearest delay at 1/2 or more, so that pair never
+    reaches D = -1 in the run. The distance keeps every pair within D = 0 to
+    5, so from frame 1 on every window reads written audio.
+    Full-scale uncorrelated noise arrives for every object, each beat in
+    frame P-1, staggered four objects a frame, one beat per object in eight
+    frames. The first frame number is 7, so the beats taken while STOPPED
+    (positions 0 to 7) lie just behind it, and frame 0 carries one more beat
+    per object to keep the streams gap-free. Each object's noise is drawn
+    again until its peaks lie within 1/16 of full scale of both rails.
+    The virus_bad case is the same run with an object below the clamp
+    (slow), one at half scale (quiet) and one without audio after the beat
+    taken while STOPPED (silent).
     """
-    case = Case("workload", 1001, trace=range(OBJECTS))
+    case = Case(name, 1001, trace=range(OBJECTS))
     rng = case.random
     case.load_tables()
 
+    # Objects
     for obj in range(OBJECTS):
         speed = [rng.randrange(300, 1500) for _ in range(3)]
+        if obj in slow:
+            speed = [SLOW_SPEED] * 3
         velocity = [axis * rng.choice((-1, 1)) for axis in speed]
         gain = 0xC000 + rng.randrange(0x4000)
-        place = far_place(rng)
+        place = workload_place(rng)
         while velocity[1] > 0 and min(distances(case.model, place)) & 255 < 128:
-            place = far_place(rng)
+            place = workload_place(rng)
         case.load(pack_state(obj, place, velocity, gain, case.bulk_for(place, "nearest")))
+
+    # Noise of every position that the beats carry
+    due = {frame: [obj for obj in range(OBJECTS) if (frame - 1 - obj % 8) % 8 == 0]
+           for frame in range(1, WORKLOAD_FRAMES + 1)}
+    sent = [8 if obj in silent else 16 for obj in range(OBJECTS)]
+    for frame, objects in due.items():
+        for obj in objects:
+            if obj not in silent:
+                sent[obj] = 16 + frame
+    for obj in range(OBJECTS):
+        if obj in quiet:
+            samples = [case.noise(FULL_SCALE // 2) for _ in range(sent[obj])]
+        else:
+            samples = rail_noise(case, sent[obj])
+        case.samples[obj] = dict(enumerate(samples))
+
+    # Beats
     for obj in range(OBJECTS):
         case.load(case.beat(obj, 0))
-
     case.start(7, 0)
     for obj in range(OBJECTS):
-        case.send(0, 64 + 240 * obj, case.beat(obj, 8))
-    for frame in range(1, 7):
-        due = [obj for obj in range(OBJECTS) if (frame - 1 - obj % 8) % 8 == 0]
-        for i, obj in enumerate(due):
-            case.send(frame, 300 + 1900 * i, case.beat(obj, case.number(frame) + 1))
+        if obj not in silent:
+            case.send(0, 64 + 240 * obj, case.beat(obj, 8))
+    for frame, objects in due.items():
+        for i, obj in enumerate(objects):
+            if obj not in silent:
+                case.send(frame, 300 + 1900 * i, case.beat(obj, case.number(frame) + 1))
 
-    case.finish(6)
-    for bank in case.model.banks[:6]:
-        if bank.clamped or len(bank.audible) != OBJECTS:
-            raise ModelError("workload: a pair is clamped or an object muted")
-    if any(bank.unwritten for bank in case.model.banks[2:6]):
-        raise ModelError("workload: a window without noise after frame 1")
+    case.finish(WORKLOAD_FRAMES)
     check_slew(case, range(OBJECTS))
+    if slow or quiet or silent:
+        return case
+    for bank in case.model.banks[:WORKLOAD_FRAMES]:
+        if bank.clamped or len(bank.audible) != OBJECTS:
+            raise ModelError(f"{name}: a pair is clamped or an object muted")
+    if any(bank.unwritten for bank in case.model.banks[1:WORKLOAD_FRAMES]):
+        raise ModelError(f"{name}: a window without noise after frame 0")
+    if min(min(frame) for frame in worst_steps(case)) < CLAMP_R8:
+        raise ModelError(f"{name}: an object whose worst pair moves less than 1/16 sample in a frame")
     return case
+
+
+def case_virus_bad():
+    return case_workload("virus_bad", slow=(5,), quiet=(12,), silent=(21,))
 
 
 # =============================================================================
@@ -1055,6 +1119,7 @@ def case_reset_xfer():
 
 CASES = {
     "workload": case_workload,
+    "virus_bad": case_virus_bad,
     "review": case_review,
     "pattern": case_pattern,
     "backpressure": case_backpressure,

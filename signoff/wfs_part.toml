@@ -76,10 +76,13 @@ load_ff    = 4.0
 # ----------------------------------------------------------------------------
 # Power and drop
 # ----------------------------------------------------------------------------
-# The partition's activity is that of u_part0 in the top's workload run. Its
-# supplies are fed over its M6 pins, where the top's M7 straps join them.
+# The partition's activity is that of u_part0 in the top's workload run, over
+# the frames in which the bench saw the power virus held. Its supplies are fed
+# over its M6 pins, where the top's M7 straps join them.
 [power]
 workload = "test=workload"
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
 
 # ----------------------------------------------------------------------------
 # Structure

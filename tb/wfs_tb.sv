@@ -17,6 +17,10 @@ module wfs_tb;
   localparam int  TRANSFER_FIRST      = -4;
   localparam int  TRANSFER_MARGIN     = 4;
   localparam real TCK_PHASE_NS    = 7.3137;
+  localparam int  OBJECTS         = 32;
+  localparam int  SAMPLE_HIGH     = (1 << 23) - 1;
+  localparam int  SAMPLE_LOW      = -(1 << 23);
+  localparam int  RAIL_GAP        = 1 << 19;
 
   // ==========================================================================
   // Run options
@@ -47,6 +51,11 @@ module wfs_tb;
     if (!$value$plusargs("fault_map=%h", planted_map)) planted_map = '0;
     random_state = next_random(32'(seed) * 32'h9E37_79B1 + 32'h1234_5679);
     options_read = 1'b1;
+  endfunction
+
+  // The workload and its bad variants run as a power virus
+  function automatic bit virus_run();
+    return test_name == "workload" || (test_name.len() > 6 && test_name.substr(0, 5) == "virus_");
   endfunction
 
   function automatic int random_below(input int limit);
@@ -238,9 +247,19 @@ module wfs_tb;
   int   latency_min      = 1 << 30;
   int   latency_max      = -1;
   int   latency_count    = 0;
+  int   sample_min [OBJECTS];
+  int   sample_max [OBJECTS];
+  int   audio_beats [OBJECTS];
+  real  virus_from_ns    = -1.0;
+  real  virus_to_ns      = -1.0;
 
   initial begin
     for (int q = 0; q < POSITIONS; q++) just_in_time[q] = -1;
+    for (int obj = 0; obj < OBJECTS; obj++) begin
+      sample_min[obj]  = SAMPLE_HIGH;
+      sample_max[obj]  = SAMPLE_LOW;
+      audio_beats[obj] = 0;
+    end
   end
 
   always @(posedge clk) begin
@@ -248,6 +267,8 @@ module wfs_tb;
     logic [3:0] kind;
     int         position;
     int         latency;
+    int         obj;
+    int         sample;
     longint     next_start;
     int         next_start_number;
     int         next_start_phase;
@@ -351,6 +372,23 @@ module wfs_tb;
             just_in_time[position] = frame_index;
           end
         end
+
+        // Sample range of each object
+        if (kind == TYPE_AUDIO) begin
+          obj = int'(obj_data[244:240]);
+          audio_beats[obj]++;
+          for (int k = 0; k < 8; k++) begin
+            sample = int'($signed(obj_data[24 * k +: 24]));
+            if (sample < sample_min[obj]) sample_min[obj] = sample;
+            if (sample > sample_max[obj]) sample_max[obj] = sample;
+          end
+        end
+      end
+
+      // Power window, from the start of frame 1 to the end of the last expected frame
+      if (running && frame_cycle == 0) begin
+        if (frame_index == 1 && virus_from_ns < 0.0) virus_from_ns = $realtime - period_ns;
+        if (frame_index == u_sink.frames && virus_to_ns < 0.0) virus_to_ns = $realtime - period_ns;
       end
 
       // Latency, at the first beat of the bank that holds a just-in-time beat
@@ -744,6 +782,34 @@ module wfs_tb;
     end
   endfunction
 
+  // Both peaks of every object's audio must lie within RAIL_GAP of the rails
+  function automatic void virus_report();
+    int high_min;
+    int low_max;
+    high_min = SAMPLE_HIGH;
+    low_max  = SAMPLE_LOW;
+    for (int obj = 0; obj < OBJECTS; obj++) begin
+      $display("virus: object %0d, %0d audio beats, samples %0d to %0d", obj, audio_beats[obj], sample_min[obj],
+               sample_max[obj]);
+      if (audio_beats[obj] == 0) begin
+        fail($sformatf("object %0d received no audio", obj));
+      end else if (sample_max[obj] < SAMPLE_HIGH - RAIL_GAP || sample_min[obj] > SAMPLE_LOW + RAIL_GAP) begin
+        fail($sformatf("object %0d peaks at %0d and %0d, more than %0d from a rail of full scale", obj,
+                       sample_min[obj], sample_max[obj], RAIL_GAP));
+      end
+      if (sample_max[obj] < high_min) high_min = sample_max[obj];
+      if (sample_min[obj] > low_max) low_max = sample_min[obj];
+    end
+    $display("FIGURE virus_sample_high_min %0d", high_min);
+    $display("FIGURE virus_sample_low_max %0d", low_max);
+    if (virus_from_ns < 0.0 || virus_to_ns < 0.0) begin
+      fail("the run ended before its last expected frame, so the power window was not measured");
+    end else begin
+      $display("FIGURE virus_from_ns %0.1f", virus_from_ns);
+      $display("FIGURE virus_to_ns %0.1f", virus_to_ns);
+    end
+  endfunction
+
   // ==========================================================================
   // Tests with case files and no resets
   // ==========================================================================
@@ -829,7 +895,7 @@ module wfs_tb;
       u_sink.summary();
     end
 
-    if (test_name == "workload") begin
+    if (virus_run()) begin
       if (u_sink.max_interval == 0) begin
         fail("fewer than two frames were sent, so frame_cycles was not measured");
       end else begin
@@ -847,6 +913,7 @@ module wfs_tb;
           fail($sformatf("latency %0d to %0d frames, expected 2", latency_min, latency_max));
         end
       end
+      virus_report();
     end
     if (test_name == "pattern") begin
       u_sink.pattern_report();
@@ -1370,13 +1437,13 @@ module wfs_tb;
     wait (options_read);
     $display("test %s, seed %0d, clk period %0.6f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "review", "pattern", "backpressure", "updates": run_cases();
-      "reset_clk":                                               run_reset_clk();
-      "reset_tck":                                               run_reset_tck();
-      "reset_both":                                              run_reset_both();
-      "reset_xfer":                                              run_reset_xfer();
-      "tap":                                                     run_tap();
-      "mbist", "mbist_fault":                                    run_mbist();
+      "workload", "virus_bad", "review", "pattern", "backpressure", "updates": run_cases();
+      "reset_clk":                                                             run_reset_clk();
+      "reset_tck":                                                             run_reset_tck();
+      "reset_both":                                                            run_reset_both();
+      "reset_xfer":                                                            run_reset_xfer();
+      "tap":                                                                   run_tap();
+      "mbist", "mbist_fault":                                                  run_mbist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
