@@ -1,5 +1,5 @@
 # ============================================================================
-# flat.mk : flat timing of the top with its partitions
+# flat.mk : flat timing and IR drop of the top with its partitions
 # ============================================================================
 
 FLAT           := build/flat
@@ -44,3 +44,52 @@ flat-timing-bad:
 	grep -q '^FAIL .* warnings while the parasitics were read' $(FLAT)/bad/flat_SS.log
 	grep -q '^FAIL .* loaded drivers without full parasitics' $(FLAT)/bad/flat_SS.log
 	grep '^FAIL' $(FLAT)/bad/flat_SS.log
+
+# ----------------------------------------------------------------------------
+# Flat IR drop
+# ----------------------------------------------------------------------------
+# The run takes both levels' routed layouts and the power tables of their
+# sign-off workload runs, and never starts either, so a missing file fails it.
+# The bumps are placed afresh on the top's straps by the generator of the
+# bump list.
+FLAT_IR            ?= build/flat_ir
+FLAT_IR_SCALE      := 1.25
+FLAT_IR_NETS       := VDD VSS
+FLAT_IR_THREADS    := 4
+FLAT_IR_TOP        ?= $(TOP)
+FLAT_IR_PART       ?= $(PART)
+FLAT_IR_TOP_POWER  ?= build/signoff/wfs_top/power/instances.tsv
+FLAT_IR_PART_POWER ?= build/signoff/wfs_part/power/instances.tsv
+OPENROAD           ?= openroad
+
+FLAT_IR_ENV = $(COMMON_ENV) NUM_THREADS=$(FLAT_IR_THREADS) TOP_DEF=$(FLAT_IR_TOP)/final.def \
+              PART_DEF=$(FLAT_IR_PART)/final.def PART_LEF=$(FLAT_IR_PART)/wfs_part.lef \
+              TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)"
+
+# $(1) output folder, $(2) rails, $(3) case file or nothing. The verdict is
+# drawn whatever the analysis left, so a missing result fails there too.
+define flat_ir_run
+	rm -rf $(1) && mkdir -p $(1); \
+	$(PYTHON) flow/flat_ir.py prepare --out $(1) --top-def $(FLAT_IR_TOP)/final.def --part-def $(FLAT_IR_PART)/final.def \
+	    --top-power $(FLAT_IR_TOP_POWER) --part-power $(FLAT_IR_PART_POWER) \
+	    --top-limits signoff/wfs_top.limits.toml --part-limits signoff/wfs_part.limits.toml \
+	    --platform $(PLATFORM_DIR) --scale $(FLAT_IR_SCALE) $(if $(3),--case $(3)) || exit 1; \
+	status=0; \
+	$(FLAT_IR_ENV) FLAT_IR_DIR=$(1) FLAT_IR_NETS="$(2)" \
+	    $(OPENROAD) -no_splash -no_init -threads $(FLAT_IR_THREADS) -exit flow/flat_ir.tcl > $(1)/flat_ir.log 2>&1 \
+	    || status=1; \
+	$(PYTHON) flow/flat_ir.py judge --out $(1) --log $(1)/flat_ir.log --nets $(2) || status=1; \
+	exit $$status
+endef
+
+.PHONY: flat-ir flat-ir-bad
+
+flat-ir:
+	$(call flat_ir_run,$(FLAT_IR),$(FLAT_IR_NETS),)
+
+# The check must fail where the bumps stand at four times their pitch, one
+# rail being enough to show it.
+flat-ir-bad:
+	! ( $(call flat_ir_run,$(FLAT_IR)_bad,VDD,tests/cases/flat_ir_sparse_bumps/case.toml) ) > $(FLAT_IR)_bad.log 2>&1
+	grep -q '^FAIL VDD: worst drop .* over the limit' $(FLAT_IR)_bad/flat_ir.rpt
+	grep '^sources\|^VDD\|^FAIL' $(FLAT_IR)_bad/flat_ir.rpt

@@ -17,11 +17,12 @@ UNIT       := build/unit
 model-test:
 	$(PYTHON) tests/model/test_model.py
 
-# The committed cases must equal a fresh run of their generator.
+# The committed bench cases must equal a fresh run of their generator. The
+# flat IR's bad bump plan is written by hand.
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
-	diff -r -q tests/cases build/cases
+	diff -r -q -x flat_ir_sparse_bumps tests/cases build/cases
 
 model: model-test cases-check
 
