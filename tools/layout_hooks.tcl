@@ -30,3 +30,12 @@ proc mend_wiring {} {
     finish_route
     return [check_wiring]
 }
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# More rounds of setup repair, and long late nets kept clear of their
+# neighbours' tracks where that gains time.
+proc late_net_repair_settings {} {
+    set_opt_config -effort high -wide_late_nets 1
+}
