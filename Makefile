@@ -186,6 +186,16 @@ $(PART)/final.png: $(PART)/final.gds flow/routed_picture.py
 $(TOP)/final.png: $(TOP)/final.gds flow/routed_picture.py
 	$(LAYOUT_PYTHON) flow/routed_picture.py $< $@ M7 1400
 
+# Global-route overflow over the placed cells, as the router reports it at
+# the end of its stage
+$(PART)/congestion.png: $(PART)/11_groute.odb flow/congestion_picture.py flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/congestion_picture.py $(PART)/11_groute.def $(PART)/congestion.rpt $@ \
+	    $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) | tee $(PART)/congestion_summary.rpt
+
+$(TOP)/congestion.png: $(TOP)/11_groute.odb flow/congestion_picture.py flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/congestion_picture.py $(TOP)/11_groute.def $(TOP)/congestion.rpt $@ \
+	    $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef | tee $(TOP)/congestion_summary.rpt
+
 $(TOP)/place.png: $(TOP)/place.odb flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/picture.py $(TOP) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef
 
@@ -200,16 +210,16 @@ part-floorplan: $(PART)/6_power.odb
 part-global:    $(PART)/7_global.odb
 part-place:     $(PART)/place.odb $(PART)/place.png
 part-cts:       $(PART)/10_cts.odb $(PART)/clock_cts.rpt
-part-route:     $(PART)/12_route.odb
-part-final:     $(PART)/final.odb $(PART)/final.gds $(PART)/final.png $(PART)/clock_final.rpt $(PART_VIEWS)
+part-route:     $(PART)/12_route.odb $(PART)/congestion.png
+part-final:     $(PART)/final.odb $(PART)/final.gds $(PART)/final.png $(PART)/congestion.png $(PART)/clock_final.rpt $(PART_VIEWS)
 part-views:     $(PART_VIEWS)
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/6_power.odb
 top-global:     $(TOP)/7_global.odb
 top-place:      $(TOP)/place.odb $(TOP)/place.png
 top-cts:        $(TOP)/10_cts.odb $(TOP)/clock_cts.rpt
-top-route:      $(TOP)/12_route.odb
-top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
+top-route:      $(TOP)/12_route.odb $(TOP)/congestion.png
+top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/congestion.png $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
 place:          part-place top-place
 
 clean:
@@ -231,4 +241,4 @@ include mk/handoff.mk
 # mutants under sign-off, the partition's flow through global placement with
 # its equivalence check, the early sign-off of both placed levels, and the
 # floorplan and scan targets.
-ci: model unit bench-top bench-part mutants-top part-global part-equiv early-part early-top targets-part targets-bad
+ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top targets-part targets-bad

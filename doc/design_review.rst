@@ -11,8 +11,9 @@ Chengdu-WFS design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
-R9 come from that review, and findings S1 to S4 from the same kind of review of
-later changes to the architecture. Every fix is part of the Chengdu-WFS
+R9 come from that review, findings S1 to S4 from the same kind of review of
+later changes to the architecture, and findings O1 to O4 from the review of
+the outline derived at RTL freeze (specification, section 8.3). Every fix is part of the Chengdu-WFS
 specification and interface.
 
 The tests named are runs of the self-checking testbench, whose case files the
@@ -118,4 +119,33 @@ and the test or run that covers it.
 |      | withdrew a beat that was on offer  |          | is taken, and only then is the   | drv_ready low across     |
 |      | and not yet taken, which breaks    |          | rest of the old bank dropped.    | frame starts             |
 |      | the valid/ready rule.              |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| O1   | The field column of 272.8 um fills | Medium   | The TAP and the tck tree sit at  | Target check (``make     |
+|      | the core's height, so row S sits   |          | the south end of the alignment   | targets-final``), items  |
+|      | on the core's south edge. A 10 um  |          | channel of group 5, beside the   | ``test logic``,          |
+|      | strip below it for the test logic  |          | test pins, and the MBIST         | ``memory test``,         |
+|      | makes the die 287.1 x 574.2 um     |          | controller in the field band,    | ``channels`` and ``die   |
+|      | (164,877 um2), over the die goal.  |          | each in a placement fence. The   | area``, on the routed    |
+|      |                                    |          | die goal of 156,000 um2 leaves   | top                      |
+|      |                                    |          | about 2 um of column height for  |                          |
+|      |                                    |          | snapping.                        |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| O2   | With the column centred, the die's | Low      | The clk pin is on the north edge | The clock report         |
+|      | centre (275.0, 136.4) um lies 2.4  |          | over the channel of group 2,     | (``clock_final.rpt``,    |
+|      | um inside row N, on the macros of  |          | whose channel carries the root   | insertion delay and skew |
+|      | groups 1 and 2. A root from the    |          | through two buffers to a trunk   | at every register and    |
+|      | north pin would cross 84 um of     |          | buffer in the middle of the      | partition pin, at SS and |
+|      | macro and the state macro with no  |          | field band. The tree below it is | FF) and sign-off's port  |
+|      | buffer site.                       |          | balanced for the partitions'     | register skew at the top |
+|      |                                    |          | clock pins at their new heights. |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| O3   | Mirrored east-west only, u_part1   | Medium   | None needed: u_part1 is MX and   | Target check, items      |
+|      | and u_part3 would turn their south |          | u_part3 R180, so every south pin | ``pin sides`` and        |
+|      | pins to the die's south edge,      |          | edge faces the band between the  | ``macro orientation``,   |
+|      | whose 2.16 um margin cannot carry  |          | partitions of its side. The      | and the placement check  |
+|      | their 138 horizontal tracks.       |          | specification states it.         | of sign-off              |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| O4   | The old die's spare width was      | Low      | Corrected. The field row keeps   | Target check, which      |
+|      | about 102 um, not 107.             |          | the 0.072 um back-to-back        | measures the layout      |
+|      |                                    |          | spacings.                        | itself                   |
 +------+------------------------------------+----------+----------------------------------+--------------------------+

@@ -581,9 +581,27 @@ core area is
 
 The cell area A_cells is taken from the first synthesis at ``TAPS`` = 4 and
 recorded in the run records, with the partition's outline and the die that
-follow from it. The planning estimates are about 26,000 cells in a partition
-and 15,000 in the top, 119,000 in all, and the sign-off limits allow twice each
-estimate.
+follow from it.
+
+The planned cell counts are those of the syntheses at ``TAPS`` = 4 (runs R1
+and R6), listed below. The block's total is near the 119,000 of the
+requirements, but the split between the levels differs from the first
+planning estimates (about 26,000 in a partition and 15,000 in the top). The
+top holds the block's storage outside the macros: about 6,900 registers, of
+which the writer's 8-beat buffer alone holds 2,048 bits, the eight
+row-alignment networks, the crossbar, the BIST engines of its 17 macros, and
+the field groups kept apart so that their BIST data is not shared across the
+field. The partition is smaller than planned because its geometry pipe takes
+one digit of the square root and of the division a stage, with no wide
+logic. No cell was added to reach a size and no function was cut.
+
+=========  =======================  =====================  ================
+Level      Cells at synthesis       First estimate         Sign-off bar
+=========  =======================  =====================  ================
+wfs_part   20,734 (x 4 = 82,936)    about 26,000           78,000
+wfs_top    37,257                   about 15,000           45,000
+Block      120,193                  about 119,000
+=========  =======================  =====================  ================
 
 8.2 Placement
 -------------
@@ -594,41 +612,79 @@ window pins face the field. The plan is sketched below.
 
 ::
 
-                             north: clk, rst_n
-      +-----------+------------------------------------+-----------+
-      | u_part0   | state macro, motion unit, writer   | u_part2   |
-      | R0   win >| groups 0  1  2  3   (even | odd)   |< win   MY |
-      |           |                                    |           |
-    W +--south----+ rotation and crossbar band         +--south----+ E
-    obj  decoder  |                                    |   merge   drv
-      +--south----+                                    +--south----+
-      |           | groups 4  5  6  7   (even | odd)   |           |
-      | MX   win >| TAP, MBIST controller              |< win R180 |
-      | u_part1   |                                    | u_part3   |
-      +-----------+------------------------------------+-----------+
-                   south: tck tms tdi tdo trst_n, scan
+                                         north: clk, rst_n (over group 2)
+      +-----------+------------------------------------------+-----------+
+      | u_part0   |            state macro, motion unit      | u_part2   |
+      | R0   win >| groups 0  1  2  3   (even | odd)         |< win   MY |
+      |           |                                          |           |
+    W +--south----+ rotation and crossbar band, MBIST, trunk +--south----+ E
+    obj  decoder  |                                          |   merge   drv
+      +--south----+                                          +--south----+
+      |           | groups 4  5  6  7   (even | odd)         |           |
+      | MX   win >|        TAP (south end of group 5)        |< win R180 |
+      | u_part1   |                                          | u_part3   |
+      +-----------+------------------------------------------+-----------+
+                   south: tck tms tdi tdo trst_n, scan (under group 5)
 
 Each group's even macro is mirrored to face its odd macro across a channel that
 holds the group's row-alignment multiplexer and its edge-3 register.
-Neighbouring groups stand back to back. The macro pins are on one long side,
-so with a 20 um alignment channel a group is 33.25 + 20 + 33.25 = 86.5 um
-wide, and a row of four groups is 346 um wide and 84 um high. The south row is
-also mirrored about x, so that its pins line up with those of the north row.
-The rotation and crossbar band, 50 um high, runs east-west between the two
-rows, where it reaches every group. The state macro, the motion unit and the
-writer are placed north of the field, and the TAP and MBIST controller south
-of it.
+Neighbouring groups stand back to back. The macro pins are on one long side.
+The south row is also mirrored about x, so that its pins line up with those of
+the north row. The rotation and crossbar band, 50 um high, runs east-west
+between the two rows, where it reaches every group. The state macro tops the
+field column above row N, with the motion unit and the writer beside it.
 
 The decoder is placed west between ``u_part0`` and ``u_part1`` at the object
 pins, and the output merge east between ``u_part2`` and ``u_part3`` at the
 driver pins. Plain channels, which hold no logic, are at most 12 um wide, and
 the channel between a partition and the field is 10 um. The alignment
-channels and the middle band hold logic and are sized for it. The die's width
-is twice the partition width plus the field and its two channels, its height
-twice the partition height plus the band between the partitions, and the
-partition's aspect ratio is chosen to make the die 2:1.
+channels and the middle band hold logic.
 
-8.3 Pins and layers
+The field column fills the core's height, so no strip is left along the south
+edge. The TAP and the ``tck`` tree are held to the south end of the alignment
+channel of group 5, above the test pins, and the MBIST controller to the
+field band. The die's centre lies on the delay macros of row N, so ``clk``
+enters on the north edge above the alignment channel of group 2, runs down
+that channel through two buffers, and drives the tree from a third buffer in
+the middle of the field band. The tree below it is balanced for the partitions'
+clock pins, which lie at different heights above and below the band.
+
+8.3 Outline
+-----------
+
+The outline follows from the field column and the partition's area. The
+field column holds row S, the field band, row N and the state macro, with
+the state macro's margins. Each macro's origin is snapped to the rows and to
+the M4 tracks of its pins, which costs about 3 um of column height. The
+partitions and the band between them fill the same height, and the partition's
+width follows from its core area at 52%.
+
+==========================================================  ================
+Quantity                                                    Value (um)
+==========================================================  ================
+Delay macro (33.25 x 84) rows S and N                       2 x 84
+Field band between the rows, snapped                        51.0
+State macro (33.25 x 46.8) with margins below and above     46.8 + 2.4 + 4.23
+Row S above the core's south edge, snapped                  1.08
+Core height (field column)                                  273.51
+Band between the two partitions of a side                   29.16
+Partition die (core 117.18 um high at 52%)                  85.914 x 121.500
+Field row, four groups with 23.112 um alignment channels    358.92
+Plain channel, partition to field (west, east)              10.04, 10.22
+Core margin                                                 2.16 a side
+Die                                                         555.66 x 277.83
+==========================================================  ================
+
+The die is 154,379 um², within the outline goal of at most 156,000 um², and
+the partition's die is 10,439 um², within its goal of at most 10,700 um². The
+2:1 die leaves about 12 um of width beyond two partitions, the field row with
+20 um alignment channels and two plain channels of 10 um, and that width
+widens the four alignment channels from 20 to 23.1 um, since they hold logic.
+flow/floorplan.py derives every figure of this table from the macros' LEF
+views and the first synthesis, and the project's target check measures the
+layout itself.
+
+8.4 Pins and layers
 -------------------
 
 The top's pins are on the edges below.
@@ -636,11 +692,11 @@ The top's pins are on the edges below.
 =====================================================  ============
 Pins                                                   Edge
 =====================================================  ============
-``clk``, ``rst_n``                                     North, centre
+``clk``, ``rst_n``                                     North, over group 2
 ``obj_valid``, ``obj_ready``, ``obj_data``             West
 ``drv_valid``, ``drv_ready``, ``drv_data``             East
-``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``         South
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  South
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``         South, under group 5
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  South, under group 5
 =====================================================  ============
 
 The partition's ``win_req_`` and ``win_rsp_`` pins are on its east edge and
@@ -673,7 +729,8 @@ Layer  Where                       Width (um)  Pitch (um)  Direction
 =====  ==========================  ==========  ==========  =====================
 M1     Rails of every row          0.018       0.54        Horizontal
 M2     Rails of every row          0.018       0.54        Horizontal
-M5     Core of both levels         0.12        5.4         Vertical
+M3     Top core                    0.09        5.4         Vertical
+M5     Partition core              0.12        5.4         Vertical
 M5     Over every SRAM             0.12        2.7         Vertical
 M6     Core of both levels         0.288       5.4         Horizontal
 M7     Top core                    0.544       10.8        Vertical
@@ -683,7 +740,12 @@ M9     Top, whole die              2.0         6.0         Vertical
 =====  ==========================  ==========  ==========  =====================
 
 The partitions' supply pins are their M6 straps, which the top's dense M7
-straps over them join. Most of the top's drop is the spreading of current
+straps over them join. The top's vertical core straps are on M3, not M5,
+because the field band carries the crossbar's and the writer's buses
+east-west. On M5 the via stacks from every rail, one each 0.54 um along a
+strap, closed about a fifth of the band's horizontal tracks at each strap,
+and global routing overflowed in stripes 5.4 um apart (run R9). From M3 the
+stacks up to M6 stand only where the M6 straps cross. Most of the top's drop is the spreading of current
 from the bump points, so M8 and M9 are nearly filled with straps. The static drop must be at most 3% per rail at 1.25 times the
 power-virus power. Static drop is linear in current, so this is 3% / 1.25 =
 2.4% at the virus power that sign-off analyses. The drops of the two levels
@@ -702,6 +764,34 @@ of their drops is held to 2.4%. The activity comes from the workload run
 (section 14.1). The hot spot is expected at the active macros with their
 alignment channels and the clock buffers that feed them. Straps and vias are added there and clock buffers
 spread, and timing is run again in every mode after each change.
+
+9.1 Flat analysis
+-----------------
+
+The requirement is checked on the whole block as one resistive network. The
+cells, memories and supply wires of each partition are copied into the top
+under the placement of its copy, and the network is fed at the VDD and VSS
+bumps that the top's bump list places on the M9 straps. Every instance draws
+1.25 times its power in the workload run on the final netlists, each partition
+copy that of ``u_part0``, and every memory draws its full-activity figure of
+section 1.2 on top of its workload power, as sign-off counts it. Currents are
+the powers at the typical supply of 0.7 V, at which the workload power is
+measured. The worst static drop of each rail must be at most 3% of the SS
+supply of 0.63 V, which is 18.9 mV.
+
+Static drop is linear in current, so 3% at 1.25 times the power is 2.4% at the
+virus power, the sum of the two shares above, where both shares are taken as
+percentages of the SS supply (11.3 mV and 3.8 mV). Sign-off states each
+level's drop as a percentage of the typical supply, on which the two limits
+come to 12.6 mV and 4.2 mV, 11% more than the flat limit allows.
+
+The flat drop is not the sum of the levels' drops either. The top's analysis
+draws a partition's current at one node that joins all of its M6 pins, and
+the partition's own analysis holds every one of those pins at the supply.
+Neither sees a partition's current spread along its M6 straps and the top's
+M7 straps above them, which the flat network holds. The shares therefore
+budget each level's own grid, and the flat result is the one that is held to
+the requirement.
 
 10 Clocking
 ===========
@@ -939,10 +1029,8 @@ from those files and compares every beat. The runs are listed below.
 =================  ============================================================
 Run                Checks
 =================  ============================================================
-``workload``       Sustained load for at least three frames as the power
-                   virus: full-scale uncorrelated noise on all 32 objects,
-                   every object moving at the slew limit and every pair slot used.
-                   Its activity sets the IR analysis.
+``workload``       The power virus of section 14.4, whose activity sets the IR
+                   analysis.
 ``review``         The cases of the design review: beats in every row phase,
                    delays at the ends of the range, a beat in the last
                    accepting cycle, a step on an audible object, a bulk delay
@@ -1020,6 +1108,94 @@ Figure                            Measures                        Goal
                                   acceptance to its first sample
                                   at the drivers
 ================================  ==============================  =============
+
+14.4 Power virus
+----------------
+
+The workload case is the power virus. Its 32 objects sit 52 to 57 m behind
+the wall, where every pair lies within D = 0 to 5, so every window reads
+written audio from frame 1 on. Every object moves faster than the speed clamp
+on each axis, and carries full-scale uncorrelated noise, which the generator
+draws again until its peaks lie within 1/16 of full scale of both rails.
+
+The testbench shows these properties from what it sees in the run. It takes
+the range of each object's samples from the object stream. A monitor reads
+the ports of ``u_part0`` to ``u_part3``, which the netlists keep, and the
+testbench's own timebase. The sign-off testbench may not reach inside the
+design, so the monitor is bound into a build of its own (``make virus``).
+Frame 0 has no frame before it, so the measured frames are frames 1 to the
+last of the case. A measured frame meets the conditions below, and the
+monitor prints the counts of every frame and partition.
+
+==============  ===============================================================
+Condition       Met in a frame when
+==============  ===============================================================
+Pairs           Each partition puts 8,192 window requests on its port, the one
+                of pair n in cycle n + 30, each with the object of its slot
+                (section 3.1).
+Slew limit      Each object's position on ``src_pos_x``, ``src_pos_y`` and
+                ``src_pos_z`` has moved by exactly one unit (1/16 sample) on
+                every axis since the frame before. This is the speed clamp of
+                section 6.2 as the pairs see it. The requested delay (D and
+                phi) of the object's worst pair has also changed by at least
+                1/16 sample and at most 29/256 sample, the bound of section
+                6.2, with all 1,024 of its pairs compared.
+Noise           Each object has a nonzero ``src_gain`` in all four partitions,
+                and none of its 1,024 windows holds a zero or unknown sample.
+==============  ===============================================================
+
+The lower bound on the worst pair's change holds because the sources are far
+behind the wall, so every pair looks along the wall normal, and a step of 1/16
+sample along it changes every delay by about 1/16 sample. A measured frame
+that misses a condition fails the run, and at least three measured frames must
+meet all three. The run prints the figures below.
+
+=====================================  ====================================  =====================
+Figure                                 Measures                              Goal
+=====================================  ====================================  =====================
+``FIGURE virus_frames N``              Measured frames that met all three    At least 3, and every
+                                       conditions                            measured frame
+``FIGURE virus_pairs_min N``           Fewest pairs issued by a partition    8,192
+                                       in a measured frame
+``FIGURE virus_slew_objects_min N``    Fewest objects at the slew limit in   32
+                                       a measured frame
+``FIGURE virus_noise_objects_min N``   Fewest objects with audio in every    32
+                                       window in a measured frame
+``FIGURE virus_delay_step_max N``      Largest change of one pair's delay    At most 29
+                                       between frames, in 1/256 sample
+``FIGURE virus_sample_high_min N``     Lowest of the objects' largest        At least 7,864,319
+                                       samples on the object stream          (2^23 - 1 - 2^19)
+``FIGURE virus_sample_low_max N``      Highest of the objects' smallest      At most -7,864,320
+                                       samples on the object stream          (-2^23 + 2^19)
+``FIGURE virus_from_ns T``             Start of frame 1, in ns               No goal
+``FIGURE virus_to_ns T``               End of the last measured frame, in    No goal
+                                       ns
+=====================================  ====================================  =====================
+
+The last four figures come from the top's ports alone, so the sign-off runs
+of the workload print them too. The two times bound the measured frames, and
+can serve as the window of the power analysis.
+
+The case ``virus_bad`` is the workload with object 5 at half the speed clamp,
+object 12 at half of full scale and object 21 without audio after its beat
+taken while stopped. With ``+virus_fault`` the monitor also forces the largest
+delay onto 32 requests of ``u_part1`` in frame 2, and another object of the
+same group onto 32 of its requests in frame 4. ``make virus-bad`` runs this
+case and requires each check to report its miss.
+
+The workload also runs with the monitor on the routed netlists (``make
+virus-final``): the top's netlist, four copies of the partition's netlist and
+the SRAM models, simulated in four states and without delays like the other
+netlist runs. That run must pass and print every figure above. A second run
+of the case records the activity of the netlists as SAIF from
+``virus_from_ns`` to the clock edge at which the testbench records
+``virus_to_ns``, one period later. The simulator records nets, and each cell
+pin then takes the activity of the net on it, because the power analysis looks
+activity up by pin. The pin file, the simulator's net file and the stimulus
+form the virus vectors of the hand-off, and are listed with their hashes in
+``build/virus/final/manifest.txt``. The power of both levels flat at the
+typical corner is computed from the pin file, and the run fails if fewer than
+90 % of the cell pins and top ports receive activity from it.
 
 15 Design status
 ================

@@ -36,6 +36,42 @@ foreach pin [all_registers -clock_pins] {
 puts "clock tree: [llength $memory_pins] memory clock pins taken off"
 
 # ----------------------------------------------------------------------------
+# Root of the top's tree
+# ----------------------------------------------------------------------------
+# clk enters on the north edge above a row-N alignment channel. Two buffers
+# carry it down that channel, and a third drives the tree from the middle of
+# the field band, since the die's centre lies on the delay macros of row N.
+source $level_dir/plan.tcl
+if {[info exists clock_root]} {
+    set clock_net [$block findNet clk]
+    set loads [$clock_net getITerms]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set units [$block getDbUnitsPerMicron]
+    set driver_net $clock_net
+    set index 0
+    foreach point $clock_root {
+        set buffer [odb::dbInst_create $block $root_master clock_root_$index]
+        set net [odb::dbNet_create $block clock_root_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $net
+        lassign $point x y
+        $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+        $buffer setPlacementStatus PLACED
+        set driver_net $net
+        incr index
+    }
+    foreach iterm $loads {
+        $iterm connect $driver_net
+    }
+    detailed_placement
+    puts "clock tree: root of [llength $clock_root] buffers, [llength $loads] loads on [$driver_net getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # The slew aim is the kit's bar at the typical corner, met here at the slow
@@ -72,11 +108,11 @@ proc driver_of {net} {
     return ""
 }
 
-# The nets from a register's clock pin up to the clock port, or nothing where
-# a gate lies between.
+# The nets from a register's clock pin up to the clock port or the root's
+# last net, or nothing where a gate lies between.
 proc branch_of {net} {
     set branch [list $net]
-    while {[llength [$net getBTerms]] == 0} {
+    while {[llength [$net getBTerms]] == 0 && ![string match clock_root_* [$net getName]]} {
         set driver [driver_of $net]
         if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             return {}
@@ -101,8 +137,13 @@ foreach pin [all_registers -clock_pins] {
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
+    # Only clk registers serve; the TAP's tck registers may lie nearer.
     set branch [branch_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
-    if {[llength $branch] > 2} {
+    if {[llength $branch] <= 2} {
+        continue
+    }
+    set root [[lindex $branch end] getName]
+    if {$root eq "clk" || [string match clock_root_* $root]} {
         lassign [$inst getLocation] x y
         lappend ungated [list $pin $branch $x $y]
     }
@@ -190,7 +231,11 @@ report_modes tree
 set ::clock_tree_built 1
 read_modes
 
-repair_timing -setup -setup_margin 15
+# The top's long field and port paths read 150 to 180 ps slower on global
+# routes than on these estimates (R9), and repair on the global routes won
+# back only about 80 ps, so the top repairs here with a wider margin.
+set setup_margin [dict get {wfs_part 15 wfs_top 80} $design]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -18,12 +18,17 @@ CORE_MARGIN = 2.16           # die edge to rows, both levels
 UTILISATION = 0.52           # partition: (cells + macros) / core
 
 PLAIN_CHANNEL = 10.0         # partition to field, at most 12
-MIDDLE_BAND = 30.0           # decoder, crossbar and merge band
+MIDDLE_BAND = 30.0           # stream band between the two partitions of a side
 FIELD_BAND = 50.0            # rotation and crossbar band between the field rows
-ALIGN_CHANNEL = 20.0         # row-alignment logic between a group's macros
+ALIGN_CHANNEL = 20.0         # row-alignment logic between a group's macros, at least
 STATE_MARGIN = 4.0           # around the state macro
 MACRO_HALO = 2.16            # logic kept off each macro edge
 BACK_TO_BACK = 0.072         # M4 spacing of wide shapes, between abutting macros
+TEST_REGION_HEIGHT = 12.0    # TAP and tck tree at the south end of a row-S channel
+TEST_GROUP = 5               # row-S group whose channel holds the TAP and test pins
+CLOCK_GROUP = 2              # row-N group whose channel carries the clk root
+MEMORY_TEST_SIZE = (20.0, 16.0)   # MBIST controller's fence in the field band
+MEMORY_TEST_OFFSET = 10.0    # west of the clock trunk
 
 # The memories' pins lie on M4 at 12 nm above a multiple of 48 nm, as the M4
 # tracks do, and the router reaches a pin only on a track. A memory's origin
@@ -156,6 +161,19 @@ def port_bits(ports, prefixes=None, exclude=()):
     return names
 
 
+def instance_ports(path, instance, pin):
+    """Top ports bits on one pin of one instance, in the netlist's order."""
+    text = Path(path).read_text()
+    start = re.search(rf"^\s*\S+\s+{re.escape(instance)}\s*\(", text, flags=re.M)
+    if not start:
+        raise ValueError(f"{path}: no instance {instance}")
+    body = text[start.end():text.index(");", start.end())]
+    match = re.search(rf"\.{pin}\s*\(\s*\{{?([^}}()]*)\}}?\s*\)", body)
+    if not match:
+        raise ValueError(f"{path}: {instance} has no pin {pin}")
+    return [bit.strip() for bit in match.group(1).split(",") if bit.strip()]
+
+
 def macros_of(instances, master):
     return sorted((name for cell, name in instances if cell == master), key=natural_key)
 
@@ -170,35 +188,35 @@ def pick(names, words):
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
-def field_width_minimum():
-    width, _ = lef_size(DELAY_MACRO)
-    return 4 * (2 * width + ALIGN_CHANNEL)
-
-
-def partition_height_minimum():
+def field_column():
+    """The field column from the core's south edge: row S at the bottom, the
+    field band, row N, and the state macro on top. Returns the macros' lower
+    edges and the core height that the column fills, all from the core origin."""
     _, delay_height = lef_size(DELAY_MACRO)
     _, state_height = lef_size(STATE_MACRO)
-    return delay_height + state_height + 2 * STATE_MARGIN
+    delay_pin = pin_offset(PLATFORM / "lef" / f"{DELAY_MACRO}.lef", "M4", "y")
+    state_pin = pin_offset(PLATFORM / "lef" / f"{STATE_MACRO}.lef", "M4", "y")
+    y0 = CORE_MARGIN
+    south_y = on_tracks(y0, y0, ROW_HEIGHT, delay_pin, delay_height, True, upward=True)
+    north_y = on_tracks(south_y + delay_height + FIELD_BAND, y0, ROW_HEIGHT, delay_pin, delay_height, False,
+                        upward=True)
+    # The state macro snaps down towards row N, which its pins (west edge)
+    # never face, as long as a halo's width stays between them.
+    state_y = on_tracks(north_y + delay_height + STATE_MARGIN, y0, ROW_HEIGHT, state_pin, state_height, False)
+    if state_y - north_y - delay_height < MACRO_HALO:
+        state_y = on_tracks(north_y + delay_height + STATE_MARGIN, y0, ROW_HEIGHT, state_pin, state_height, False,
+                            upward=True)
+    core_height = on_rows_above(state_y + state_height + STATE_MARGIN - y0, 0, ROW_HEIGHT)
+    return south_y, north_y, state_y, core_height
 
 
 def partition_die(core_area):
-    """Partition die (w, h) that makes the top 2:1 with the narrowest field."""
-    field = field_width_minimum()
-
-    def width_for(height):
-        return 2 * height + MIDDLE_BAND - field / 2 - PLAIN_CHANNEL
-
-    low, high = partition_height_minimum() / 2, 2000.0
-    for _ in range(200):
-        height = (low + high) / 2
-        if (width_for(height) - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN) < core_area:
-            low = height
-        else:
-            high = height
-    height = max(high, partition_height_minimum())
-    width = core_area / (height - 2 * CORE_MARGIN) + 2 * CORE_MARGIN
-    core_width = snap(width - 2 * CORE_MARGIN, SITE_WIDTH)
-    core_height = snap(height - 2 * CORE_MARGIN, ROW_HEIGHT)
+    """Partition die (w, h): two partitions and the band between them fill
+    the field column's height, and the width follows from the area."""
+    _, _, _, column = field_column()
+    height = (column - MIDDLE_BAND) / 2
+    core_height = on_rows(height - 2 * CORE_MARGIN, 0, ROW_HEIGHT)
+    core_width = on_rows_above(core_area / core_height, 0, SITE_WIDTH)
     return core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN
 
 
@@ -216,11 +234,12 @@ def plan_partition(netlist):
     x1, y1 = die_width - CORE_MARGIN, die_height - CORE_MARGIN
 
     # Driver table at the north-west, coefficient table at the north-east
-    # above the window pins, accumulator banks down the west edge. Every macro
-    # turns its pin edge (x = 0 in the LEF) to the logic in the middle.
+    # above the window pins, accumulator banks down the west edge below the
+    # driver table, the lower one on the core's south edge. Every macro turns
+    # its pin edge (x = 0 in the LEF) to the logic in the middle.
     places = []
     table_width, table_height = lef_size(TABLE_MACRO)
-    _, bank_height = lef_size(ACCUM_MACRO)
+    bank_width, bank_height = lef_size(ACCUM_MACRO)
     driver = pick(tables, ("drv", "driver")) or (tables[0] if tables else None)
     coefficient = pick([t for t in tables if t != driver], ("coef",)) or next(
         (t for t in tables if t != driver), None)
@@ -229,15 +248,24 @@ def plan_partition(netlist):
         places.append((driver, TABLE_MACRO, x0, table_y, "MY"))
     if coefficient:
         places.append((coefficient, TABLE_MACRO, on_rows(x1 - table_width, 0, MACRO_X_GRID), table_y, "R0"))
-    bank_top = table_y - 2 * MACRO_HALO
+
+    # The banks share what the table leaves of the west edge, with equal
+    # gaps above each.
+    spare = table_y - on_rows_above(y0, 0, MACRO_Y_GRID) - len(banks) * bank_height
+    if banks and spare < len(banks) * MACRO_Y_GRID:
+        raise ValueError(f"the accumulator banks need {len(banks) * MACRO_Y_GRID - spare:.2f} um more height")
+    bank_top = table_y
     for index, bank in enumerate(banks):
-        bank_y = bank_top - (index + 1) * bank_height - index * 2 * MACRO_HALO
-        places.append((bank, ACCUM_MACRO, x0, on_rows(bank_y, 0, MACRO_Y_GRID), "MY"))
+        bank_y = on_rows(bank_top - spare / len(banks) - bank_height, 0, MACRO_Y_GRID)
+        if index == len(banks) - 1:
+            bank_y = on_rows_above(y0, 0, MACRO_Y_GRID)
+        places.append((bank, ACCUM_MACRO, x0, bank_y, "MY"))
+        bank_top = bank_y
 
     window_top = table_y - 2 * MACRO_HALO
     pins = [
         ("right", f"{y0:.3f}-{window_top:.3f}", port_bits(ports, WINDOW_PORTS)),
-        ("bottom", "*", port_bits(ports, exclude=WINDOW_PORTS)),
+        ("bottom", f"{x0 + bank_width + 2 * MACRO_HALO:.3f}-{x1:.3f}", port_bits(ports, exclude=WINDOW_PORTS)),
     ]
     figures = {
         "cell_area": cell_area,
@@ -256,7 +284,8 @@ def plan_top(netlist, partition_lef):
     part_width, part_height = map(float, re.search(
         r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(partition_lef).read_text()).groups())
 
-    core_height = snap(2 * part_height + MIDDLE_BAND, ROW_HEIGHT)
+    # The field column fills the core's height, and the die is 2:1.
+    south_y, north_y, state_y, core_height = field_column()
     die_height = core_height + 2 * CORE_MARGIN
     die_width = snap(2 * die_height - 2 * CORE_MARGIN, SITE_WIDTH) + 2 * CORE_MARGIN
     x0, y0 = CORE_MARGIN, CORE_MARGIN
@@ -291,29 +320,28 @@ def plan_top(netlist, partition_lef):
     for name in PARTITION_INSTANCES:
         if name in partitions:
             places.append((name, PARTITION, *corners[name]))
+    west_edge = max(corners["u_part0"][0], corners["u_part1"][0]) + part_width
+    east_edge = min(corners["u_part2"][0], corners["u_part3"][0])
 
-    # Delay macros in two rows about the middle band: groups 0 to 3 north,
-    # 4 to 7 south. The even macro of a group is mirrored to face its odd
-    # macro across the alignment channel, and groups stand back to back.
+    # Delay macros in two rows: groups 0 to 3 north, 4 to 7 south. The even
+    # macro of a group is mirrored to face its odd macro across the alignment
+    # channel, and groups stand back to back. The row starts one plain
+    # channel from the west partitions, and the width that the 2:1 die
+    # leaves over widens the alignment channels, which hold logic.
     delay = macros_of(instances, DELAY_MACRO)
     delay_width, delay_height = lef_size(DELAY_MACRO)
-    field_x0 = x0 + part_width + PLAIN_CHANNEL
-    field_x1 = x1 - part_width - PLAIN_CHANNEL
-    row_width = 4 * (2 * delay_width + ALIGN_CHANNEL)
-    row_x = on_rows((field_x0 + field_x1 - row_width) / 2, x0, SITE_WIDTH)
-    # The band between the rows carries every group's window to the crossbar
-    # and the writer's data to every group. At the partitions' 30 um it ran
-    # out of horizontal tracks in its middle, so the south row stands lower.
-    delay_pin = pin_offset(PLATFORM / "lef" / f"{DELAY_MACRO}.lef", "M4", "y")
-    middle = (y0 + y1) / 2
-    north_y = on_tracks(middle + MIDDLE_BAND / 2, y0, ROW_HEIGHT, delay_pin, delay_height, False)
-    south_y = on_tracks(north_y - FIELD_BAND - delay_height, y0, ROW_HEIGHT, delay_pin, delay_height, True)
+    row_x = on_rows_above(west_edge + PLAIN_CHANNEL, x0, SITE_WIDTH)
+    spare = east_edge - PLAIN_CHANNEL - row_x - 8 * delay_width - 3 * BACK_TO_BACK
+    align_channel = math.floor((spare / 4 - 2 * SITE_WIDTH) / SITE_WIDTH) * SITE_WIDTH
+    if align_channel < ALIGN_CHANNEL:
+        raise ValueError(f"alignment channels of {align_channel:.2f} um, under {ALIGN_CHANNEL}")
     columns = []
     x = row_x
     for _ in range(4):
-        odd_x = on_rows_above(x + delay_width + ALIGN_CHANNEL, x0, SITE_WIDTH)
+        odd_x = on_rows_above(x + delay_width + align_channel, x0, SITE_WIDTH)
         columns.append((x, odd_x))
         x = on_rows_above(odd_x + delay_width + BACK_TO_BACK, x0, SITE_WIDTH)
+    row_end = x - BACK_TO_BACK
     for index, name in enumerate(delay):
         group, parity = divmod(index, 2)
         y = north_y if group < 4 else south_y
@@ -323,35 +351,94 @@ def plan_top(netlist, partition_lef):
         orient = ("MY" if parity == 0 else "R0") if group < 4 else ("R180" if parity == 0 else "MX")
         places.append((name, DELAY_MACRO, x, y, orient))
 
+    # The state macro tops the column, over the middle of row N.
     state_width, state_height = lef_size(STATE_MACRO)
-    state_pin = pin_offset(PLATFORM / "lef" / f"{STATE_MACRO}.lef", "M4", "y")
     for name in macros_of(instances, STATE_MACRO):
         x = on_rows((x0 + x1 - state_width) / 2, x0, SITE_WIDTH)
-        y = on_tracks(y1 - STATE_MARGIN - state_height, y0, ROW_HEIGHT, state_pin, state_height, False)
-        places.append((name, STATE_MACRO, x, y, "R0"))
+        places.append((name, STATE_MACRO, x, state_y, "R0"))
 
-    centre = die_width / 2
-    band_low, band_high = middle - MIDDLE_BAND / 2, middle + MIDDLE_BAND / 2
+    def channel(group):
+        even_x, odd_x = columns[group % 4]
+        return even_x + delay_width, odd_x
+
+    # Test logic and pins at the south end of a row-S channel, the clk root
+    # down a row-N channel to the middle of the field band.
+    test_low, test_high = channel(TEST_GROUP)
+    clock_low, clock_high = channel(CLOCK_GROUP)
+    band_low = corners["u_part1"][1] + part_height
+    band_high = corners["u_part0"][1]
+    field_band = (row_x, south_y + delay_height, row_end, north_y)
+    band_middle = (field_band[1] + field_band[3]) / 2
+    centre_x = (x0 + x1) / 2
+
+    # Placement fences. The placer keeps every other cell out of them, so
+    # each is no larger than its logic needs. The TAP sits at the south end
+    # of a row-S channel beside the test pins, the memory test controller in
+    # the field band next to the clock trunk, and each group's logic
+    # (alignment, edge-3 register, BIST engine) in its own channel. Left
+    # free, the placer drew all eight groups to the middle of the field,
+    # where the band's horizontal tracks overflowed.
+    test_box = (test_low + MACRO_HALO, y0, test_high - MACRO_HALO, y0 + TEST_REGION_HEIGHT)
+    regions = [
+        ("test_logic", ("u_tap.",), test_box),
+        ("memory_test", ("u_mbist.",), (centre_x - MEMORY_TEST_OFFSET - MEMORY_TEST_SIZE[0], band_middle - MEMORY_TEST_SIZE[1] / 2,
+                                        centre_x - MEMORY_TEST_OFFSET, band_middle + MEMORY_TEST_SIZE[1] / 2)),
+    ]
+    for group in range(8):
+        low, high = channel(group)
+        bottom, top = (north_y, north_y + delay_height) if group < 4 else (south_y, south_y + delay_height)
+        if group == TEST_GROUP:
+            bottom = test_box[3]
+        regions.append((f"group_{group}", (f"u_field.g_group[{group}].",),
+                        (low + MACRO_HALO, bottom, high - MACRO_HALO, top)))
+
+    # The root's channel buffer stands in the band at the channel's mouth,
+    # outside the group's fence.
+    clock_x = (clock_low + clock_high) / 2
+    clock_root = [
+        (clock_x, y1 - MACRO_HALO),
+        (clock_x, north_y - MACRO_HALO),
+        (centre_x, band_middle),
+    ]
+
+    # The partitions' scan pins stand at the foot of the plain channel on
+    # their side, from where their wires run straight up to the partitions'
+    # pin edges. Under the TAP's channel they were 400 um from the far
+    # partitions, and those paths missed the clock in func mode by 80 ps.
+    scan_sides = {"west": [], "east": []}
+    for name in PARTITION_INSTANCES:
+        if name in partitions:
+            side = "west" if name in ("u_part0", "u_part1") else "east"
+            scan_sides[side] += instance_ports(netlist, name, "scan_in") + instance_ports(netlist, name, "scan_out")
+    partition_scan = scan_sides["west"] + scan_sides["east"]
     test_ports = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_")
     pins = [
-        ("top", f"{centre - 20:.3f}-{centre + 20:.3f}", port_bits(ports, ("clk", "rst_n"))),
+        ("top", f"{clock_low + 1:.3f}-{clock_high - 1:.3f}", port_bits(ports, ("clk", "rst_n"))),
         ("left", f"{band_low:.3f}-{band_high:.3f}", port_bits(ports, ("obj_",))),
         ("right", f"{band_low:.3f}-{band_high:.3f}", port_bits(ports, ("drv_",))),
-        ("bottom", f"{centre - 60:.3f}-{centre + 60:.3f}", port_bits(ports, test_ports) + port_bits(ports, ("test_mode",))),
+        ("bottom", f"{test_low + 1:.3f}-{test_high - 1:.3f}",
+         [bit for bit in port_bits(ports, test_ports) + port_bits(ports, ("test_mode",)) if bit not in partition_scan]),
+        ("bottom", f"{west_edge + 1:.3f}-{row_x - 1:.3f}", scan_sides["west"]),
+        ("bottom", f"{row_end + 1:.3f}-{east_edge - 1:.3f}", scan_sides["east"]),
     ]
     core_area = (x1 - x0) * (y1 - y0)
     figures = {
         "die_width": die_width,
         "die_height": die_height,
+        "die_area": die_width * die_height,
         "core_area": core_area,
-        "field_width": field_x1 - field_x0,
-        "row_width": row_width,
-        "channel_part_field": row_x - (x0 + part_width),
+        "partition_width": part_width,
+        "partition_height": part_height,
+        "row_width": row_end - row_x,
+        "align_channel": align_channel,
+        "channel_west": row_x - west_edge,
+        "channel_east": east_edge - row_end,
         "band_field": north_y - south_y - delay_height,
-        "band_partitions": corners["u_part0"][1] - corners["u_part1"][1] - part_height,
-        "channel_field_state": y - north_y - delay_height,
+        "band_partitions": band_high - band_low,
+        "state_to_core_top": y1 - state_y - state_height,
+        "row_s_to_core_bottom": south_y - y0,
     }
-    return (0, 0, die_width, die_height), (x0, y0, x1, y1), places, pins, figures
+    return (0, 0, die_width, die_height), (x0, y0, x1, y1), places, pins, figures, regions, clock_root
 
 
 # ----------------------------------------------------------------------------
@@ -361,7 +448,7 @@ def tcl_list(items):
     return " ".join("{" + str(item) + "}" for item in items)
 
 
-def write_plan(path, die, core, places, pins, figures):
+def write_plan(path, die, core, places, pins, figures, regions=(), clock_root=None):
     lines = ["# generated by flow/floorplan.py", ""]
     lines.append(f"set die_area  {{{' '.join(f'{v:.3f}' for v in die)}}}")
     lines.append(f"set core_area {{{' '.join(f'{v:.3f}' for v in core)}}}")
@@ -376,6 +463,14 @@ def write_plan(path, die, core, places, pins, figures):
         lines.append(f"    {{{side} {span} {{{tcl_list(names)}}}}}")
     lines.append("}")
     lines.append("")
+    lines.append("set regions {")
+    for name, prefixes, box in regions:
+        lines.append(f"    {{{name} {{{tcl_list(prefixes)}}} {{{' '.join(f'{v:.3f}' for v in box)}}}}}")
+    lines.append("}")
+    lines.append("")
+    if clock_root:
+        lines.append(f"set clock_root {{{' '.join(f'{{{x:.3f} {y:.3f}}}' for x, y in clock_root)}}}")
+        lines.append("")
     lines.append("set plan_figures {")
     for key, value in figures.items():
         lines.append(f"    {key:<20} {value:.3f}")
@@ -390,7 +485,8 @@ def main(argv):
     if len(argv) == 4 and argv[1] == "part":
         write_plan(argv[3], *plan_partition(argv[2]))
     elif len(argv) == 5 and argv[1] == "top":
-        write_plan(argv[4], *plan_top(argv[2], argv[3]))
+        die, core, places, pins, figures, regions, clock_root = plan_top(argv[2], argv[3])
+        write_plan(argv[4], die, core, places, pins, figures, regions, clock_root)
     else:
         sys.exit(USAGE)
 

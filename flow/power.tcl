@@ -16,18 +16,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard-cell grid
 # ----------------------------------------------------------------------------
-# Rails on M1 and M2 under every row, straps on M5 and M6 over the core. The
-# partition's supply pins are its M6 straps, the top's its M9 straps, where
-# the bumps land.
+# Rails on M1 and M2 under every row, vertical straps over the core and M6
+# straps across them. The partition's supply pins are its M6 straps, the
+# top's its M9 straps, where the bumps land.
+#
+# The top's vertical straps are on M3. Its field band carries the crossbar's
+# and the writer's wires east-west on M2, M4 and M6, and on M5 straps the via
+# stacks from every rail (one each 0.54 um along a strap) closed about a
+# fifth of those tracks at each strap: global routing overflowed in stripes
+# 5.4 um apart along the band. From M3 the stacks up to M6 stand only where
+# the M6 straps cross.
 set pin_layer [dict get {wfs_part M6 wfs_top M9} $design]
+set strap [dict get {wfs_part {M5 0.12 0.072 0.300} wfs_top {M3 0.09 0.054 0.297}} $design]
+lassign $strap strap_layer strap_width strap_spacing strap_offset
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
+add_pdn_connect -grid core -layers [list $strap_layer M6]
 
 # The top adds M7 to M9; M8 and M9 carry power alone. pdngen's default via
 # arrays break the kit's cut spacing above M6, hence the cut pitches.

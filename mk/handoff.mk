@@ -28,8 +28,29 @@ endef
 $(eval $(call level_handoff,$(PART),wfs_part))
 $(eval $(call level_handoff,$(TOP),wfs_top))
 
-.PHONY: handoff handoff-part handoff-top
+# ----------------------------------------------------------------------------
+# Power virus and IR drop
+# ----------------------------------------------------------------------------
+# The virus vectors are the stimulus and the activity of the routed netlists
+# that make virus-final writes, and the IR maps those of the flat analysis.
+$(HANDOFF)/virus/manifest.txt: virus-final
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(VIRUS_FINAL)/stim.mem $(VIRUS_FINAL)/activity.saif $(VIRUS_FINAL)/activity_nets.saif $(@D)/
+	cp $(VIRUS_FINAL)/manifest.txt $(@D)/virus.txt
+	cd $(@D) && sha256sum stim.mem activity.saif activity_nets.saif virus.txt > manifest.txt
 
-handoff-part: part-final $(HANDOFF)/wfs_part/manifest.txt
-handoff-top:  top-final $(TOP_VIEWS) $(HANDOFF)/wfs_top/manifest.txt
-handoff:      handoff-part handoff-top
+$(HANDOFF)/ir/manifest.txt: flat-ir
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for net in $(FLAT_IR_NETS); do cp $(FLAT_IR)/$$net.map.csv $(FLAT_IR)/$$net.map.png $(@D)/; done
+	cp $(FLAT_IR)/flat_ir.rpt $(FLAT_IR)/regions.tsv $(@D)/
+	cd $(@D) && sha256sum *.csv *.png flat_ir.rpt regions.tsv > manifest.txt
+
+.PHONY: handoff handoff-part handoff-top handoff-virus handoff-ir
+
+handoff-part:  part-final $(HANDOFF)/wfs_part/manifest.txt
+handoff-top:   top-final $(TOP_VIEWS) $(HANDOFF)/wfs_top/manifest.txt
+handoff-virus: $(HANDOFF)/virus/manifest.txt
+handoff-ir:    $(HANDOFF)/ir/manifest.txt
+handoff:       handoff-part handoff-top handoff-virus handoff-ir

@@ -164,6 +164,10 @@ targets-final: part-final top-final
 	grep -q 'FAIL  test logic' build/targets_top_bad.log
 	grep -q 'FAIL  memory test' build/targets_top_bad.log
 
-own-checks: vt-mix-final targets-final netlist-checks flat-timing
+own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad
 
-signoff: signoff-part signoff-top own-checks
+# The flat IR drop takes both levels' power tables from their whole sign-off.
+flat-ir: signoff-top
+flat-ir-bad: signoff-top
+
+signoff: signoff-part signoff-top own-checks flat-ir flat-ir-bad

@@ -36,6 +36,8 @@ TOP_SIDES = [("obj_", "west"), ("drv_", "east"), ("clk", "north"), ("rst_n", "no
              ("tck", "south"), ("tms", "south"), ("tdi", "south"), ("tdo", "south"),
              ("trst_n", "south"), ("scan_", "south"), ("test_mode", "south")]
 MAX_CHANNEL = 12.0
+TEST_END = 20.0               # south end of a row-S channel, above the die's south edge
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "wfs_top.limits.toml"
 PLAIN_DENSITY = 0.10          # logic share below which a gap is plain
 
 failures = []
@@ -289,9 +291,13 @@ def netlist_cell_area(netlist, macros):
 
 
 def check_part(design, macros, synth, makefile):
-    core = design["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocks = check_keepouts(design, macros)
+    # Rows stop short of the macros' halos, so the core is the box that
+    # holds both the rows and the macros.
+    core = design["core"]
+    core = [min([core[0]] + [b[0] for b in blocks.values()]), min([core[1]] + [b[1] for b in blocks.values()]),
+            max([core[2]] + [b[2] for b in blocks.values()]), max([core[3]] + [b[3] for b in blocks.values()])]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocks.values())
     if synth:
         start = (netlist_cell_area(synth, macros) + macro_area) / core_area
@@ -317,6 +323,16 @@ def check_part(design, macros, synth, makefile):
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
+def die_goal():
+    """The top's die_area_um2 goal from the locked limits, or None."""
+    import tomllib
+    limits = tomllib.loads(LIMITS.read_text())
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal.get("max")
+    return None
+
+
 def check_top(design, macros):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -352,10 +368,13 @@ def check_top(design, macros):
     report(len(groups) == 8 and not wrong, "macro orientation",
            f"{len(groups)} groups with even and odd macros facing each other" + (f", wrong: {wrong}" if wrong else ""))
 
-    # A gap between neighbouring blocks in one row band is a plain channel
-    # when it holds almost no logic; plain channels stay narrow.
+    # A gap between neighbouring blocks in one row band is a channel when it is
+    # longer than it is wide, and a plain channel when it holds almost no
+    # logic; plain channels stay narrow. A gap wider than its facing edges
+    # are long is an open area of the top's logic, not a channel.
     logic = [box(c, macros) for c in design["components"].values() if is_logic(c, macros)]
     wide = []
+    open_areas = []
     for name, (x0, y0, x1, y1) in blocks.items():
         right = [b for other, b in blocks.items() if other != name and b[0] >= x1
                  and min(y1, b[3]) - max(y0, b[1]) > 0]
@@ -369,10 +388,39 @@ def check_top(design, macros):
         area = sum(max(0.0, min(c[2], neighbour[0]) - max(c[0], x1)) * max(0.0, min(c[3], high) - max(c[1], low))
                    for c in logic)
         density = area / (gap * (high - low))
-        if density < PLAIN_DENSITY:
+        if gap > high - low:
+            open_areas.append((name, round(gap, 2), round(high - low, 2), f"{density:.0%}"))
+        elif density < PLAIN_DENSITY:
             wide.append((name, round(gap, 2), f"{density:.0%}"))
     report(not wide, "channels", f"gaps wider than {MAX_CHANNEL} um hold logic"
-           + (f", plain and wide: {wide[:3]}" if wide else ""))
+           + (f", plain and wide: {wide[:3]}" if wide else "")
+           + (f"; open areas (width, length, logic): {open_areas[:3]}" if open_areas else ""))
+
+    # The TAP sits at the south end of a row-S alignment channel, beside the
+    # test pins, and the memory test controller in the field band.
+    south = [pair for group, pair in groups.items() if group >= 4 and set(pair) == {"even", "odd"}]
+    channels = []
+    for pair in south:
+        even, odd = delay[pair["even"]], delay[pair["odd"]]
+        low, high = sorted((even, odd), key=lambda b: b[0])
+        channels.append((low[2], 0.0, high[0], min(low[1], high[1]) + TEST_END))
+    rows = sorted(delay.values(), key=lambda b: b[1])
+    band = (min(b[0] for b in rows), rows[0][3], max(b[2] for b in rows), rows[-1][1]) if rows else None
+
+    def inside(component, area):
+        x0, y0, x1, y1 = box(component, macros)
+        return area[0] <= x0 and x1 <= area[2] and area[1] <= y0 and y1 <= area[3]
+
+    for prefix, label, areas in (("u_tap.", "test logic", channels), ("u_mbist.", "memory test", [band])):
+        cells = [c for n, c in design["components"].items() if n.startswith(prefix) and is_logic(c, macros)]
+        home = [a for a in areas if a and cells and all(inside(c, a) for c in cells)]
+        report(bool(home), label, f"{len(cells)} cells of {prefix[:-1]}"
+               + (" in " + " ".join(f"{v:.1f}" for v in home[0]) if home else ", not all in one place of the plan"))
+
+    # The die against the outline goal of the specification's limits
+    goal = die_goal()
+    area = width * height
+    report(goal is not None and area <= goal, "die area", f"{area:,.0f} um2, goal at most {goal}")
 
 
 # ----------------------------------------------------------------------------

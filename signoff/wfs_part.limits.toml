@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 1.5, fakeregfile_128x64 = 2.0 }
+
+# Outline: 52% utilisation at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 10700

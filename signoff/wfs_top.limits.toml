@@ -56,3 +56,9 @@ max = 11068
 figure = "bench_latency_frames"
 min = 2
 max = 2
+
+# Outline: partitions at 52%, the memory field and plain channels of at most
+# 12 um, in a 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 156000
