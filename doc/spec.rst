@@ -796,9 +796,11 @@ the requirement.
 10 Clocking
 ===========
 
-``clk`` enters at the north pin and runs to a trunk at the centre of the die,
-which feeds the memory field, the top's logic and the four partition clock
-pins. The top balances its tree to the partitions' clock latency, taken from
+``clk`` enters at the north pin over the alignment channel of group 2, runs
+down that channel through two buffers, and reaches a trunk buffer in the
+middle of the field band, which drives the tree of the memory field, the top's
+logic and the four partition clock pins. The die's centre lies on the delay
+macros of row N, where no buffer can stand. The top balances its tree to the partitions' clock latency, taken from
 their timing views, so that a register in the top and a register in a
 partition see the same clock arrival. The SRAM clock pins are fed from the
 register tree. ``tck`` has a small tree of its own near the south edge.

@@ -25,8 +25,51 @@ set faults [report_slew_faults routed]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-if {$faults} {
-    # Only new and resized cells may move, so that the rest keeps its wires.
+# The pins that miss a slew or load limit, with the case analysis lifted
+proc slew_misses {} {
+    set pins {}
+    with_test_controls_free {
+        foreach mode $::modes {
+            set_mode $mode
+            with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $mode }
+            foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+                dict set pins $name 1
+            }
+        }
+        set_mode func
+    }
+    return [dict keys $pins]
+}
+
+# The centre of a pin of the layout, an instance's pin or a port, in um
+proc pin_place {name} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        set box [[$inst findITerm $pin_name] getBBox]
+    } else {
+        set box [[$block findBTerm $name] getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+set sizes {
+    INV {1 2 3 4 5 6 8 11 13}
+    BUF {2 3 4 5 6f 8 10 12f 16f 24}
+}
+set repeater BUFx12f_ASAP7_75t_R
+
+# Each pass resizes the buffers and inverters that drive a miss, two sizes up,
+# on the extracted wires. A miss whose driver is a port, or is no buffer or
+# inverter or the largest already, gets a repeater halfway along its wire:
+# the test controls enter at ports that sign-off drives with a small buffer
+# and cross the die to the four partitions. Only new and resized cells move,
+# their nets are routed again, and the wires are extracted anew.
+for {set pass 1} {$faults && $pass <= 3} {incr pass} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -35,59 +78,93 @@ if {$faults} {
     remove_fillers
     global_route -start_incremental
 
-    # The wires' own parasitics hold, so the repair resizes the drivers of
-    # the nets that miss, on the extracted wires, until none misses. The
-    # placement estimate that repair_design would use sees none of them.
-    set sizes {
-        INV {1 2 3 4 5 6 8 11 13}
-        BUF {2 3 4 5 6f 8 10 12f 16f 24}
-    }
+    set stranded {}
     for {set round 1} {$round <= 4} {incr round} {
         set drivers {}
-        with_test_controls_free {
-            foreach mode $modes {
-                set_mode $mode
-                with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $mode }
-                foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
-                    set pin [get_pins -quiet $name]
-                    if {![llength $pin]} {
-                        continue
-                    }
-                    if {[get_property $pin direction] ne "output"} {
-                        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-                    }
-                    foreach driver $pin {
-                        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-                    }
+        foreach name [slew_misses] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                set port [get_ports -quiet $name]
+                if {[llength $port] && [get_property $port direction] eq "input"} {
+                    dict set stranded $name $name
                 }
+                continue
             }
-            set_mode func
+            set driver $pin
+            if {[get_property $pin direction] ne "output"} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            if {![llength $driver]} {
+                dict set stranded $name [get_full_name [get_ports -of_objects [get_nets -of_objects $pin]]]
+                continue
+            }
+            foreach one $driver {
+                dict lappend drivers [get_full_name [get_cells -of_objects $one]] $name
+            }
         }
         if {![dict size $drivers]} {
             break
         }
         set resized 0
-        foreach name [dict keys $drivers] {
+        dict for {name loads} $drivers {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || ![regexp {^(INV|BUF)x(\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size vt]} {
-                puts "eco: $name drives a miss and is no inverter or buffer"
+                foreach load $loads {
+                    dict set stranded $load $name
+                }
                 continue
             }
             set ladder [dict get $sizes $kind]
             set index [lsearch -exact $ladder $size]
             set next [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
             if {$index < 0 || $next eq $size} {
-                puts "eco: $name is the largest $kind already"
+                foreach load $loads {
+                    dict set stranded $load $name
+                }
                 continue
             }
             replace_cell [get_cells $name] ${kind}x${next}_ASAP7_75t_$vt
             incr resized
         }
-        puts "eco: round $round, [dict size $drivers] drivers of misses, $resized resized"
+        puts "eco: pass $pass round $round, [dict size $drivers] drivers of misses, $resized resized"
         if {!$resized} {
             break
         }
     }
+
+    # A port that drives a miss gets a strong buffer beside it first.
+    set port_buffers 0
+    foreach port [lsort -unique [dict values $stranded]] {
+        if {![llength [get_ports -quiet $port]]} {
+            continue
+        }
+        lassign [pin_place $port] port_x port_y
+        set core [$block getCoreArea]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {min(max($port_x, [$core xMin] / double($units) + 1), [$core xMax] / double($units) - 1)}]
+        set y [expr {min(max($port_y, [$core yMin] / double($units) + 1), [$core yMax] / double($units) - 1)}]
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+            -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_buffer
+        incr port_buffers
+    }
+
+    # Repeaters halfway between each stranded load and its driver
+    set repeaters 0
+    dict for {load driver} $stranded {
+        set load_pin [get_pins -quiet $load]
+        if {$load eq $driver || ![llength $load_pin] || [get_property $load_pin direction] ne "input"} {
+            continue
+        }
+        lassign [pin_place $load] load_x load_y
+        set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
+        set source [expr {[llength $driver_pin] ? [get_full_name $driver_pin] : $driver}]
+        lassign [pin_place $source] source_x source_y
+        insert_buffer -buffer_cell $repeater -load_pins [get_pins $load] \
+            -location [list [expr {($load_x + $source_x) / 2}] [expr {($load_y + $source_y) / 2}]] \
+            -buffer_name eco_repeater -net_name eco_repeater
+        incr repeaters
+    }
+    puts "eco: pass $pass, [dict size $stranded] misses without a larger driver, $port_buffers port buffers, $repeaters repeaters"
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -128,7 +205,7 @@ if {$faults} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $changed] cells changed or moved, [dict size $rerouted] nets to route again"
+    puts "eco: pass $pass, [llength $changed] cells changed or moved, [dict size $rerouted] nets to route again"
 
     global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
 
@@ -150,11 +227,11 @@ if {$faults} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $level_dir/13_eco.spef
     read_spef $level_dir/13_eco.spef
-    set faults [report_slew_faults repaired]
+    set faults [report_slew_faults "repaired, pass $pass"]
     report_modes eco
-    if {$faults} {
-        error "$faults slew and load violations left after the repair"
-    }
+}
+if {$faults} {
+    error "$faults slew and load violations left after the repair"
 }
 
 save_stage 13_eco

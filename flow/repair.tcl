@@ -13,14 +13,8 @@ estimate_parasitics -placement
 buffer_ports
 
 # scan_en reaches every scan flip-flop and sits under case analysis in every
-# mode, so its tree is asked for by name. The top's test_mode and scan_en
-# nets cross the die to the four partitions, and their routed slews came out
-# three times the placement estimate (964 ps at the partitions' test_mode
-# pins against 320 ps, R9). The repair on global routes that once mended them
-# is not run at the top, so the top repairs here with half of each limit in
-# hand.
-set slew_margin [dict get {wfs_part 0 wfs_top 50} $design]
-repair_design -case_ports -slew_margin $slew_margin
+# mode, so its tree is asked for by name.
+repair_design -case_ports
 repair_timing -setup -setup_margin 10
 
 report_modes repair
