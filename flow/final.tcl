@@ -28,6 +28,21 @@ if {$violations || $wiring_faults} {
 }
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# The clock root's buffers and their output nets share their names, which a
+# Verilog netlist cannot hold (a wire and a cell of one name), so each such
+# net takes a name of its own.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match clock_root_* $name] && [$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "final: net $name renamed ${name}_net"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 # The database and the DEF are written before extraction, which drops the

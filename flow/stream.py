@@ -66,10 +66,23 @@ def main():
     # ------------------------------------------------------------------------
     # Cell layouts
     # ------------------------------------------------------------------------
-    # A cell that a block's GDS holds too is taken once.
+    # A cell that a block's GDS holds too is taken once. The router names its
+    # vias by their layers and sizes, so a via of this level can share its
+    # name with a different via in a block's GDS: this level's vias that do
+    # are renamed first, and every block keeps its own.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
-    for path in cell_gds_files() + block_gds:
+    for path in cell_gds_files():
+        layout.read(path, merge)
+    for path in block_gds:
+        block = db.Layout()
+        block.read(path)
+        names = {cell.name for cell in block.each_cell()}
+        for cell in list(layout.each_cell()):
+            if cell.name in names and cell.name.lower().startswith("via"):
+                renamed = f"{design}_{cell.name}"
+                print(f"stream: via {cell.name} renamed {renamed}, since {Path(path).name} holds another of its name")
+                cell.name = renamed
         layout.read(path, merge)
 
     for cell in list(layout.top_cells()):
