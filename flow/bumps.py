@@ -34,12 +34,17 @@ def read_straps(def_file):
     return die, straps
 
 
-def bump_grid(die, straps):
+def bump_grid(die, straps, edges=True):
     """Bumps as (net, x, y) on a grid of the bump pitch centred on the die,
     the nets alternating along rows and columns. Each bump lands on the
-    nearest strap of its own net."""
+    nearest strap of its own net. The grid holds as many bumps as the pitch
+    fits within the die, edge to edge: stopped half a pitch short of the east
+    and west edges, it left the partitions' outer columns, where their
+    accumulator banks draw most, 26 um from any bump, and the top's drop went
+    over its share there (R9). With edges False the grid is that of R8, half
+    a pitch inside the die, which draws the map before the change."""
     x_low, y_low, x_high, y_high = die
-    counts = [int((high - low) // BUMP_PITCH) for low, high in ((x_low, x_high), (y_low, y_high))]
+    counts = [int((high - low) // BUMP_PITCH) + (1 if edges else 0) for low, high in ((x_low, x_high), (y_low, y_high))]
     firsts = [(low + high) / 2 - (count - 1) * BUMP_PITCH / 2
               for (low, high), count in zip(((x_low, x_high), (y_low, y_high)), counts)]
     bumps = []

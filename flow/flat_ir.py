@@ -130,7 +130,7 @@ def prepare(args):
     die, straps = bumps.read_straps(args.top_def)
     pitch = float(case.get("bump_pitch_um", bumps.BUMP_PITCH))
     bumps.BUMP_PITCH = pitch
-    places = bumps.bump_grid(die, straps)
+    places = bumps.bump_grid(die, straps, edges=args.bump_grid == "edges")
     width = bump_size(args.top_def)
     supply = nominal_volts(args.platform, "TT")
     slow = nominal_volts(args.platform, "SS")
@@ -319,7 +319,9 @@ def judge(args):
         if not printed:
             faults.append(f"{net}: the analysis printed no result")
             continue
-        if abs(printed[0] - power) > 1e-3 * power:
+        # The analysis prints its total to three digits (3.21e-01 W).
+        rounding = 0.5 * 10 ** (math.floor(math.log10(printed[0])) - 2) if printed[0] > 0 else 0.0
+        if abs(printed[0] - power) > 1e-3 * power + rounding:
             faults.append(f"{net}: the analysis drew {printed[0] * 1e3:.2f} mW, and the tables {power * 1e3:.2f} mW")
         names, x, y, drop = read_rail(out / f"{net}.voltage.csv", net, supply)
         if len(names) != instances or len(set(names)) != instances:
@@ -419,6 +421,7 @@ def main(argv):
         first.add_argument(f"--{option}", required=True)
     first.add_argument("--scale", type=float, required=True)
     first.add_argument("--case")
+    first.add_argument("--bump-grid", choices=("edges", "inset"), default="edges")
     last = steps.add_parser("judge")
     last.add_argument("--out", required=True)
     last.add_argument("--log", required=True)

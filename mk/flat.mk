@@ -56,6 +56,7 @@ FLAT_IR            ?= build/flat_ir
 FLAT_IR_SCALE      := 1.25
 FLAT_IR_NETS       := VDD VSS
 FLAT_IR_THREADS    := 4
+FLAT_IR_BUMP_GRID  ?= edges
 FLAT_IR_TOP        ?= $(TOP)
 FLAT_IR_PART       ?= $(PART)
 FLAT_IR_TOP_POWER  ?= build/signoff/wfs_top/power/instances.tsv
@@ -73,7 +74,7 @@ define flat_ir_run
 	$(PYTHON) flow/flat_ir.py prepare --out $(1) --top-def $(FLAT_IR_TOP)/final.def --part-def $(FLAT_IR_PART)/final.def \
 	    --top-power $(FLAT_IR_TOP_POWER) --part-power $(FLAT_IR_PART_POWER) \
 	    --top-limits signoff/wfs_top.limits.toml --part-limits signoff/wfs_part.limits.toml \
-	    --platform $(PLATFORM_DIR) --scale $(FLAT_IR_SCALE) $(if $(3),--case $(3)) || exit 1; \
+	    --platform $(PLATFORM_DIR) --scale $(FLAT_IR_SCALE) --bump-grid $(FLAT_IR_BUMP_GRID) $(if $(3),--case $(3)) || exit 1; \
 	status=0; \
 	$(FLAT_IR_ENV) FLAT_IR_DIR=$(1) FLAT_IR_NETS="$(2)" \
 	    $(OPENROAD) -no_splash -no_init -threads $(FLAT_IR_THREADS) -exit flow/flat_ir.tcl > $(1)/flat_ir.log 2>&1 \
@@ -82,10 +83,16 @@ define flat_ir_run
 	exit $$status
 endef
 
-.PHONY: flat-ir flat-ir-bad
+.PHONY: flat-ir flat-ir-before flat-ir-bad
 
 flat-ir:
 	$(call flat_ir_run,$(FLAT_IR),$(FLAT_IR_NETS),)
+
+# The map before the bump grid reached the die's edges (R9). Its drop is over
+# the limit, so only the maps and the report are kept.
+flat-ir-before:
+	-$(MAKE) --no-print-directory -o signoff-top -o signoff-part flat-ir FLAT_IR=$(FLAT_IR)_before FLAT_IR_BUMP_GRID=inset
+	test -f $(FLAT_IR)_before/VDD.map.png && test -f $(FLAT_IR)_before/VSS.map.png
 
 # The check must fail where the bumps stand at four times their pitch, one
 # rail being enough to show it.

@@ -40,12 +40,17 @@ $(HANDOFF)/virus/manifest.txt: virus-final
 	cp $(VIRUS_FINAL)/manifest.txt $(@D)/virus.txt
 	cd $(@D) && sha256sum stim.mem activity.saif activity_nets.saif virus.txt > manifest.txt
 
-$(HANDOFF)/ir/manifest.txt: flat-ir
+$(HANDOFF)/ir/manifest.txt: flat-ir flat-ir-before
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for net in $(FLAT_IR_NETS); do cp $(FLAT_IR)/$$net.map.csv $(FLAT_IR)/$$net.map.png $(@D)/; done
-	cp $(FLAT_IR)/flat_ir.rpt $(FLAT_IR)/regions.tsv $(@D)/
-	cd $(@D) && sha256sum *.csv *.png flat_ir.rpt regions.tsv > manifest.txt
+	for net in $(FLAT_IR_NETS); do \
+	    cp $(FLAT_IR)/$$net.map.csv $(@D)/$$net.after.csv; cp $(FLAT_IR)/$$net.map.png $(@D)/$$net.after.png; \
+	    cp $(FLAT_IR)_before/$$net.map.csv $(@D)/$$net.before.csv; cp $(FLAT_IR)_before/$$net.map.png $(@D)/$$net.before.png; \
+	done
+	cp $(FLAT_IR)/flat_ir.rpt $(@D)/flat_ir.after.rpt
+	cp $(FLAT_IR)_before/flat_ir.rpt $(@D)/flat_ir.before.rpt
+	cp $(FLAT_IR)/regions.tsv $(@D)/
+	cd $(@D) && sha256sum *.csv *.png *.rpt regions.tsv > manifest.txt
 
 .PHONY: handoff handoff-part handoff-top handoff-virus handoff-ir
 

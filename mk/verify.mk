@@ -168,6 +168,7 @@ own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final vi
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
 flat-ir: signoff-top
+flat-ir-before: signoff-top
 flat-ir-bad: signoff-top
 
-signoff: signoff-part signoff-top own-checks flat-ir flat-ir-bad
+signoff: signoff-part signoff-top own-checks flat-ir flat-ir-before flat-ir-bad
