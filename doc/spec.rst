@@ -721,8 +721,13 @@ signals up to M7. M8 and M9 carry power alone.
 ========================
 
 M8 and M9 are fed from VDD and VSS bumps that alternate at a 50 um pitch over
-the whole block. The grid's straps are listed below (pitch is that of one
-VDD and VSS pair).
+the whole block. The bump grid is centred on the die and holds as many bumps
+as the pitch fits within it, edge to edge (12 x 6 on the die of section 8.3,
+36 of each net), and each bump lands on the nearest M9 strap of its net. A
+grid half a pitch inside the die left the partitions' outer columns, where
+their accumulator banks draw the most current, 26 um from the nearest bump,
+and the flat drop there was over its limit (run R9). The grid's straps are
+listed below (pitch is that of one VDD and VSS pair).
 
 =====  ==========================  ==========  ==========  =====================
 Layer  Where                       Width (um)  Pitch (um)  Direction

@@ -126,6 +126,46 @@ that decided something follows the table.
      - 0 (router)
      - 36,128 cells at synthesis
      - 7e86cf5
+   * - R9
+     - wfs_part
+     - final, extracted
+     - +31.4
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 (router)
+     - die 85.914 x 121.500 um, 10,439 um2
+     - 1465c93
+   * - R9
+     - wfs_top
+     - global route, run c of R9
+     - -155.2 before repair
+     - n/a
+     - n/a
+     - 35,396 over adjusted capacity
+     - not routed
+     - die 555.66 x 277.83 um, 154,379 um2
+     - f57a698
+   * - R9
+     - wfs_top
+     - global route, run h of R9
+     - -93.0 after repair
+     - -10,578
+     - +12.7
+     - 7,703 over adjusted capacity
+     - not routed
+     - routability-driven placement
+     - f57a698
+   * - R9
+     - wfs_top
+     - final after the ECO stage
+     - +3.5
+     - 0
+     - +5.8 (FF)
+     - 29,916 over adjusted capacity
+     - 0 (router)
+     - die 555.66 x 277.83 um, 154,379 um2
+     - 1465c93
 
 1 Records
 =========
@@ -141,3 +181,5 @@ The records are listed below.
 - ``r07_top_route.rst``: R7, the top's clock tree, routing and GDS
 - ``r08_second_top_pass.rst``: R8, check arming, scan swap, crossings, mutants,
   the top's slew ECO and both levels' whole sign-off
+- ``r09_outline.rst``: R9, both levels on the derived outline, the field
+  band's global routing, and both levels' whole sign-off
