@@ -1,0 +1,719 @@
+.. ============================================================================
+.. integration.rst : Chengdu-WFS integration notes
+.. ============================================================================
+
+======================================
+Chengdu-WFS renderer integration notes
+======================================
+
+1 Design
+========
+
+The Chengdu-WFS renderer mixes 32 moving sound objects into the 1,024 driver
+channels of one loudspeaker wall at 96 kHz and 24 bits. It is built in ASAP7
+and runs ``clk`` at 1.0625 GHz (941.18 ps). Object packets arrive on a 256-bit
+valid/ready stream at the west edge, and driver beats leave on a 256-bit
+valid/ready stream at the east edge. The function, packets and registers are
+given in the Chengdu-WFS renderer specification and the Chengdu-WFS renderer
+interface.
+
+1.1 Levels
+----------
+
+The block has two levels, listed below. The partition is hardened once and
+placed four times in the top, as ``u_part0`` to ``u_part3``.
+
+============  ==============================================  ========  ===========  ============
+Level         Contents                                        Macros    Signal       Supply pins
+                                                                        layers
+============  ==============================================  ========  ===========  ============
+``wfs_top``   Packet decoder, object state and motion,        17        M1 to M7     M9
+              memory field, frame timebase, output merge,
+              TAP and MBIST controller
+``wfs_part``  Pair pipeline of 256 drivers: geometry,         4         M1 to M6     M6
+              interpolator, gain, accumulators, BIST engine
+============  ==============================================  ========  ===========  ============
+
+The top's M8 and M9 carry power alone. The top's GDS holds the partition's GDS
+in all four places, and the top's netlist instantiates ``wfs_part`` four
+times, so a flat netlist or flat timing needs the files of both levels.
+
+1.2 Outline
+-----------
+
+Both levels are laid out on the outline of the Chengdu-WFS renderer
+specification, section 8.3. The figures below are measured on the layouts of
+R9.
+
+======================================  ==================================  =====================  =====
+Figure                                  Layout                              Goal                   Run
+======================================  ==================================  =====================  =====
+Top die                                 555.66 x 277.83 um, 154,379 um²     At most 156,000 um²    R9
+Partition die                           85.914 x 121.500 um, 10,439 um²     At most 10,700 um²     R9
+Alignment channels                      23.11 um                                                   R9
+Plain channel, partition to field       10.04 um west, 10.22 um east        At most 12 um          R9
+Field band                              51.0 um                                                    R9
+Band between the partitions of a side   29.16 um                                                   R9
+Core margin                             2.16 um a side                                             R9
+======================================  ==================================  =====================  =====
+
+Cells at synthesis are 20,734 in a partition (R9) and 37,257 in the top (R8),
+since the top's sign-off of R9 has not reported its count.
+
+2 Pins and edges
+================
+
+2.1 Top ports
+-------------
+
+The ports of ``wfs_top`` are listed below by edge. Pins on the east and west
+edges are on M4, and pins on the north and south edges on M5.
+
+====================  =====  =====  ============  ==================================================
+Port                  Dir    Width  Edge          Description
+====================  =====  =====  ============  ==================================================
+``clk``               in     1      North         Clock, 1.0625 GHz, 100 MHz in ``shift``
+``rst_n``             in     1      North         Reset of the ``clk`` domain, active low
+``obj_valid``         in     1      West          Object stream valid
+``obj_ready``         out    1      West          Object stream ready
+``obj_data``          in     256    West          Object stream packet
+``drv_valid``         out    1      East          Driver stream valid
+``drv_ready``         in     1      East          Driver stream ready
+``drv_data``          out    256    East          Driver beat
+``tck``               in     1      South         Test clock, 25 MHz, asynchronous to ``clk``
+``tms``               in     1      South         TAP mode select, sampled on the rising edge
+``tdi``               in     1      South         TAP data in, sampled on the rising edge
+``tdo``               out    1      South         TAP data out, launched on the falling edge
+``trst_n``            in     1      South         TAP reset, active low
+``scan_en``           in     1      South         Scan shift enable and clock-gate test enable
+``test_mode``         in     1      South         Bypasses the reset synchroniser
+``scan_in``           in     20     South         Scan chain inputs
+``scan_out``          out    20     South         Scan chain outputs
+====================  =====  =====  ============  ==================================================
+
+``clk`` and ``rst_n`` stand on the north edge over the alignment channel of
+field group 2. The TAP pins, ``scan_en``, ``test_mode`` and the scan pins of
+the top's own chains (``scan_in`` and ``scan_out`` 16 to 19) stand on the
+south edge under the alignment channel of group 5. The scan pins of the
+chains through ``u_part<p>`` (4p to 4p + 3) stand on the south edge at the
+foot of the plain channel on the partition's side, those of ``u_part0`` and
+``u_part1`` at x 89.1 to 90.6 um and those of ``u_part2`` and ``u_part3`` at
+x 464.8 to 466.2 um. The Chengdu-WFS renderer specification, section 8.4,
+puts them under group 5, but from there the far partitions' scan inputs
+missed the clock by 80 ps in ``func`` on global routes (R9). ``tdo`` has no
+tri-state at this level, and the chip's pad adds it. The 38 reserved bits of
+``obj_data`` (bits 192 to 223, 245 to 247 and 249 to 251) are not read.
+
+2.2 Partition pins
+------------------
+
+The pins of ``wfs_part`` are listed below by edge, in the partition's own
+frame, and their widths are given in the Chengdu-WFS renderer interface,
+section 2. Every pin except ``clk`` is timed against ``clk`` and registered on
+both sides of the boundary. ``win_rsp_data`` is 24 x ``TAPS`` bits wide, 96 as
+built. The partition has 389 pins (R9), 129 on the east edge on M4 and 260 on
+the south edge on M5.
+
+=====  ======  ======================================================================
+Edge   Dir     Pins
+=====  ======  ======================================================================
+East   out     ``win_req_valid``, ``win_req_obj``, ``win_req_delay``,
+               ``win_req_frac``
+East   in      ``win_rsp_valid``, ``win_rsp_frac``, ``win_rsp_data``
+South  in      ``clk``, ``rst_n``, ``frm_start``, ``frm_bank``
+South  in      ``src_valid``, ``src_obj``, ``src_pos_x``, ``src_pos_y``,
+               ``src_pos_z``, ``src_gain``, ``src_bulk``
+South  in      ``cfg_valid``, ``cfg_table``, ``cfg_addr``, ``cfg_data``
+South  in      ``drn_en``, ``drn_addr``
+South  out     ``drn_data``, ``drn_clamped``
+South  in      ``bist_active``, ``bist_start``
+South  out     ``bist_done``, ``bist_fail``
+South  in      ``scan_en``, ``test_mode``, ``scan_in`` (4)
+South  out     ``scan_out`` (4)
+=====  ======  ======================================================================
+
+2.3 Partitions at the top
+-------------------------
+
+The partitions are placed as listed below, so that the window pins face the
+memory field and the other pins face the band between the two partitions of
+a side.
+
+===========  ==========  ===========  ================  =================
+Instance     Corner      Orientation  Window pins face  Other pins face
+===========  ==========  ===========  ================  =================
+``u_part0``  North-west  R0           East              South
+``u_part1``  South-west  MX           East              North
+``u_part2``  North-east  MY           West              South
+``u_part3``  South-east  R180         West              North
+===========  ==========  ===========  ================  =================
+
+3 Timing views
+==============
+
+3.1 Modes and corners
+---------------------
+
+Both levels are constrained in the three modes below.
+
+==========  ==============  =========  ============  ===============
+Mode        ``clk``         ``tck``    ``scan_en``   ``test_mode``
+==========  ==============  =========  ============  ===============
+``func``    941.176 ps      40 ns      0             0
+``shift``   10 ns           40 ns      1             1
+``mbist``   941.176 ps      40 ns      0             0
+==========  ==============  =========  ============  ===============
+
+``scan_en`` and ``test_mode`` are held by case analysis in each mode. The
+corners are used as listed below. The run records state no voltage or
+temperature for TT and FF, which are the kit's typical and fast libraries.
+
+======  ===================  ============================================================
+Corner  Conditions           Use
+======  ===================  ============================================================
+SS      0.63 V, 100 C        Setup and hold sign-off, layout, slow view
+TT      Kit's typical        Clock-pin slew bar, typical view, supply of the flat IR
+                             analysis
+FF      Kit's fast           Hold sign-off, fast view, flat timing
+======  ===================  ============================================================
+
+3.2 Hand-off files
+------------------
+
+``make handoff`` writes the files below for each level, in
+``build/handoff/wfs_part/`` and ``build/handoff/wfs_top/``, from the routed
+layout. ``<design>`` stands for ``wfs_part`` or ``wfs_top``.
+
+===============================  ================================================================
+File                             Content
+===============================  ================================================================
+``<design>.gds``                 Layout. The top's holds the four partitions.
+``<design>.lef``                 Abstract, with the occupied layers blocked.
+``<design>.v``                   Routed netlist.
+``<design>.spef``                Extracted parasitics. The kit has one set of extraction rules,
+                                 so one SPEF serves every corner.
+``<design>_slow.lib``            Timing model at SS, library ``<design>_slow``.
+``<design>_typical.lib``         Timing model at TT, library ``<design>_typical``.
+``<design>_fast.lib``            Timing model at FF, library ``<design>_fast``.
+``<design>_func.sdc``            Constraints of ``func``.
+``<design>_shift.sdc``           Constraints of ``shift``.
+``<design>_mbist.sdc``           Constraints of ``mbist``.
+``manifest.txt``                 SHA-256 of every file above.
+===============================  ================================================================
+
+``make handoff`` also writes the power virus and the flat IR maps, listed
+below. ``make handoff-virus`` takes the files of ``make virus-final`` (section
+8.4), and ``make handoff-ir`` those of ``make flat-ir`` (section 8.3).
+
+==================================  ================================================================
+File                                Content
+==================================  ================================================================
+``virus/stim.mem``                  Stimulus of the virus run, as run.
+``virus/activity.saif``             Activity by cell pin over the virus window.
+``virus/activity_nets.saif``        Activity by net, as simulated.
+``virus/virus.txt``                 Test, seed, window, scope and SHA-256 of the netlists.
+``ir/VDD.map.csv``, ``.png``        Flat static drop of VDD over the die.
+``ir/VSS.map.csv``, ``.png``        Flat static drop of VSS over the die.
+``ir/flat_ir.rpt``                  Verdict and worst drop of each rail.
+``ir/regions.tsv``                  Regions over which the report takes its worst drops.
+``*/manifest.txt``                  SHA-256 of every file of its directory.
+==================================  ================================================================
+
+The hand-off directories were last written from the layouts of R8, and have
+not yet been written from those of R9.
+
+3.3 Liberty views
+-----------------
+
+Each Liberty view is written in a session of its own corner, because a session
+with several corners gives every view the slow corner's clock-to-output times.
+Each is a model of the ``func`` mode, written from the routed design with its
+extracted parasitics. The views carry no ``set_driving_cell``, because the
+driver would count in every arc, so the integrating level gives the input
+drivers. The top's views time the partitions through the partition's view of
+the same corner.
+
+In the views of R8 the top's ``drv_valid`` clock-to-output at the lightest
+load reads 558 ps in the slow view and 329 ps in the fast view. The top's
+views have not been written from the layouts of R9, so R8's figures stand
+here.
+
+3.4 Constraints
+---------------
+
+The mode files are written by the timer in the slow session, from the
+constraints of section 5. Reference pins and port budgets are resolved to
+numbers, and the input drivers are left out as in the views.
+
+3.5 Sign-off results
+--------------------
+
+The partition gave SIGNOFF PASS in its whole sign-off of R9. The top's whole
+sign-off of R9 has not reported, so the top's sign-off figures below are still
+R8's, taken on the die of R8. Where a row mixes runs, the partition's is
+named first. The main figures are listed below.
+
+=========================================  ===============  ===============  ======  ==========
+Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
+=========================================  ===============  ===============  ======  ==========
+Setup slack, SS, extracted                 +39.2 ps         +71.2 ps         0       R9, R8
+Hold slack, FF, extracted                  +3.3 ps          +12.6 ps         0       R9, R8
+Flat setup slack, SS                                        +3.5 ps          0       R9
+Flat hold slack, FF                                         +5.8 ps          0       R9
+Port register skew from the mean, SS       9.1 ps           27.0 ps          47.1    R9, R8
+Clock skew                                 12.6 ps                                   R9
+Clock-pin slew, TT                         36.3 ps          38.0 ps          60      R9, R8
+Timed endpoints                            26,388           60,878                   R9, R8
+Mutants caught                             27 of 30         26 of 30         85%     R9, R8
+SLVT share of the routed netlist           10.7%            18.5%            32%     R9
+=========================================  ===============  ===============  ======  ==========
+
+The top's flow gave +3.5 ps of setup slack at SS and +5.8 ps of hold slack at
+FF, extracted after the ECO stage. Flat timing (``make flat-timing``) takes
+the top with its four partitions from both levels' routed netlists and
+parasitics. In R9 it met setup and hold in every mode, and its worst paths
+are the top's own, with the same slack as the top's own analysis. The top's
+DRC in R8 ran on 404 of the die's 2,016 windows, as sign-off draws them.
+
+4 Clock latency
+===============
+
+``clk`` enters at the north pin over the alignment channel of group 2, runs
+down that channel through two buffers and reaches the trunk buffer in the
+middle of the field band, at about (277.8, 112.7) um. The port budgets of
+both levels count from the mean clock arrival of the registers once the tree
+is built, and the hand-off constraints hold that reference as numbers. The
+top's tree treats each partition as a sink and balances it by the clock
+latency of the partition's timing view, so that a register in the top and one
+in a partition see the same arrival. The SRAM clock pins are fed from the
+register tree.
+
+The latencies of R9 are listed below, from the clock reports of the final
+layouts. Insertion is given as the minimum, mean and maximum over the
+registers, and every figure is in ps.
+
+====================================================  ===================  ===================  ===================
+Point                                                 SS                   TT                   FF
+====================================================  ===================  ===================  ===================
+Partition, ``clk`` pin to its registers, insertion    203.4, 207.0, 216.2  146.2, 149.9, 156.7  113.2, 118.3, 122.9
+Partition, skew                                       12.8                 10.5                 9.7
+Top, ``clk`` pin to its registers, insertion          462.2, 497.6, 525.2  348.8, 374.2, 396.1  285.6, 305.5, 323.9
+Top, skew                                             63.0                 47.3                 38.3
+Top, port registers from the mean, at most            28.1                 19.9                 16.0
+Top, macro clock pin farthest from the mean           -205.0               -150.9               -120.6
+====================================================  ===================  ===================  ===================
+
+The farthest macro clock pins are the partitions' ``clk`` pins, which arrive
+early by about the partition's own insertion. The top's clock-pin slew is
+46.4 ps at TT.
+
+5 Port budgets
+==============
+
+5.1 Clocks
+----------
+
+The clocks are listed below. Every cell and net has a 5% derate, early and
+late.
+
+==========  ================  ============  ========================
+Clock       Modes             Period        Uncertainty
+==========  ================  ============  ========================
+``clk``     func, mbist       941.176 ps    28 ps setup, 8 ps hold
+``clk``     shift             10 ns         28 ps setup, 8 ps hold
+``tck``     all               40 ns         28 ps setup, 8 ps hold
+==========  ================  ============  ========================
+
+5.2 Top ports
+-------------
+
+The external delays of the top's ports are listed below. Each is a maximum
+delay outside the block, with a minimum of 0, counted from the mean register
+arrival of its clock. The inside figure is what the top keeps after the
+outside delay and the uncertainty (Chengdu-WFS renderer specification, section
+13.2).
+
+=============================  =====  ======  ==============  ==========  ==========
+Ports                          Dir    Clock   Modes           Outside     Inside
+=============================  =====  ======  ==============  ==========  ==========
+``obj_valid``, ``obj_data``    in     clk     all             375 ps      538 ps
+``obj_ready``                  out    clk     all             375 ps      538 ps
+``drv_valid``, ``drv_data``    out    clk     all             425 ps      488 ps
+``drv_ready``                  in     clk     all             425 ps      488 ps
+``scan_in``                    in     clk     shift           2.5 ns      7.5 ns
+``scan_out``                   out    clk     shift           2.5 ns      7.5 ns
+``scan_in``, ``scan_out``      both   clk     func, mbist     235.3 ps
+``tms``, ``tdi``               in     tck     all             10 ns       30 ns
+``tdo``                        out    tck     all             10 ns       10 ns
+=============================  =====  ======  ==============  ==========  ==========
+
+The streams keep their budgets in ``shift``, where ``clk`` runs at 10 ns.
+Every stream output comes from a register, gated only by the reset for
+``obj_ready`` and ``drv_valid``. The scan and TAP pads take a quarter of their
+clock period on each side, and ``tdo`` has half a ``tck`` period because it is
+launched on the falling edge.
+
+5.3 Resets and crossings
+------------------------
+
+The resets and the crossings between ``clk`` and ``tck`` are bounded as listed
+below. Each bound ignores clock latency, and none of these paths has a hold
+check.
+
+===============================  ===================================  ================================
+Path                             Bound                                Reason
+===============================  ===================================  ================================
+``rst_n`` to ``clk`` registers   One ``clk`` period, from a zero      Asserted at once, released
+                                 input delay on the ideal edge        through the synchroniser
+``trst_n`` to ``tck`` registers  10 ns, from a zero input delay       Released while ``tms`` is high
+``tck`` to ``clk``               941.176 ps                           MBIST start synchroniser
+``clk`` to ``tck``               941.176 ps                           Done, fail and busy
+                                                                      synchronisers, fail map
+===============================  ===================================  ================================
+
+5.4 Partition ports
+-------------------
+
+The cycle is split in half at every partition port. The top's register and
+its wire to the pin take the outside share, as listed below.
+
+==========================  ==============  ==========  ============================
+Ports                       Modes           Outside     Inside after uncertainty
+==========================  ==============  ==========  ============================
+All but ``clk``             func, mbist     470.6 ps    442.6 ps
+All but ``clk``             shift           5 ns
+==========================  ==============  ==========  ============================
+
+5.5 Loads and drivers
+---------------------
+
+The sign-off constraints and limits give the loads and drivers below. The
+hand-off views and constraints leave the drivers out.
+
+==========  ======================================  =====================  ==========
+Level       Pins                                    Driver                 Load
+==========  ======================================  =====================  ==========
+wfs_top     Every input                             BUFx2_ASAP7_75t_R
+wfs_top     ``drv_valid``, ``drv_data``                                    10 fF
+wfs_top     Other outputs                                                  4 fF
+wfs_part    Every input                             BUFx2_ASAP7_75t_R
+wfs_part    Every output                                                   4 fF
+==========  ======================================  =====================  ==========
+
+6 Supply pins
+=============
+
+The supply pins of both levels are listed below. Both levels have one supply,
+``VDD``, and one ground, ``VSS``. The pitch is that of one VDD and VSS pair.
+
+==========  ===========  =====  ==========  ==========  ===========  ================================
+Level       Nets         Layer  Width (um)  Pitch (um)  Direction    Joined by
+==========  ===========  =====  ==========  ==========  ===========  ================================
+wfs_part    VDD, VSS     M6     0.288       5.4         Horizontal   Top's M7 straps over the
+                                                                     partition, 0.544 um at 2.7 um
+wfs_top     VDD, VSS     M9     2.0         6.0         Vertical     Supply bumps (section 7.2)
+==========  ===========  =====  ==========  ==========  ===========  ================================
+
+Each partition draws about a sixth of the top's current through its M6 pins,
+so the top's M7 straps over a partition stand four times as dense as those
+over its core.
+
+7 Power grid and bumps
+======================
+
+7.1 Grid
+--------
+
+The grid's straps are listed below (Chengdu-WFS renderer specification,
+section 9). The pitch is that of one VDD and VSS pair.
+
+=====  ==========================  ==========  ==========  ===========
+Layer  Where                       Width (um)  Pitch (um)  Direction
+=====  ==========================  ==========  ==========  ===========
+M1     Rails of every row          0.018       0.54        Horizontal
+M2     Rails of every row          0.018       0.54        Horizontal
+M3     Top core                    0.09        5.4         Vertical
+M5     Partition core              0.12        5.4         Vertical
+M5     Over every SRAM             0.12        2.7         Vertical
+M6     Core of both levels         0.288       5.4         Horizontal
+M7     Top core                    0.544       10.8        Vertical
+M7     Top, over each partition    0.544       2.7         Vertical
+M8     Top, whole die              2.0         6.0         Horizontal
+M9     Top, whole die              2.0         6.0         Vertical
+=====  ==========================  ==========  ==========  ===========
+
+The top's vertical core straps are on M3 rather than M5, because the field
+band carries the crossbar's and the writer's buses east-west. On M5 the via
+stacks from the rails closed about a fifth of the band's horizontal tracks at
+each strap, and in R9 moving the straps to M3 took 23% off the top's global
+routing overflow. Most of the top's drop is the spreading of current from the
+bump points, so M8 and M9 are nearly filled with straps.
+
+7.2 Bumps
+---------
+
+VDD and VSS bumps alternate along rows and columns at a 50 um pitch over the
+whole die. The grid of bumps is centred on the die and holds as many bumps as
+the pitch fits within it, edge to edge, and each bump lands on the nearest M9
+strap of its own net.
+
+Sign-off feeds the top's grid at these bumps. Their list,
+``signoff/wfs_top.bumps.toml``, is generated by ``flow/bumps.py`` from the
+top's grid after the power stage, and ``make top-final`` writes it again
+whenever that grid changes. The list was regenerated for the die of R9 and
+holds 72 bumps on the top's M9, 36 VDD and 36 VSS, in 12 columns and 6 rows.
+
+8 IR drop
+=========
+
+8.1 Budget
+----------
+
+The static drop must be at most 3% of the supply on each rail at 1.25 times
+the power-virus power. Static drop is linear in current, so this is 2.4% at
+the virus power that sign-off analyses. The levels are analysed apart, each
+at its own virus power, and their drops add. The budget is shared as listed
+below.
+
+===============================================  ==========================
+Level                                            Static drop at virus power
+===============================================  ==========================
+Top, bumps to every cell and partition pin       1.8%
+Partition, from its pins to every cell           0.6%
+Sum                                              2.4%
+===============================================  ==========================
+
+The activity is that of the ``workload`` run, the power virus, over the
+frames in which the testbench saw the virus held. The partition's activity is
+that of ``u_part0``.
+
+8.2 Results
+-----------
+
+The results of the levels' sign-off are listed below.
+
+===============================  ============  ============  ============  ==========
+Figure                           wfs_part      wfs_top       Sum           Run
+===============================  ============  ============  ============  ==========
+Static drop, worst rail          0.40%         1.57%                       R9, R8
+Budget                           0.6%          1.8%          2.4%
+Power, workload, SS period       33.15 mW      256.7 mW                    R9, R8
+===============================  ============  ============  ============  ==========
+
+The partition's worst drop is 2.78 mV. The sum waits for the top's drop of
+R9, because R8's was taken on another die. The top's power of R8 counts each
+partition with the 33.17 mW of its own run. The power figures are estimates
+(section 11).
+
+8.3 Flat analysis
+-----------------
+
+The project's checks include a flat analysis of the whole block (``make
+flat-ir``). It solves the top with its four partitions at once, from both
+levels' routed layouts and the power tables of their sign-off runs, at 1.25
+times the workload power, with the full-activity power of each SRAM added.
+The bumps are placed on the top's M9 straps by the same generator as the bump
+list. The check fails where either rail drops by more than 3% of the SS
+supply, and ``make flat-ir-bad`` requires it to fail with the bumps at 200 um.
+
+In R9 the check passes. Its inputs are the routed layouts of R9, 321.3 mW
+(1.25 times the workload power with the SRAM additions) and the 36 VDD and 36
+VSS bumps of section 7.2. The worst drops are listed below, against the limit
+of 18.9 mV, with those of the first bump grid, which stood half a pitch inside
+the die (``make flat-ir-before``).
+
+=====  ==========================  ==========================  =========================================
+Rail   Grid edge to edge (mV)      Grid inside the die (mV)    Worst instance, edge to edge
+=====  ==========================  ==========================  =========================================
+VDD    16.97 (2.69%)               20.66 (3.28%)               ``u_part0/accumulator[1].u_bank.u_macro``
+VSS    16.05 (2.55%)               18.99 (3.01%)               ``u_part0/accumulator[0].u_bank.u_macro``
+=====  ==========================  ==========================  =========================================
+
+Each partition's worst drop lies between 14.2 and 17.0 mV, in its outer
+column near the die's west or east edge, while the field, the channels, the
+band and the top's logic stay below 11.4 mV. The maps of both rails before and
+after are in the hand-off (``make handoff-ir``).
+
+8.4 Power virus on the routed netlists
+--------------------------------------
+
+``make virus-final`` runs the power virus on the routed netlists of both
+levels and computes the flat power of the block at the typical corner from
+its activity. Its figures in R9 are listed below.
+
+==================================================  ============
+Figure                                              R9
+==================================================  ============
+Frames with the virus held                          5
+Pairs per partition per frame                       8,192
+Objects at the slew limit                           32
+Objects with audio in every window                  32
+Flat power of both levels, typical corner           164.0 mW
+Memory macros' share of that power                  121.6 mW
+==================================================  ============
+
+9 Test modes
+============
+
+9.1 Scan
+--------
+
+Every ``clk`` register is on a scan chain except the two flops of the reset
+synchroniser. The TAP's ``tck`` registers stay off the chains. There are 20
+chains, each with its own pins, shifted at 100 MHz with ``scan_en`` and
+``test_mode`` high. ``scan_en`` also opens every clock gate through its test
+enable, and ``test_mode`` bypasses the reset synchroniser. The chains are
+listed below.
+
+==============  ===============  =====================================  ===========
+Chains          Through          Flops                                  Run
+==============  ===============  =====================================  ===========
+4p to 4p + 3    ``u_part<p>``    4,137 a partition, 1,034 and 1,035     R9
+                                 a chain
+16 to 19        ``wfs_top``      7,110 in all, 1,777 and 1,778 a        R9
+                                 chain
+==============  ===============  =====================================  ===========
+
+The lengths are those of the routed netlists. The target check prints the
+length of every chain and holds their spread to 10%. In R9 the scan flush
+passed through all 20 chains on the netlists after the ECO stage.
+
+9.2 TAP
+-------
+
+The TAP follows the IEEE 1149.1 state machine. Its instruction register has 4
+bits and captures 0001. Test-Logic-Reset, reached by ``trst_n`` or by five
+``tck`` cycles with ``tms`` high, selects IDCODE. The instructions are listed
+below (Chengdu-WFS renderer interface, section 6).
+
+==========  ===========  ======================  ===============
+Code        Instruction  Data register           Bits
+==========  ===========  ======================  ===============
+0001        IDCODE       Device identification   32
+1000        MBIST        MBIST control/status    36
+1111        BYPASS       Bypass                  1, captures 0
+All others  BYPASS       Bypass                  1, captures 0
+==========  ===========  ======================  ===============
+
+The IDCODE register captures 32'h1574_6001. Data registers shift from ``tdi``
+toward ``tdo``, bit 0 first, and ``tdo`` is low outside Shift-IR and Shift-DR.
+
+9.3 Memory BIST
+---------------
+
+The MBIST controller runs March C- on all 33 macros in parallel at ``clk``
+speed. A run is started and read through the TAP with the MBIST instruction,
+whose register holds the fields below.
+
+=========  ====================================================================
+Bits       Capture
+=========  ====================================================================
+[35]       Busy, a run in progress or a start not yet taken
+[34:2]     Fail map, bit 2 + m for macro m, zero unless done
+[1]        Fail, any macro failed, zero unless done
+[0]        Done, the last run has finished
+=========  ====================================================================
+
+Update-DR with bit 0 set starts a run. A run takes about 2,600 ``clk`` cycles
+and overwrites every macro, tables included. From its start until the next
+``rst_n`` the function is held, with ``obj_ready`` and ``drv_valid`` low, so
+the host must reload both tables after the reset. In R9 MBIST through the TAP
+passed on the final netlists with good memories and failed with an injected
+fault.
+
+10 Reset
+========
+
+10.1 Reset of ``clk``
+---------------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser on ``clk``. ``clk`` must run while ``rst_n`` is asserted, because
+the reset behind the synchroniser is synchronous. ``obj_ready`` and
+``drv_valid`` are forced low from the assertion of ``rst_n``. The reset
+reaches every ``clk`` register of both levels within four ``clk`` edges after
+``rst_n`` falls. The TAP is not affected, and an MBIST run in progress is
+abandoned.
+
+After the release the block clears the object state and all 16 delay-line
+macros, one address of every macro a cycle for 256 cycles. ``obj_ready``
+first rises after the 260th rising edge of ``clk`` that follows the release,
+or after the 258th with ``test_mode`` high. The driver and coefficient tables
+are not cleared, and the host loads them.
+
+10.2 Reset of ``tck``
+---------------------
+
+``trst_n`` resets the TAP alone, asynchronously, to Test-Logic-Reset with
+IDCODE in the instruction register. ``tms`` must be held high across its
+release. The ``clk`` domain is not affected, and an MBIST run in progress
+continues.
+
+10.3 Minimum lengths
+--------------------
+
+The minimum length of each reset is listed below (Chengdu-WFS renderer
+specification, section 11.3).
+
+==========  ==================  ===============================================
+Reset       Minimum length      Reason
+==========  ==================  ===============================================
+``rst_n``   16 ``clk`` cycles   Four edges to reach every register and settle
+                                the crossing synchronisers, with a margin of
+                                four times.
+``trst_n``  One ``tck`` period  The TAP's registers reset asynchronously.
+==========  ==================  ===============================================
+
+11 SRAM views
+=============
+
+The kit's SRAM macros have typical Liberty views only, and the same view
+serves every corner. The macros are listed below with the power that the IR
+analysis assigns each at full activity.
+
+====================  ======================  =====  ============  ========
+Role                  Cell                    Count  Level         mW each
+====================  ======================  =====  ============  ========
+Delay line            ``fakeram7_256x256``       16  ``wfs_top``      4.0
+Object state          ``fakeram7_64x256``         1  ``wfs_top``      1.5
+Driver table          ``fakeram_256x64``          4  ``wfs_part``     1.5
+Coefficient table     ``fakeram_256x64``          4  ``wfs_part``     1.5
+Accumulators          ``fakeregfile_128x64``      8  ``wfs_part``     2.0
+====================  ======================  =====  ============  ========
+
+The following rest on those views.
+
+- Timing derates the macros' cell delays by 10% early and late, twice the
+  cells' derate. The slow and fast hand-off views hold the macro arcs of the
+  typical view under that derate.
+- Power and the IR drop are estimates. Sign-off marks every path and power
+  figure that touches the delay and state macros as an estimate.
+- Placement figures in the run records are estimates.
+
+The kit has no usable simulation model for ``fakeram7_64x256`` and a wrong one
+for the register file. The project writes its own behavioural models, which
+the hand-off does not include.
+
+12 Open items
+=============
+
+The items below are open.
+
+==================================  ======================================================================
+Item                                State
+==================================  ======================================================================
+Global routing of the top           Global routing of the top ends with 29,916 tracks over the adjusted
+                                    capacity in 15,034 gcells after its repair (R9), in the middle of
+                                    the field band and over the row-S macros below it. Detailed routing
+                                    closes with no violation.
+Views and hand-off of R9            The top's timing views and both levels' hand-off directories were
+                                    last written from the layouts of R8 (sections 3.2 and 3.3).
+Straps at the IR hot spots          No strap or via was added at the partitions' outer columns, where the
+                                    flat drop peaks; the bump grid was brought to the die's edges instead
+                                    (section 8.3).
+Top's sign-off of R9                The top's whole sign-off of R9 has not reported. Its setup and hold
+                                    slack, port register skew, clock-pin slew, timed endpoints, mutants,
+                                    static drop, power, DRC windows and synthesis cell count in this
+                                    document are R8's.
+Surviving mutants                   Three in the partition (R9) and four at the top (R8).
+==================================  ======================================================================
