@@ -57,7 +57,7 @@ Band between the partitions of a side   29.16 um                                
 Core margin                             2.16 um a side                                             R9
 ======================================  ==================================  =====================  =====
 
-Cells at synthesis are 20,734 in a partition (R9) and 37,257 in the top (R8),
+Cells at synthesis are 20,734 in a partition and 37,068 in the top (R9),
 since the top's sign-off of R9 has not reported its count.
 
 2 Pins and edges
@@ -249,22 +249,21 @@ numbers, and the input drivers are left out as in the views.
 --------------------
 
 The partition gave SIGNOFF PASS in its whole sign-off of R9. The top's whole
-sign-off of R9 has not reported, so the top's sign-off figures below are still
-R8's, taken on the die of R8. Where a row mixes runs, the partition's is
-named first. The main figures are listed below.
+run of R9 passed every check but ``levels``, which ran while the partition's
+own run was still going (section 12). The main figures are listed below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +39.2 ps         +71.2 ps         0       R9, R8
-Hold slack, FF, extracted                  +3.3 ps          +12.6 ps         0       R9, R8
+Setup slack, SS, extracted                 +39.2 ps         +13.8 ps         0       R9
+Hold slack, FF, extracted                  +3.3 ps          +9.1 ps          0       R9
 Flat setup slack, SS                                        +3.5 ps          0       R9
 Flat hold slack, FF                                         +5.8 ps          0       R9
-Port register skew from the mean, SS       9.1 ps           27.0 ps          47.1    R9, R8
+Port register skew from the mean, SS       9.1 ps           18.8 ps          47.1    R9
 Clock skew                                 12.6 ps                                   R9
-Clock-pin slew, TT                         36.3 ps          38.0 ps          60      R9, R8
-Timed endpoints                            26,388           60,878                   R9, R8
-Mutants caught                             27 of 30         26 of 30         85%     R9, R8
+Clock-pin slew, TT                         36.3 ps          44.0 ps          60      R9
+Timed endpoints                            26,388           60,878                   R9
+Mutants caught                             27 of 30         26 of 30         85%     R9
 SLVT share of the routed netlist           10.7%            18.5%            32%     R9
 =========================================  ===============  ===============  ======  ==========
 
@@ -273,7 +272,7 @@ FF, extracted after the ECO stage. Flat timing (``make flat-timing``) takes
 the top with its four partitions from both levels' routed netlists and
 parasitics. In R9 it met setup and hold in every mode, and its worst paths
 are the top's own, with the same slack as the top's own analysis. The top's
-DRC in R8 ran on 404 of the die's 2,016 windows, as sign-off draws them.
+DRC in R9 ran on 314 of the die's 1,568 windows, as sign-off draws them.
 
 4 Clock latency
 ===============
@@ -495,9 +494,9 @@ The results of the levels' sign-off are listed below.
 ===============================  ============  ============  ============  ==========
 Figure                           wfs_part      wfs_top       Sum           Run
 ===============================  ============  ============  ============  ==========
-Static drop, worst rail          0.40%         1.57%                       R9, R8
+Static drop, worst rail          0.40%         1.27%         1.67%         R9
 Budget                           0.6%          1.8%          2.4%
-Power, workload, SS period       33.15 mW      256.7 mW                    R9, R8
+Power, workload, SS period       33.15 mW      124.5 mW                    R9
 ===============================  ============  ============  ============  ==========
 
 The partition's worst drop is 2.78 mV. The sum waits for the top's drop of
@@ -711,9 +710,8 @@ Views and hand-off of R9            The top's timing views and both levels' hand
 Straps at the IR hot spots          No strap or via was added at the partitions' outer columns, where the
                                     flat drop peaks; the bump grid was brought to the die's edges instead
                                     (section 8.3).
-Top's sign-off of R9                The top's whole sign-off of R9 has not reported. Its setup and hold
-                                    slack, port register skew, clock-pin slew, timed endpoints, mutants,
-                                    static drop, power, DRC windows and synthesis cell count in this
-                                    document are R8's.
-Surviving mutants                   Three in the partition (R9) and four at the top (R8).
+Top's sign-off of R9                The top's whole run passed 28 checks and failed ``levels``, because
+                                    the partition's own run went at the same time; ``levels`` alone passed
+                                    afterwards. A whole run after the partition's is still to be made.
+Surviving mutants                   Three in the partition and four at the top (R9).
 ==================================  ======================================================================

@@ -192,3 +192,32 @@ are below (``doc/images/flat_ir_vdd_before.png`` and
 
 The drop inside the partitions is most of the flat figure, and no strap or via was added at the partitions'
 edges or at the field's hot spots in this run.
+
+Sign-off
+========
+
+Both levels ran the whole sign-off with ``--record`` on commit dae205a. The
+partition gave SIGNOFF PASS. The top's run passed 28 checks and failed
+``levels``: the partition's own run went at the same time, and the top's
+check did not find the partition's verdict on its GDS. A run of ``levels``
+alone afterwards passed on the same files, but the top is signed off only by
+a whole run made after the partition's, which this record does not hold.
+
+==============================  ================  ================
+Figure                          wfs_part          wfs_top
+==============================  ================  ================
+Setup slack, SS                 +39.2 ps          +13.8 ps
+Hold slack, FF                  +3.3 ps           +9.1 ps
+Static IR drop, virus power     0.40%             1.27%
+Power, virus frames             33.15 mW          124.5 mW
+Clock-pin slew, TT              36.3 ps           44.1 ps
+Port register skew, SS          9.1 ps            18.8 ps
+Mutants caught                  27 of 30          26 of 30
+DRC windows run                 36 of 117         314 of 1,568
+==============================  ================  ================
+
+Before the bump grid reached the die's edges, an earlier whole run of the top
+failed ``ir`` (1.84% at ``u_part2``), ``lvs`` (the top's GDS merge had
+replaced five of the partition's vias by the top's of the same names) and
+``gatesim`` and ``parasitics`` (the clock root's buffers and nets shared their
+names, which the netlist cannot hold). Each is fixed in the flow.
