@@ -248,9 +248,9 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-The partition gave SIGNOFF PASS in its whole sign-off of R9. The top's whole
-run of R9 passed every check but ``levels``, which ran while the partition's
-own run was still going (section 12). The main figures are listed below.
+Both levels gave SIGNOFF PASS in their whole sign-off of R9 on commit
+b13a745, the partition's run first and the top's after it. The main figures
+are listed below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
@@ -494,15 +494,15 @@ The results of the levels' sign-off are listed below.
 ===============================  ============  ============  ============  ==========
 Figure                           wfs_part      wfs_top       Sum           Run
 ===============================  ============  ============  ============  ==========
-Static drop, worst rail          0.40%         1.27%         1.67%         R9
+Static drop, worst rail          0.40%         1.68%         2.08%         R9
 Budget                           0.6%          1.8%          2.4%
-Power, workload, SS period       33.15 mW      124.5 mW                    R9
+Power, workload, SS period       33.15 mW      257.1 mW                    R9
 ===============================  ============  ============  ============  ==========
 
-The partition's worst drop is 2.78 mV. The sum waits for the top's drop of
-R9, because R8's was taken on another die. The top's power of R8 counts each
-partition with the 33.17 mW of its own run. The power figures are estimates
-(section 11).
+The partition's worst drop is 2.78 mV and the top's 11.79 mV (VDD, inside
+``u_part1``). The top's power counts each partition with the 33.15 mW of its
+own run, which sign-off takes only once that run has ended. The power figures
+are estimates (section 11).
 
 8.3 Flat analysis
 -----------------
@@ -710,8 +710,5 @@ Views and hand-off of R9            The top's timing views and both levels' hand
 Straps at the IR hot spots          No strap or via was added at the partitions' outer columns, where the
                                     flat drop peaks; the bump grid was brought to the die's edges instead
                                     (section 8.3).
-Top's sign-off of R9                The top's whole run passed 28 checks and failed ``levels``, because
-                                    the partition's own run went at the same time; ``levels`` alone passed
-                                    afterwards. A whole run after the partition's is still to be made.
 Surviving mutants                   Three in the partition and four at the top (R9).
 ==================================  ======================================================================

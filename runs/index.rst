@@ -166,6 +166,26 @@ that decided something follows the table.
      - 0 (router)
      - die 555.66 x 277.83 um, 154,379 um2
      - 1465c93
+   * - R9
+     - wfs_part
+     - whole sign-off, SIGNOFF PASS
+     - +39.2
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - IR 0.40%, 33.15 mW
+     - b13a745
+   * - R9
+     - wfs_top
+     - whole sign-off after the partition's, SIGNOFF PASS
+     - +13.8
+     - 0
+     - +9.1 (FF)
+     - 29,916 over adjusted capacity
+     - 0
+     - IR 1.68%, 257.1 mW with the partitions
+     - b13a745
 
 1 Records
 =========

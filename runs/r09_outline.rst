@@ -196,20 +196,23 @@ edges or at the field's hot spots in this run.
 Sign-off
 ========
 
-Both levels ran the whole sign-off with ``--record`` on commit dae205a. The
-partition gave SIGNOFF PASS. The top's run passed 28 checks and failed
-``levels``: the partition's own run went at the same time, and the top's
-check did not find the partition's verdict on its GDS. A run of ``levels``
-alone afterwards passed on the same files, but the top is signed off only by
-a whole run made after the partition's, which this record does not hold.
+Both levels first ran the whole sign-off with ``--record`` on commit dae205a.
+The partition gave SIGNOFF PASS. The top's run passed 28 checks and failed
+``levels``, because the partition's own run went at the same time and the
+top's check did not find the partition's verdict on its GDS. Both runs were
+made again on commit b13a745 from the same layouts, the partition's first and
+the top's after it, and both gave SIGNOFF PASS
+(``build/signoff/wfs_part/report.json``, ``build/signoff/wfs_top/report.json``).
+With the partition's run ended, the top's power and static drop count the four
+partitions at the 33.15 mW of that run.
 
 ==============================  ================  ================
 Figure                          wfs_part          wfs_top
 ==============================  ================  ================
 Setup slack, SS                 +39.2 ps          +13.8 ps
 Hold slack, FF                  +3.3 ps           +9.1 ps
-Static IR drop, virus power     0.40%             1.27%
-Power, virus frames             33.15 mW          124.5 mW
+Static IR drop, virus power     0.40%             1.68% (1.27% at dae205a)
+Power, virus frames             33.15 mW          257.1 mW (124.5 mW at dae205a)
 Clock-pin slew, TT              36.3 ps           44.1 ps
 Port register skew, SS          9.1 ps            18.8 ps
 Mutants caught                  27 of 30          26 of 30

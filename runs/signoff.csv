@@ -31,7 +31,7 @@ wfs_top,exceptions,10
 wfs_top,hold_slack_ns,0.009086
 wfs_top,max_delays_ns,10.9412
 wfs_top,period_ns,0.941176
-wfs_top,power_mw,124.458
+wfs_top,power_mw,257.057
 wfs_top,setup_slack_ns,0.013796
 wfs_top,synth_cells,37068
 wfs_top,timed_endpoints,60878
