@@ -64,6 +64,22 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend memories $master
     }
 }
+
+# The accumulator banks draw the most current for their area of any macro,
+# and the partition's worst static drop (2.78 mV in R9) and the flat drop of
+# the whole block lay at their supply pins. Their straps and vias stand at
+# half the pitch of the other memories' (ACCUMULATOR_STRAP_PITCH=2.7 draws
+# the grid of R9, before the change).
+set accumulator_pitch [expr {[info exists ::env(ACCUMULATOR_STRAP_PITCH)] ? $::env(ACCUMULATOR_STRAP_PITCH) : 1.35}]
+set accumulators [lsearch -all -inline $memories fakeregfile*]
+set memories     [lsearch -all -inline -not $memories fakeregfile*]
+if {[llength $accumulators]} {
+    define_pdn_grid -name accumulators -voltage_domains CORE -macro -cells $accumulators -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid accumulators -layer M5 -width 0.12 -spacing 0.072 -pitch $accumulator_pitch -offset [expr {$accumulator_pitch / 2.7}]
+    add_pdn_connect -grid accumulators -layers {M4 M5}
+    add_pdn_connect -grid accumulators -layers {M5 M6}
+}
+
 if {[llength $memories]} {
     define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo {1.0 1.0 1.0 1.0}
     add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
