@@ -39,3 +39,12 @@ proc mend_wiring {} {
 proc late_net_repair_settings {} {
     set_opt_config -effort high -wide_late_nets 1
 }
+
+# ----------------------------------------------------------------------------
+# Repair on the routed design
+# ----------------------------------------------------------------------------
+# Setup and hold with 5 ps in hand, extracted after each round; slew is left
+# to the flow's own ECO passes.
+proc routed_timing_repair {rules} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 5 -hold_margin 5 -skip_design
+}
