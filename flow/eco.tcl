@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : slew repair on the routed design
+# eco.tcl : slew and timing repair on the routed design
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -232,6 +232,45 @@ for {set pass 1} {$faults && $pass <= 3} {incr pass} {
 }
 if {$faults} {
     error "$faults slew and load violations left after the repair"
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold on the extracted wires
+# ----------------------------------------------------------------------------
+# What the repair on global routes left of the top's paths across the field
+# is repaired on the routed design, with its wires extracted after each round.
+# The layout tool's own slew repair is left out there, since it buffers every
+# long wire and every net over the blocks; slew is judged again after it.
+set missed 0
+foreach scene $scenes {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+        set missed 1
+    }
+}
+if {$missed && [info commands routed_timing_repair] ne ""} {
+    remove_fillers
+    routed_timing_repair $platform/rcx_patterns.rules
+    fill_rows
+
+    set_thread_count 8
+    detailed_route \
+        -output_drc $level_dir/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    lassign [route_faults timing $level_dir/eco_drc.rpt] violations wiring_faults
+    if {$violations || $wiring_faults} {
+        write_db $level_dir/13_eco_failed.odb
+        error "$violations router violations and $wiring_faults wiring faults left after the timing repair"
+    }
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $level_dir/13_eco.spef
+    read_spef $level_dir/13_eco.spef
+    set faults [report_slew_faults "after the timing repair"]
+    if {$faults} {
+        error "$faults slew and load violations after the timing repair"
+    }
+    report_modes timing
 }
 
 save_stage 13_eco

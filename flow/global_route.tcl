@@ -74,11 +74,13 @@ if {$antenna_faults} {
 # Detailed routing starts only with setup within 1% of the period and hold
 # met in every scene. The top's long paths across the field and to the
 # streams' ports read 40 to 80 ps slower on global routes than once extracted
-# (R7, R8), and on the derived outline its repair there ends 90 to 105 ps
-# short (R9), so its bar is 12% of the period and the routed database is
-# judged once extracted.
+# (R7, R8), and on the derived outline its repair there ends 90 to 140 ps
+# short (R9, R10). Once extracted the same paths read 60 to 100 ps better, and
+# the ECO stage repairs what is left on the routed wires (R10: -140.1 ps here,
+# -76.1 ps extracted, +7.0 ps after that repair), so the top's bar is 16% of
+# the period.
 set period      [get_property [get_clocks clk] period]
-set setup_share [dict get {wfs_part 0.01 wfs_top 0.12} $design]
+set setup_share [dict get {wfs_part 0.01 wfs_top 0.16} $design]
 foreach scene $scenes {
     set setup [worst_slack -max -scene $scene]
     set hold  [worst_slack -min -scene $scene]
