@@ -5,18 +5,18 @@ wfs_part,bench_virus_from_ns,12152.9
 wfs_part,bench_virus_sample_high_min,7.87891e+06
 wfs_part,bench_virus_sample_low_max,-7.88674e+06
 wfs_part,bench_virus_to_ns,64236.7
-wfs_part,cell_area_um2,3494.78
+wfs_part,cell_area_um2,3493.24
 wfs_part,core_area_um2,8327.28
 wfs_part,die_area_um2,10438.6
 wfs_part,excepted_endpoints,0
 wfs_part,exceptions,2
-wfs_part,hold_slack_ns,0.003335
+wfs_part,hold_slack_ns,0.003268
 wfs_part,period_ns,0.941176
-wfs_part,power_mw,33.1497
-wfs_part,setup_slack_ns,0.039203
+wfs_part,power_mw,33.1473
+wfs_part,setup_slack_ns,0.038898
 wfs_part,synth_cells,20734
 wfs_part,timed_endpoints,26388
-wfs_part,wire_length_um,103612
+wfs_part,wire_length_um,103580
 wfs_top,bench_frame_cycles,11068
 wfs_top,bench_latency_frames,2
 wfs_top,bench_virus_from_ns,12152.9
