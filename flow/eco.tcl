@@ -241,6 +241,20 @@ if {$faults} {
 # is repaired on the routed design, with its wires extracted after each round.
 # The layout tool's own slew repair is left out there, since it buffers every
 # long wire and every net over the blocks; slew is judged again after it.
+#
+# The flat check times the top's ports against the mean clock arrival of the
+# whole block, the partitions' registers included, which at FF lies about
+# 40 ps before the top's own: in R10 an object input read 12.9 ps short of
+# hold there and 5.7 ps over it here. For this repair the clk inputs' hold
+# budget is taken 20 ps earlier, and set back after it.
+if {$design eq "wfs_top"} {
+    set port_reference [at_mean_arrival clk]
+    foreach mode $modes {
+        set_mode $mode
+        set_input_delay {*}$port_reference -min -20 [get_ports {obj_valid obj_data* drv_ready scan_in*}]
+    }
+    set_mode func
+}
 set missed 0
 foreach scene $scenes {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
@@ -266,6 +280,13 @@ if {$missed && [info commands routed_timing_repair] ne ""} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $level_dir/13_eco.spef
     read_spef $level_dir/13_eco.spef
+    if {$design eq "wfs_top"} {
+        foreach mode $modes {
+            set_mode $mode
+            set_input_delay {*}$port_reference -min 0 [get_ports {obj_valid obj_data* drv_ready scan_in*}]
+        }
+        set_mode func
+    }
     set faults [report_slew_faults "after the timing repair"]
     if {$faults} {
         error "$faults slew and load violations after the timing repair"
