@@ -57,8 +57,8 @@ Band between the partitions of a side   29.16 um                                
 Core margin                             2.16 um a side                                             R9
 ======================================  ==================================  =====================  =====
 
-Cells at synthesis are 20,734 in a partition and 37,068 in the top (R9),
-since the top's sign-off of R9 has not reported its count.
+Cells at synthesis are 20,734 in a partition and 36,097 in the top (R10).
+The top was synthesised again on the partition's views of R10.
 
 2 Pins and edges
 ================
@@ -219,8 +219,7 @@ File                                Content
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories were last written from the layouts of R8, and have
-not yet been written from those of R9.
+The hand-off directories were written from the layouts of R10.
 
 3.3 Liberty views
 -----------------
@@ -233,10 +232,8 @@ driver would count in every arc, so the integrating level gives the input
 drivers. The top's views time the partitions through the partition's view of
 the same corner.
 
-In the views of R8 the top's ``drv_valid`` clock-to-output at the lightest
-load reads 558 ps in the slow view and 329 ps in the fast view. The top's
-views have not been written from the layouts of R9, so R8's figures stand
-here.
+In the views of R10 the top's ``drv_valid`` clock-to-output at the lightest
+load reads 669 ps in the slow view and 394 ps in the fast view.
 
 3.4 Constraints
 ---------------
@@ -248,31 +245,33 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-Both levels gave SIGNOFF PASS in their whole sign-off of R9 on commit
-b13a745, the partition's run first and the top's after it. The main figures
+Both levels gave SIGNOFF PASS in their whole sign-off of R10 on commit
+06a2f5d, the partition's run first and the top's after it. The main figures
 are listed below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +39.2 ps         +13.8 ps         0       R9
-Hold slack, FF, extracted                  +3.3 ps          +9.1 ps          0       R9
-Flat setup slack, SS                                        +3.5 ps          0       R9
-Flat hold slack, FF                                         +5.8 ps          0       R9
-Port register skew from the mean, SS       9.1 ps           18.8 ps          47.1    R9
-Clock skew                                 12.6 ps                                   R9
-Clock-pin slew, TT                         36.3 ps          44.0 ps          60      R9
-Timed endpoints                            26,388           60,878                   R9
-Mutants caught                             27 of 30         26 of 30         85%     R9
-SLVT share of the routed netlist           10.7%            18.5%            32%     R9
+Setup slack, SS, extracted                 +38.9 ps         +15.3 ps         0       R10
+Hold slack, FF, extracted                  +3.3 ps          +5.1 ps          0       R10
+Flat setup slack, SS                                        +7.6 ps          0       R10
+Flat hold slack, FF                                         +4.3 ps          0       R10
+Port register skew from the mean, SS       9.2 ps           22.5 ps          47.1    R10
+Clock skew                                 12.8 ps          76.1 ps                  R10
+Clock-pin slew, TT                         36.2 ps          49.9 ps          60      R10
+Timed endpoints                            26,388           60,878                   R10
+Mutants caught                             27 of 30         26 of 30         85%     R10
+SLVT share of the routed netlist           10.6%            17.7%            32%     R10
 =========================================  ===============  ===============  ======  ==========
 
-The top's flow gave +3.5 ps of setup slack at SS and +5.8 ps of hold slack at
-FF, extracted after the ECO stage. Flat timing (``make flat-timing``) takes
-the top with its four partitions from both levels' routed netlists and
-parasitics. In R9 it met setup and hold in every mode, and its worst paths
-are the top's own, with the same slack as the top's own analysis. The top's
-DRC in R9 ran on 314 of the die's 1,568 windows, as sign-off draws them.
+The top's flow gave +7.6 ps of setup slack at SS and +5.8 ps of hold slack at
+FF, extracted after the ECO stage and its repair on the routed design. Flat
+timing (``make flat-timing``) takes the top with its four partitions from
+both levels' routed netlists and parasitics. In R10 it met setup and hold in
+every mode. Its ports are timed against the mean clock arrival of the whole
+block, which at FF lies about 40 ps before the top's own, so the routed repair
+keeps 20 ps more hold on the top's ``clk`` inputs. The top's DRC in R10 ran
+on 314 of the die's 1,568 windows, as sign-off draws them.
 
 4 Clock latency
 ===============
@@ -287,24 +286,24 @@ latency of the partition's timing view, so that a register in the top and one
 in a partition see the same arrival. The SRAM clock pins are fed from the
 register tree.
 
-The latencies of R9 are listed below, from the clock reports of the final
+The latencies of R10 are listed below, from the clock reports of the final
 layouts. Insertion is given as the minimum, mean and maximum over the
 registers, and every figure is in ps.
 
 ====================================================  ===================  ===================  ===================
 Point                                                 SS                   TT                   FF
 ====================================================  ===================  ===================  ===================
-Partition, ``clk`` pin to its registers, insertion    203.4, 207.0, 216.2  146.2, 149.9, 156.7  113.2, 118.3, 122.9
-Partition, skew                                       12.8                 10.5                 9.7
-Top, ``clk`` pin to its registers, insertion          462.2, 497.6, 525.2  348.8, 374.2, 396.1  285.6, 305.5, 323.9
-Top, skew                                             63.0                 47.3                 38.3
-Top, port registers from the mean, at most            28.1                 19.9                 16.0
-Top, macro clock pin farthest from the mean           -205.0               -150.9               -120.6
+Partition, ``clk`` pin to its registers, insertion    202.5, 206.2, 215.3  145.8, 149.5, 156.1  112.9, 117.9, 122.5
+Partition, skew                                       12.8                 10.4                 9.6
+Top, ``clk`` pin to its registers, insertion          483.6, 529.5, 566.2  366.9, 402.8, 440.2  301.1, 332.1, 370.4
+Top, skew                                             82.6                 73.4                 69.3
+Top, port registers from the mean, at most            25.6                 23.4                 22.1
+Top, macro clock pin farthest from the mean           -230.2               -171.6               -139.8
 ====================================================  ===================  ===================  ===================
 
 The farthest macro clock pins are the partitions' ``clk`` pins, which arrive
 early by about the partition's own insertion. The top's clock-pin slew is
-46.4 ps at TT.
+52.1 ps at TT in the flow's report and 49.9 ps in sign-off.
 
 5 Port budgets
 ==============
@@ -433,7 +432,9 @@ M1     Rails of every row          0.018       0.54        Horizontal
 M2     Rails of every row          0.018       0.54        Horizontal
 M3     Top core                    0.09        5.4         Vertical
 M5     Partition core              0.12        5.4         Vertical
-M5     Over every SRAM             0.12        2.7         Vertical
+M5     Over every SRAM but the     0.12        2.7         Vertical
+       accumulator banks
+M5     Over the accumulator banks  0.12        1.35        Vertical
 M6     Core of both levels         0.288       5.4         Horizontal
 M7     Top core                    0.544       10.8        Vertical
 M7     Top, over each partition    0.544       2.7         Vertical
@@ -445,7 +446,10 @@ The top's vertical core straps are on M3 rather than M5, because the field
 band carries the crossbar's and the writer's buses east-west. On M5 the via
 stacks from the rails closed about a fifth of the band's horizontal tracks at
 each strap, and in R9 moving the straps to M3 took 23% off the top's global
-routing overflow. Most of the top's drop is the spreading of current from the
+routing overflow. The partition's accumulator banks draw the most current for
+their area of any macro, and their straps and vias stand at half the pitch of
+the other memories' (R10), which took the partition's drop at the banks from
+2.78 to 1.78 mV. Most of the top's drop is the spreading of current from the
 bump points, so M8 and M9 are nearly filled with straps.
 
 7.2 Bumps
@@ -494,13 +498,14 @@ The results of the levels' sign-off are listed below.
 ===============================  ============  ============  ============  ==========
 Figure                           wfs_part      wfs_top       Sum           Run
 ===============================  ============  ============  ============  ==========
-Static drop, worst rail          0.40%         1.68%         2.08%         R9
+Static drop, worst rail          0.38%         1.68%         2.06%         R10
 Budget                           0.6%          1.8%          2.4%
-Power, workload, SS period       33.15 mW      257.1 mW                    R9
+Power, workload, SS period       33.15 mW      256.7 mW                    R10
 ===============================  ============  ============  ============  ==========
 
-The partition's worst drop is 2.78 mV and the top's 11.79 mV (VDD, inside
-``u_part1``). The top's power counts each partition with the 33.15 mW of its
+The partition's worst drop is 2.64 mV, by the driver table's clock buffer,
+and the top's 11.79 mV (VDD, inside ``u_part1``). The partition's drop at its
+accumulator banks fell from 2.78 to 1.78 mV with their denser straps (R10). The top's power counts each partition with the 33.15 mW of its
 own run, which sign-off takes only once that run has ended. The power figures
 are estimates (section 11).
 
@@ -515,23 +520,46 @@ The bumps are placed on the top's M9 straps by the same generator as the bump
 list. The check fails where either rail drops by more than 3% of the SS
 supply, and ``make flat-ir-bad`` requires it to fail with the bumps at 200 um.
 
-In R9 the check passes. Its inputs are the routed layouts of R9, 321.3 mW
+In R10 the check passes. Its inputs are the routed layouts of R10, 320.8 mW
 (1.25 times the workload power with the SRAM additions) and the 36 VDD and 36
-VSS bumps of section 7.2. The worst drops are listed below, against the limit
-of 18.9 mV, with those of the first bump grid, which stood half a pitch inside
-the die (``make flat-ir-before``).
+VSS bumps of section 7.2. The grid as the outline work left it (R9) had its
+bumps half a pitch inside the die and the accumulator banks' straps at the
+pitch of the other memories. The worst drops of each step are listed below,
+against the limit of 18.9 mV. ``make flat-ir-before`` analyses the present
+layouts with the bumps inside the die, and ``ACCUMULATOR_STRAP_PITCH=2.7``
+draws the partition's grid of R9.
 
-=====  ==========================  ==========================  =========================================
-Rail   Grid edge to edge (mV)      Grid inside the die (mV)    Worst instance, edge to edge
-=====  ==========================  ==========================  =========================================
-VDD    16.97 (2.69%)               20.66 (3.28%)               ``u_part0/accumulator[1].u_bank.u_macro``
-VSS    16.05 (2.55%)               18.99 (3.01%)               ``u_part0/accumulator[0].u_bank.u_macro``
-=====  ==========================  ==========================  =========================================
+==========================================  ============  ============  ==========
+Grid                                        VDD (mV)      VSS (mV)      Run
+==========================================  ============  ============  ==========
+R9: bumps inside the die                    20.66         18.99         R9
+R9: bumps edge to edge                      16.97         16.05         R9
+R10: denser accumulator straps, bumps       19.07         17.31         R10
+inside the die
+R10: denser accumulator straps, bumps       15.56 (2.47%) 14.27 (2.26%) R10
+edge to edge
+==========================================  ============  ============  ==========
 
-Each partition's worst drop lies between 14.2 and 17.0 mV, in its outer
-column near the die's west or east edge, while the field, the channels, the
-band and the top's logic stay below 11.4 mV. The maps of both rails before and
-after are in the hand-off (``make handoff-ir``).
+The worst drop of each region in R10 is listed below (the partition's
+regions are its four copies, the channels the field's alignment channels).
+
+==========  ============  ============
+Region      VDD (mV)      VSS (mV)
+==========  ============  ============
+u_part0     15.56         14.27
+u_part1     14.18         14.01
+u_part2     15.15         12.94
+u_part3     14.78         13.46
+Field       8.72          7.82
+Channels    11.58         8.85
+Band        8.51          7.77
+Top logic   9.56          9.77
+==========  ============  ============
+
+Each partition's worst drop still lies at its accumulator banks, in its outer
+column near the die's west or east edge. The maps of both rails before (R9)
+and after (R10) are in ``doc/images``, and the hand-off holds the maps of the
+present layouts with both bump grids (``make handoff-ir``).
 
 8.4 Power virus on the routed netlists
 --------------------------------------
@@ -701,14 +729,16 @@ The items below are open.
 ==================================  ======================================================================
 Item                                State
 ==================================  ======================================================================
-Global routing of the top           Global routing of the top ends with 29,916 tracks over the adjusted
-                                    capacity in 15,034 gcells after its repair (R9), in the middle of
-                                    the field band and over the row-S macros below it. Detailed routing
-                                    closes with no violation.
-Views and hand-off of R9            The top's timing views and both levels' hand-off directories were
-                                    last written from the layouts of R8 (sections 3.2 and 3.3).
-Straps at the IR hot spots          No strap or via was added at the partitions' outer columns, where the
-                                    flat drop peaks; the bump grid was brought to the die's edges instead
-                                    (section 8.3).
+Global routing of the top           Global routing of the top ends with 32,618 tracks over the adjusted
+                                    capacity after its repair (R10), in the middle of the field band and
+                                    over the row-S macros below it, with no gcell edge short of real
+                                    tracks. Detailed routing closes with no violation. The cause is the
+                                    writer's merge select, which gathers 1,536 read wires across the
+                                    field's middle (R10).
+Clock buffers at the IR hot spots   The memory clock buffers stand beside the memories' clock pins. A
+                                    trial that moved them one strap pitch inside the core's edges left
+                                    the partition's worst drop where it was (R10).
+Release                             No release is declared while the global routing of the top stays
+                                    open.
 Surviving mutants                   Three in the partition and four at the top (R9).
 ==================================  ======================================================================

@@ -186,6 +186,36 @@ that decided something follows the table.
      - 0
      - IR 1.68%, 257.1 mW with the partitions
      - b13a745
+   * - R10
+     - wfs_top
+     - global route, trial c of R10
+     - -41.9 after repair
+     - n/a
+     - n/a
+     - 6,168 over adjusted capacity
+     - 179,093 (router)
+     - read outputs on M5-M7, routability-driven
+     - trial on b13a745
+   * - R10
+     - wfs_part
+     - whole sign-off, SIGNOFF PASS
+     - +38.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - IR 0.38%, accumulator straps at 1.35 um
+     - 06a2f5d
+   * - R10
+     - wfs_top
+     - whole sign-off after the partition's, SIGNOFF PASS
+     - +15.3
+     - 0
+     - +5.1 (FF)
+     - 32,618 over adjusted capacity
+     - 0
+     - IR 1.68%, 256.7 mW with the partitions
+     - 06a2f5d
 
 1 Records
 =========
@@ -203,3 +233,6 @@ The records are listed below.
   the top's slew ECO and both levels' whole sign-off
 - ``r09_outline.rst``: R9, both levels on the derived outline, the field
   band's global routing, and both levels' whole sign-off
+- ``r10_band_and_grid.rst``: R10, the demand across the field band, the
+  trials at global routing, the accumulator banks' grid, the routed repair
+  and both levels' whole sign-off

@@ -180,13 +180,13 @@ Top logic                  10.82 / 12.00 mV      9.59 / 9.85 mV
 
 The limit is 18.9 mV (3% of the SS supply). The maps of VDD before and after
 are below (``doc/images/flat_ir_vdd_before.png`` and
-``doc/images/flat_ir_vdd_after.png``, VSS beside them).
+``doc/images/flat_ir_vdd_after_r9.png``). The VSS map after the change now shows R10 (``doc/images/flat_ir_vss_after.png``).
 
 .. image:: ../doc/images/flat_ir_vdd_before.png
    :width: 480
    :alt: flat VDD drop, bump grid inside the die
 
-.. image:: ../doc/images/flat_ir_vdd_after.png
+.. image:: ../doc/images/flat_ir_vdd_after_r9.png
    :width: 480
    :alt: flat VDD drop, bump grid edge to edge
 

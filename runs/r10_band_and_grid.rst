@@ -130,3 +130,68 @@ slew repair left out (it had buffered 3,819 nets for wire length). In the
 trial, two rounds took setup to +7.0 ps at SS and hold to +5.7 ps at FF, with
 no router violation and no slew or load miss. The top's gate to detailed
 routing is 16% of the period to let such a layout through.
+
+Flat hold at the top's inputs
+=============================
+
+The first layout with the routed repair passed the top's own timing, but the
+flat check (``make flat-timing``) read hold at FF 12.9 ps short, from
+``obj_data[31]`` to the decoder's packet register. The flat check times the
+ports against the mean clock arrival of the whole block, the partitions'
+registers included, which at FF lies about 40 ps before the mean of the top's
+own registers that the top's timing takes, so the top's inputs have less hold
+there. The routed repair now takes the budget of the ``clk`` inputs 20 ps
+earlier for hold, and sets it back after the repair.
+
+Flat IR drop
+============
+
+The flat analysis of the whole block (``make flat-ir``) at 1.25 times the
+virus power, on the layouts of R10, is listed below with R9's. The limit is
+18.9 mV.
+
+==========================================  ============  ============
+Grid                                        VDD (mV)      VSS (mV)
+==========================================  ============  ============
+R9, bumps inside the die                    20.66         18.99
+R9, bumps edge to edge                      16.97         16.05
+R10, bumps inside the die                   19.07         17.31
+R10, bumps edge to edge                     15.56         14.27
+==========================================  ============  ============
+
+The denser straps took 1.4 to 2.8 mV off at the partitions' accumulator banks,
+which still hold the worst drop of each rail. The VDD map after the change is
+below (``doc/images/flat_ir_vdd_after.png``, VSS beside it).
+
+.. image:: ../doc/images/flat_ir_vdd_after.png
+   :width: 480
+   :alt: flat VDD drop of R10, bump grid edge to edge
+
+Sign-off
+========
+
+Both levels ran the whole sign-off with ``--record`` on commit 06a2f5d, the
+partition's run first and the top's after it, and both gave SIGNOFF PASS. The
+project's own checks passed on the same layouts (``make own-checks``, ``make
+flat-ir``), and ``make flat-ir-before`` and ``make flat-ir-bad`` failed as
+they must.
+
+==============================  ================  ================
+Figure                          wfs_part          wfs_top
+==============================  ================  ================
+Setup slack, SS                 +38.9 ps          +15.3 ps
+Hold slack, FF                  +3.3 ps           +5.1 ps
+Flat setup, SS / hold, FF                         +7.6 / +4.3 ps
+Static IR drop, virus power     0.38%             1.68%
+Power, virus frames             33.15 mW          256.7 mW
+Clock-pin slew, TT              36.2 ps           49.9 ps
+Port register skew, SS          9.2 ps            22.5 ps
+Mutants caught                  27 of 30          26 of 30
+SLVT share                      10.6%             17.7%
+DRC windows run                 36 of 117         314 of 1,568
+==============================  ================  ================
+
+The global routing of the top ended with 32,618 tracks over the adjusted
+capacity after its repair (37,182 before it), and detailed routing closed
+with no violation. The congestion map of the signed-off layout is
+``doc/images/top_congestion_r10.png``.
