@@ -63,6 +63,27 @@ set sizes {
 }
 set repeater BUFx12f_ASAP7_75t_R
 
+# Fill, detailed routes and extraction after a repair
+proc route_repair {label repair} {
+    fill_rows
+
+    set_thread_count 8
+    detailed_route \
+        -output_drc $::level_dir/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+
+    lassign [route_faults $label $::level_dir/eco_drc.rpt] violations wiring_faults
+    if {$violations || $wiring_faults} {
+        write_db $::level_dir/13_eco_failed.odb
+        error "$violations router violations and $wiring_faults wiring faults left after the $repair"
+    }
+
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::level_dir/13_eco.spef
+    read_spef $::level_dir/13_eco.spef
+}
+
 # Each pass resizes the buffers and inverters that drive a miss, two sizes up,
 # on the extracted wires. A miss whose driver is a port, or is no buffer or
 # inverter or the largest already, gets a repeater halfway along its wire:
@@ -208,25 +229,7 @@ for {set pass 1} {$faults && $pass <= 3} {incr pass} {
     puts "eco: pass $pass, [llength $changed] cells changed or moved, [dict size $rerouted] nets to route again"
 
     global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
-
-    # Fill and routes
-    fill_rows
-
-    set_thread_count 8
-    detailed_route \
-        -output_drc $level_dir/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-
-    lassign [route_faults eco $level_dir/eco_drc.rpt] violations wiring_faults
-    if {$violations || $wiring_faults} {
-        write_db $level_dir/13_eco_failed.odb
-        error "$violations router violations and $wiring_faults wiring faults left after the repair"
-    }
-
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $level_dir/13_eco.spef
-    read_spef $level_dir/13_eco.spef
+    route_repair eco repair
     set faults [report_slew_faults "repaired, pass $pass"]
     report_modes eco
 }
@@ -264,22 +267,7 @@ foreach scene $scenes {
 if {$missed && [info commands routed_timing_repair] ne ""} {
     remove_fillers
     routed_timing_repair $platform/rcx_patterns.rules
-    fill_rows
-
-    set_thread_count 8
-    detailed_route \
-        -output_drc $level_dir/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    lassign [route_faults timing $level_dir/eco_drc.rpt] violations wiring_faults
-    if {$violations || $wiring_faults} {
-        write_db $level_dir/13_eco_failed.odb
-        error "$violations router violations and $wiring_faults wiring faults left after the timing repair"
-    }
-
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $level_dir/13_eco.spef
-    read_spef $level_dir/13_eco.spef
+    route_repair timing "timing repair"
     if {$design eq "wfs_top"} {
         foreach mode $modes {
             set_mode $mode
