@@ -116,8 +116,9 @@ clock buffer was moved.
 The top rebuilt on the new views
 ================================
 
-The partition's timing views changed by a few picoseconds, and the top was
-synthesised and laid out again on them. Global routing then ended with setup
+The partition's timing views were written again from its new layout, and the
+top was synthesised (36,097 cells, against 37,068 in R9) and laid out again on
+them. Global routing then ended with setup
 at -140.1 ps after its repair (R9's layouts: -96.5 ps). The worst paths ran
 from the decoder's packet register at the west edge, through the writer's
 address bypass, to the address pins of the east groups' macros, whose clock
