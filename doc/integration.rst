@@ -566,16 +566,16 @@ present layouts with both bump grids (``make handoff-ir``).
 
 ``make virus-final`` runs the power virus on the routed netlists of both
 levels and computes the flat power of the block at the typical corner from
-its activity. Its figures in R9 are listed below.
+its activity. Its figures in R10 are listed below.
 
 ==================================================  ============
-Figure                                              R9
+Figure                                              R10
 ==================================================  ============
 Frames with the virus held                          5
 Pairs per partition per frame                       8,192
 Objects at the slew limit                           32
 Objects with audio in every window                  32
-Flat power of both levels, typical corner           164.0 mW
+Flat power of both levels, typical corner           163.6 mW
 Memory macros' share of that power                  121.6 mW
 ==================================================  ============
 
