@@ -739,7 +739,7 @@ Clock buffers at the IR hot spots   The memory clock buffers stand beside the me
                                     trial that moved them one strap pitch inside the core's edges left
                                     the partition's worst drop where it was (R10).
 Release                             No release is declared while the global routing of the top stays
-                                    open, and ``make signoff`` has not been run from a clean clone on the
-                                    layouts of R10.
+                                    open. A clean clone rebuilt both levels' layouts of R10 byte for
+                                    byte, but the whole ``make signoff`` was not run in it.
 Surviving mutants                   Three in the partition and four at the top (R9).
 ==================================  ======================================================================

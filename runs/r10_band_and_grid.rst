@@ -196,3 +196,9 @@ The global routing of the top ended with 32,618 tracks over the adjusted
 capacity after its repair (37,182 before it), and detailed routing closed
 with no violation. The congestion map of the signed-off layout is
 ``doc/images/top_congestion_r10.png``.
+
+A clean clone at commit a55c0ae rebuilt both levels from synthesis with
+``make part-final part-views top-final`` in 21 minutes on 8 threads. Its
+synthesised netlists, final DEF, GDS, netlists, SPEF and the partition's views
+and LEF equal those signed off byte for byte. The whole ``make signoff`` was
+not run in that clone.
