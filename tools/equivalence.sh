@@ -47,8 +47,12 @@ removed_options=()
 for port in $EQUIV_OMIT_PORTS; do
     removed_options+=(--remove-port "$port")
 done
+box_options=()
+for module in ${BLACKBOXES:-}; do
+    box_options+=(--blackbox "$module")
+done
 
-gatesyn ref --top "$DESIGN" --threads "$NUM_THREADS" "${library_options[@]}" "${removed_options[@]}" \
+gatesyn ref --top "$DESIGN" --threads "$NUM_THREADS" "${library_options[@]}" "${removed_options[@]}" "${box_options[@]}" \
     --findings "$inputs/ref.findings" -o "$inputs/ref.v" $RTL_FILES
 
 # Findings other than names are shown, because an x or an undriven net in
@@ -62,10 +66,15 @@ NETLIST_STAGE=$EQUIV_STAGE NETLIST_DIR=$inputs OMIT_PORTS="$EQUIV_OMIT_PORTS" \
     env $LAYOUT flow/netlist.tcl
 netlist=$inputs/${DESIGN}_check.v
 
-# One AND gate becomes an OR gate, which the check has to find.
+# One AND gate becomes an OR gate, which the check has to find: the first
+# in the netlist, or the one that EQUIV_MUTANT names.
 if [ "$mutate" = 1 ]; then
     cp "$netlist" "$inputs/${DESIGN}_good.v"
-    sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
+    if [ -n "${EQUIV_MUTANT:-}" ]; then
+        sed -i -E "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ ${EQUIV_MUTANT} /\1OR2x2_ASAP7_75t_R ${EQUIV_MUTANT} /" "$netlist"
+    else
+        sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
+    fi
     diff "$inputs/${DESIGN}_good.v" "$netlist" && { echo "equivalence: no gate to change"; exit 5; }
     rm "$inputs/${DESIGN}_good.v"
 fi
@@ -90,6 +99,13 @@ quoted() {
     echo "[${items[*]}]"
 }
 
+# Crossings between clocks are not judged here, so the rule that a
+# register's control follows one clock is off where there are several.
+control_rule=
+if [ "$(wc -w <<< "$EQUIV_CLOCKS")" -gt 1 ]; then
+    control_rule="control_rule:  off"
+fi
+
 constants=()
 for pair in $EQUIV_CONSTANTS; do
     constants+=("${pair%%=*}: ${pair#*=}")
@@ -106,6 +122,7 @@ mode:          replace
 golden_x:      free
 coarse_cells:  true
 clock:         $(quoted $EQUIV_CLOCKS)
+$control_rule
 constants:     {$(IFS=,; echo "${constants[*]}")}
 hints:         ['in/stages']
 threads:       $NUM_THREADS
