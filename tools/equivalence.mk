@@ -1,33 +1,37 @@
 # ============================================================================
-# equivalence.mk : equivalence checks of the placed levels
+# equivalence.mk : equivalence checks of the placed and routed levels
 # ============================================================================
 
-# Each level after global placement, with its chains stitched and repaired.
-# The partition's check runs in CI; the top's proves its rebuilt merge select
-# in make signoff.
+# Each level after global placement, with its chains stitched and repaired,
+# in CI; the top's routed netlist in make signoff, which proves its rebuilt
+# merge select with the clock tree and the repairs in place.
 EQUIV_STAGE      ?= 9_repair
 EQUIV_LEVEL      := build/wfs_part
 TOP_EQUIV_LEVEL  := build/wfs_top
 EQUIV_BUDGET     ?= 300
 TOP_EQUIV_BUDGET ?= 900
 
-# $(1) clocks, $(2) constants, $(3) ports left off, $(4) budget
-equiv_env = EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_CLOCKS="$(1)" EQUIV_CONSTANTS="$(2)" \
-            EQUIV_OMIT_PORTS="$(3)" EQUIV_BUDGET=$(4) LAYOUT="$(LAYOUT)"
+# $(1) stage, $(2) clocks, $(3) constants, $(4) ports left off, $(5) budget
+equiv_env = EQUIV_STAGE=$(1) EQUIV_CLOCKS="$(2)" EQUIV_CONSTANTS="$(3)" \
+            EQUIV_OMIT_PORTS="$(4)" EQUIV_BUDGET=$(5) LAYOUT="$(LAYOUT)"
 
-PART_EQUIV_ENV = $(call equiv_env,clk,scan_en=0,scan_out,$(EQUIV_BUDGET))
-TOP_EQUIV_ENV  = $(call equiv_env,clk tck,scan_en=0,scan_out,$(TOP_EQUIV_BUDGET))
+PART_EQUIV_ENV = $(call equiv_env,$(EQUIV_STAGE),clk,scan_en=0,scan_out,$(EQUIV_BUDGET))
+TOP_EQUIV_ENV  = $(call equiv_env,$(EQUIV_STAGE),clk tck,scan_en=0,scan_out,$(TOP_EQUIV_BUDGET))
+TOP_FINAL_EQUIV_ENV = $(call equiv_env,final,clk tck,scan_en=0,scan_out,$(TOP_EQUIV_BUDGET))
 
 # The top's mutant changes the rebuilt select's last gate of one bit.
 TOP_EQUIV_MUTANT := merge_even_5_next_and2
 
-.PHONY: part-equiv part-equiv-bad top-equiv top-equiv-bad
+.PHONY: part-equiv part-equiv-bad top-equiv top-equiv-bad top-equiv-final top-equiv-final-bad
 
 part-equiv: $(EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	$(PART_ENV) $(PART_EQUIV_ENV) tools/equivalence.sh $(EQUIV_LEVEL)/equiv/check 2>&1 | tee $(EQUIV_LEVEL)/logs/equiv.log
 
 top-equiv: $(TOP_EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	$(TOP_ENV) $(TOP_EQUIV_ENV) tools/equivalence.sh $(TOP_EQUIV_LEVEL)/equiv/check 2>&1 | tee $(TOP_EQUIV_LEVEL)/logs/equiv.log
+
+top-equiv-final: $(TOP_EQUIV_LEVEL)/final.odb
+	$(TOP_ENV) $(TOP_FINAL_EQUIV_ENV) tools/equivalence.sh $(TOP_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(TOP_EQUIV_LEVEL)/logs/equiv_final.log
 
 # Each check must find one gate changed in a copy of the netlist, and say
 # so with exit 1 rather than with no answer.
@@ -41,4 +45,10 @@ top-equiv-bad: $(TOP_EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	status=0; \
 	$(TOP_ENV) $(TOP_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(TOP_EQUIV_LEVEL)/equiv/mutant > $(TOP_EQUIV_LEVEL)/logs/equiv_bad.log 2>&1 || status=$$?; \
 	tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_bad.log; \
+	test $$status -eq 1
+
+top-equiv-final-bad: $(TOP_EQUIV_LEVEL)/final.odb
+	status=0; \
+	$(TOP_ENV) $(TOP_FINAL_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(TOP_EQUIV_LEVEL)/equiv/final_mutant > $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
+	tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
 	test $$status -eq 1
