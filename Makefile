@@ -78,10 +78,15 @@ $(PART)/synth.v: $(PART)/synth.stamp
 	$(PYTHON) flow/vt_mix.py $@ | tee $(PART)/vt_mix.rpt
 
 $(TOP)/synth.stamp: FORCE $(TOP_RTL) $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef
-	$(call stamp,$(TOP_RTL) constraints/wfs_top.sdc $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef $(TOOL_FILES),$(TOP_ENV) $(TOOL_VERSION))
+	$(call stamp,$(TOP_RTL) constraints/wfs_top.sdc $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef flow/merge_select.py $(TOOL_FILES),$(TOP_ENV) $(TOOL_VERSION))
 
+# The writer's merge select is rebuilt by field column after synthesis, so
+# that only one read wire a bit crosses the field's middle. The top's
+# equivalence check proves the result against the RTL.
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(TOP_ENV) $(SYNTHESIZE) 2>&1 | tee $(TOP)/logs/synth.log
+	mv $@ $(TOP)/synth_gates.v
+	$(TOP_ENV) $(PYTHON) flow/merge_select.py $(TOP)/synth_gates.v $@ $(TOP)/merge_select.rpt
 	$(PYTHON) flow/vt_mix.py $@ | tee $(TOP)/vt_mix.rpt
 
 # ----------------------------------------------------------------------------
@@ -239,6 +244,6 @@ include mk/handoff.mk
 
 # The test command of the project: model, unit benches, the bench and its
 # mutants under sign-off, the partition's flow through global placement with
-# its equivalence check, the early sign-off of both placed levels, and the
-# floorplan and scan targets.
-ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top targets-part targets-bad
+# its equivalence check, the early sign-off of both placed levels, the top's
+# equivalence check with its mutant, and the floorplan and scan targets.
+ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad

@@ -640,6 +640,16 @@ driver pins. Plain channels, which hold no logic, are at most 12 um wide, and
 the channel between a partition and the field is 10 um. The alignment
 channels and the middle band hold logic.
 
+The writer's merge select (section 4.3) is built by field column. Each merge
+register takes the read bit of one of the eight macros on its side, chosen by
+the head beat's group. The two macros of a column, group g in row N and group
+g + 4 in row S, are joined first, in the band at the mouth of their channel,
+then the two columns of each half, and only the two halves' results reach the
+register. One read wire a bit therefore crosses the field's middle, against
+at least four for a select that ignores the columns. Synthesis builds the
+select without regard to place, so the structure is set in the netlist after
+synthesis, and the top's equivalence check proves the result against the RTL.
+
 The field column fills the core's height, so no strip is left along the south
 edge. The TAP and the ``tck`` tree are held to the south end of the alignment
 channel of group 5, above the test pins, and the MBIST controller to the

@@ -48,7 +48,12 @@ foreach region $regions {
 }
 
 
-global_placement -timing_driven -density 0.62
+# The top's band holds the writer, the decoder and the state logic side by
+# side, and routability-driven placement spreads them where their global
+# routes would overflow (R11: 45 tracks over the adjusted capacity without,
+# 14 with).
+set routability [expr {$design eq "wfs_top" ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density 0.62
 
 # The fences guide global placement alone. Clock and repair buffers join no
 # group, so a fence would keep them out of the channels whose registers they

@@ -47,6 +47,20 @@ detailed_placement
 check_placement -verbose
 check_supplies 1
 
+# The top's repair buffers the band, and routing only the changed nets left
+# 184 to 266 tracks over the adjusted capacity where a new route of the same
+# placement left 35 to 82 (R11). The top is therefore routed again in full,
+# repaired on those routes, and only the last repair is routed incrementally.
+if {$design eq "wfs_top"} {
+    global_route
+    estimate_parasitics -global_routing
+    report_modes reroute
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+}
+
 global_route -start_incremental
 # The router writes its report only where it finds overflow.
 file delete -force $level_dir/congestion.rpt
@@ -72,15 +86,13 @@ if {$antenna_faults} {
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
 # Detailed routing starts only with setup within 1% of the period and hold
-# met in every scene. The top's long paths across the field and to the
-# streams' ports read 40 to 80 ps slower on global routes than once extracted
-# (R7, R8), and on the derived outline its repair there ends 90 to 140 ps
-# short (R9, R10). Once extracted the same paths read 60 to 100 ps better, and
-# the ECO stage repairs what is left on the routed wires (R10: -140.1 ps here,
-# -76.1 ps extracted, +7.0 ps after that repair), so the top's bar is 16% of
-# the period.
+# met in every scene. The top's bar is 5% of the period. With the merge
+# select built by column its repair here ends with setup met, and extracted
+# wires read 5 to 6 ps better (R11), but the crossings of the field still
+# move by some tens of picoseconds between placements, and the ECO stage
+# repairs what is left on the routed wires.
 set period      [get_property [get_clocks clk] period]
-set setup_share [dict get {wfs_part 0.01 wfs_top 0.16} $design]
+set setup_share [dict get {wfs_part 0.01 wfs_top 0.05} $design]
 foreach scene $scenes {
     set setup [worst_slack -max -scene $scene]
     set hold  [worst_slack -min -scene $scene]

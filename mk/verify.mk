@@ -141,11 +141,14 @@ early-top: build/wfs_top/place.odb
 # Run with make -k, so that every check runs and each miss shows.
 .PHONY: signoff signoff-part signoff-top own-checks vt-mix-final targets-final
 
+# SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+SIGNOFF_FLAGS ?=
+
 signoff-part: part-final
-	$(SIGNOFF) run signoff/wfs_part.toml -j 8
+	$(SIGNOFF) run signoff/wfs_part.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-top: top-final signoff-part
-	$(SIGNOFF) run signoff/wfs_top.toml -j 8
+	$(SIGNOFF) run signoff/wfs_top.toml -j 8 $(SIGNOFF_FLAGS)
 
 vt-mix-final: part-final top-final
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
@@ -164,7 +167,7 @@ targets-final: part-final top-final
 	grep -q 'FAIL  test logic' build/targets_top_bad.log
 	grep -q 'FAIL  memory test' build/targets_top_bad.log
 
-own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad
+own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad top-equiv-final top-equiv-final-bad
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
 flat-ir: signoff-top
