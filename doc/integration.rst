@@ -57,8 +57,8 @@ Band between the partitions of a side   29.16 um                                
 Core margin                             2.16 um a side                                             R9
 ======================================  ==================================  =====================  =====
 
-Cells at synthesis are 20,734 in a partition and 36,097 in the top (R10).
-The top was synthesised again on the partition's views of R10.
+Cells at synthesis are 20,734 in a partition and 34,657 in the top, once the
+writer's merge select is rebuilt by column after synthesis (R11).
 
 2 Pins and edges
 ================
@@ -219,7 +219,7 @@ File                                Content
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories were written from the layouts of R10.
+The hand-off directories were written from the layouts of R11.
 
 3.3 Liberty views
 -----------------
@@ -232,8 +232,8 @@ driver would count in every arc, so the integrating level gives the input
 drivers. The top's views time the partitions through the partition's view of
 the same corner.
 
-In the views of R10 the top's ``drv_valid`` clock-to-output at the lightest
-load reads 669 ps in the slow view and 394 ps in the fast view.
+In the views of R11 the top's ``drv_valid`` clock-to-output at the lightest
+load reads 627 ps in the slow view and 367 ps in the fast view.
 
 3.4 Constraints
 ---------------
@@ -245,32 +245,32 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-Both levels gave SIGNOFF PASS in their whole sign-off of R10 on commit
-06a2f5d, the partition's run first and the top's after it. The main figures
-are listed below.
+Both levels gave SIGNOFF PASS in their whole sign-off of R11 on commit
+028efe0, run by ``make signoff`` in a clean clone, the partition's run first
+and the top's after it. The main figures are listed below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +38.9 ps         +15.3 ps         0       R10
-Hold slack, FF, extracted                  +3.3 ps          +5.1 ps          0       R10
-Flat setup slack, SS                                        +7.6 ps          0       R10
-Flat hold slack, FF                                         +4.3 ps          0       R10
-Port register skew from the mean, SS       9.2 ps           22.5 ps          47.1    R10
-Clock skew                                 12.8 ps          76.1 ps                  R10
-Clock-pin slew, TT                         36.2 ps          49.9 ps          60      R10
-Timed endpoints                            26,388           60,878                   R10
-Mutants caught                             27 of 30         26 of 30         85%     R10
-SLVT share of the routed netlist           10.6%            17.7%            32%     R10
+Setup slack, SS, extracted                 +38.9 ps         +49.2 ps         0       R11
+Hold slack, FF, extracted                  +3.3 ps          +12.4 ps         0       R11
+Flat setup slack, SS                                        +31.2 ps         0       R11
+Flat hold slack, FF                                         +9.4 ps          0       R11
+Port register skew from the mean, SS       9.2 ps           12.9 ps          47.1    R11
+Clock skew, SS, flow's report              12.8 ps          47.4 ps                  R11
+Clock-pin slew, TT                         36.2 ps          39.7 ps          60      R11
+Timed endpoints                            26,388           60,878                   R11
+Mutants caught                             27 of 30         26 of 30         85%     R11
+SLVT share of the routed netlist           10.6%            26.6%            32%     R11
 =========================================  ===============  ===============  ======  ==========
 
-The top's flow gave +7.6 ps of setup slack at SS and +5.8 ps of hold slack at
-FF, extracted after the ECO stage and its repair on the routed design. Flat
-timing (``make flat-timing``) takes the top with its four partitions from
-both levels' routed netlists and parasitics. In R10 it met setup and hold in
-every mode. Its ports are timed against the mean clock arrival of the whole
+The top's flow gave +38.4 ps of setup slack at SS and +12.1 ps of hold slack
+at FF, extracted after the ECO stage, which found no setup or hold miss to
+repair. Flat timing (``make flat-timing``) takes the top with its four
+partitions from both levels' routed netlists and parasitics. In R11 it met
+setup and hold in every mode. Its ports are timed against the mean clock arrival of the whole
 block, which at FF lies about 40 ps before the top's own, so the routed repair
-keeps 20 ps more hold on the top's ``clk`` inputs. The top's DRC in R10 ran
+keeps 20 ps more hold on the top's ``clk`` inputs. The top's DRC in R11 ran
 on 314 of the die's 1,568 windows, as sign-off draws them.
 
 4 Clock latency
@@ -286,7 +286,7 @@ latency of the partition's timing view, so that a register in the top and one
 in a partition see the same arrival. The SRAM clock pins are fed from the
 register tree.
 
-The latencies of R10 are listed below, from the clock reports of the final
+The latencies of R11 are listed below, from the clock reports of the final
 layouts. Insertion is given as the minimum, mean and maximum over the
 registers, and every figure is in ps.
 
@@ -295,15 +295,15 @@ Point                                                 SS                   TT   
 ====================================================  ===================  ===================  ===================
 Partition, ``clk`` pin to its registers, insertion    202.5, 206.2, 215.3  145.8, 149.5, 156.1  112.9, 117.9, 122.5
 Partition, skew                                       12.8                 10.4                 9.6
-Top, ``clk`` pin to its registers, insertion          483.6, 529.5, 566.2  366.9, 402.8, 440.2  301.1, 332.1, 370.4
-Top, skew                                             82.6                 73.4                 69.3
-Top, port registers from the mean, at most            25.6                 23.4                 22.1
-Top, macro clock pin farthest from the mean           -230.2               -171.6               -139.8
+Top, ``clk`` pin to its registers, insertion          445.1, 468.7, 492.4  334.2, 353.1, 372.3  271.5, 288.3, 306.6
+Top, skew                                             47.4                 38.1                 35.0
+Top, port registers from the mean, at most            12.0                 11.3                 10.3
+Top, macro clock pin farthest from the mean           -198.2               -145.6               -116.3
 ====================================================  ===================  ===================  ===================
 
 The farthest macro clock pins are the partitions' ``clk`` pins, which arrive
 early by about the partition's own insertion. The top's clock-pin slew is
-52.1 ps at TT in the flow's report and 49.9 ps in sign-off.
+42.4 ps at TT in the flow's report and 39.7 ps in sign-off.
 
 5 Port budgets
 ==============
@@ -498,13 +498,13 @@ The results of the levels' sign-off are listed below.
 ===============================  ============  ============  ============  ==========
 Figure                           wfs_part      wfs_top       Sum           Run
 ===============================  ============  ============  ============  ==========
-Static drop, worst rail          0.38%         1.68%         2.06%         R10
+Static drop, worst rail          0.38%         1.68%         2.06%         R11
 Budget                           0.6%          1.8%          2.4%
-Power, workload, SS period       33.15 mW      256.7 mW                    R10
+Power, workload, SS period       33.15 mW      256.7 mW                    R11
 ===============================  ============  ============  ============  ==========
 
 The partition's worst drop is 2.64 mV, by the driver table's clock buffer,
-and the top's 11.79 mV (VDD, inside ``u_part1``). The partition's drop at its
+and the top's 11.79 mV (VDD, inside ``u_part1``), as in R10. The partition's drop at its
 accumulator banks fell from 2.78 to 1.78 mV with their denser straps (R10). The top's power counts each partition with the 33.15 mW of its
 own run, which sign-off takes only once that run has ended. The power figures
 are estimates (section 11).
@@ -520,7 +520,7 @@ The bumps are placed on the top's M9 straps by the same generator as the bump
 list. The check fails where either rail drops by more than 3% of the SS
 supply, and ``make flat-ir-bad`` requires it to fail with the bumps at 200 um.
 
-In R10 the check passes. Its inputs are the routed layouts of R10, 320.8 mW
+In R11 the check passes. Its inputs are the routed layouts of R11, 320.9 mW
 (1.25 times the workload power with the SRAM additions) and the 36 VDD and 36
 VSS bumps of section 7.2. The grid as the outline work left it (R9) had its
 bumps half a pitch inside the die and the accumulator banks' straps at the
@@ -529,36 +529,44 @@ against the limit of 18.9 mV. ``make flat-ir-before`` analyses the present
 layouts with the bumps inside the die, and ``ACCUMULATOR_STRAP_PITCH=2.7``
 draws the partition's grid of R9.
 
-==========================================  ============  ============  ==========
-Grid                                        VDD (mV)      VSS (mV)      Run
-==========================================  ============  ============  ==========
-R9: bumps inside the die                    20.66         18.99         R9
-R9: bumps edge to edge                      16.97         16.05         R9
-R10: denser accumulator straps, bumps       19.07         17.31         R10
+==========================================  ==============  ==============  ==========
+Grid                                        VDD (mV)        VSS (mV)        Run
+==========================================  ==============  ==============  ==========
+R9: bumps inside the die                    20.66           18.99           R9
+R9: bumps edge to edge                      16.97           16.05           R9
+R10: denser accumulator straps, bumps       19.07           17.31           R10
 inside the die
-R10: denser accumulator straps, bumps       15.56 (2.47%) 14.27 (2.26%) R10
+R10: denser accumulator straps, bumps       15.56 (2.47%)   14.27 (2.26%)   R10
 edge to edge
-==========================================  ============  ============  ==========
+R11: merge select by column, bumps edge     15.57 (2.47%)   14.27 (2.27%)   R11
+to edge
+==========================================  ==============  ==============  ==========
 
-The worst drop of each region in R10 is listed below (the partition's
+The top's new layout left each partition's drop where it was, within 0.01 mV.
+
+The worst drop of each region in R11 is listed below (the partition's
 regions are its four copies, the channels the field's alignment channels).
 
 ==========  ============  ============
 Region      VDD (mV)      VSS (mV)
 ==========  ============  ============
-u_part0     15.56         14.27
+u_part0     15.57         14.27
 u_part1     14.18         14.01
 u_part2     15.15         12.94
-u_part3     14.78         13.46
-Field       8.72          7.82
-Channels    11.58         8.85
-Band        8.51          7.77
-Top logic   9.56          9.77
+u_part3     14.79         13.47
+Field       8.76          7.87
+Channels    11.44         11.28
+Band        8.68          6.84
+Top logic   9.56          9.76
 ==========  ============  ============
+
+The channels' VSS drop rose from 8.85 to 11.28 mV, at the south ends of the
+channels of groups 6 and 7, with the top's new placement. That rise was not
+analysed further, since it stays 7.6 mV within the limit.
 
 Each partition's worst drop still lies at its accumulator banks, in its outer
 column near the die's west or east edge. The maps of both rails before (R9)
-and after (R10) are in ``doc/images``, and the hand-off holds the maps of the
+and after (R10; R11 differs by at most 0.01 mV at the worst points) are in ``doc/images``, and the hand-off holds the maps of the
 present layouts with both bump grids (``make handoff-ir``).
 
 8.4 Power virus on the routed netlists
@@ -566,16 +574,16 @@ present layouts with both bump grids (``make handoff-ir``).
 
 ``make virus-final`` runs the power virus on the routed netlists of both
 levels and computes the flat power of the block at the typical corner from
-its activity. Its figures in R10 are listed below.
+its activity. Its figures in R11 are listed below.
 
 ==================================================  ============
-Figure                                              R10
+Figure                                              R11
 ==================================================  ============
 Frames with the virus held                          5
 Pairs per partition per frame                       8,192
 Objects at the slew limit                           32
 Objects with audio in every window                  32
-Flat power of both levels, typical corner           163.6 mW
+Flat power of both levels, typical corner           163.7 mW
 Memory macros' share of that power                  121.6 mW
 ==================================================  ============
 
@@ -724,22 +732,17 @@ the hand-off does not include.
 12 Open items
 =============
 
-The items below are open.
+Release 1.0 is declared on commit 028efe0 (R11), and nothing stands in
+``signoff/pending``. The items below are open.
 
 ==================================  ======================================================================
 Item                                State
 ==================================  ======================================================================
-Global routing of the top           Global routing of the top ends with 32,618 tracks over the adjusted
-                                    capacity after its repair (R10), in the middle of the field band and
-                                    over the row-S macros below it, with no gcell edge short of real
-                                    tracks. Detailed routing closes with no violation. The cause is the
-                                    writer's merge select, which gathers 1,536 read wires across the
-                                    field's middle (R10).
 Clock buffers at the IR hot spots   The memory clock buffers stand beside the memories' clock pins. A
                                     trial that moved them one strap pitch inside the core's edges left
                                     the partition's worst drop where it was (R10).
-Release                             No release is declared while the global routing of the top stays
-                                    open. A clean clone rebuilt both levels' layouts of R10 byte for
-                                    byte, but the whole ``make signoff`` was not run in it.
+Hand-off target                     ``make handoff`` runs both levels' whole sign-off again before the flat
+                                    IR maps, since the flat analysis reads their power tables. For R11 it was
+                                    run with ``-o signoff-top -o signoff-part`` after ``make signoff``.
 Surviving mutants                   Three in the partition and four at the top (R9).
 ==================================  ======================================================================

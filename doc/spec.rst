@@ -6,6 +6,8 @@
 Chengdu-WFS renderer specification
 ==================================
 
+This specification describes release 1.0 of the block, commit 028efe0.
+
 1 Design
 ========
 
@@ -602,6 +604,9 @@ wfs_part   20,734 (x 4 = 82,936)    about 26,000           78,000
 wfs_top    37,257                   about 15,000           45,000
 Block      120,193                  about 119,000
 =========  =======================  =====================  ================
+
+The top's netlist holds 34,657 cells once its merge select is rebuilt by
+column (section 8.2, run R11), so the block's total is 117,593.
 
 8.2 Placement
 -------------

@@ -216,6 +216,48 @@ that decided something follows the table.
      - 0
      - IR 1.68%, 256.7 mW with the partitions
      - 06a2f5d
+   * - R11
+     - wfs_top
+     - whole sign-off of trial a, not recorded
+     - +37.3
+     - 0
+     - +14.9 (FF)
+     - 266 over adjusted capacity
+     - 0
+     - merge select by column, wire 1,479,800 um
+     - working tree on 2e4e70e
+   * - R11
+     - wfs_top
+     - final, extracted, trial e (kept)
+     - +38.4
+     - 0
+     - +12.1 (FF)
+     - 116 over adjusted capacity, none short
+     - 0 (router)
+     - routability-driven, full reroute before last repair
+     - 028efe0
+   * - R11
+     - wfs_part
+     - whole sign-off in a clean clone, recorded, SIGNOFF PASS; release run
+       SIGNOFF PASS
+     - +38.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - IR 0.38%, layout of R10
+     - 028efe0
+   * - R11
+     - wfs_top
+     - whole sign-off in a clean clone after the partition's, recorded,
+       SIGNOFF PASS; release run SIGNOFF PASS
+     - +49.2
+     - 0
+     - +12.4 (FF)
+     - 116 over adjusted capacity, none short
+     - 0
+     - IR 1.68%, 256.7 mW with the partitions, release 1.0
+     - 028efe0
 
 1 Records
 =========
@@ -236,3 +278,5 @@ The records are listed below.
 - ``r10_band_and_grid.rst``: R10, the demand across the field band, the
   trials at global routing, the accumulator banks' grid, the routed repair
   and both levels' whole sign-off
+- ``r11_merge_select.rst``: R11, the writer's merge select built by column,
+  the top's global routing and both levels' whole sign-off for release 1.0
