@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Each level after global placement, with its chains stitched and repaired,
-# in CI; the top's routed netlist in make signoff, which proves its rebuilt
-# merge select with the clock tree and the repairs in place.
+# in CI; the top's routed netlist in make signoff, with the clock tree and
+# the repairs in place.
 EQUIV_STAGE      ?= 9_repair
 EQUIV_LEVEL      := build/wfs_part
 TOP_EQUIV_LEVEL  := build/wfs_top
@@ -19,8 +19,9 @@ PART_EQUIV_ENV = $(call equiv_env,$(EQUIV_STAGE),clk,scan_en=0,scan_out,$(EQUIV_
 TOP_EQUIV_ENV  = $(call equiv_env,$(EQUIV_STAGE),clk tck,scan_en=0,scan_out,$(TOP_EQUIV_BUDGET))
 TOP_FINAL_EQUIV_ENV = $(call equiv_env,final,clk tck,scan_en=0,scan_out,$(TOP_EQUIV_BUDGET))
 
-# The top's mutant changes the rebuilt select's last gate of one bit.
-TOP_EQUIV_MUTANT := merge_even_5_next_and2
+# The top's mutant turns the OR gate that joins the two columns of the
+# merge select's west half, for one bit, into an AND gate.
+TOP_EQUIV_MUTANT := u_writer.g_half[0].u_merge._0777_
 
 .PHONY: part-equiv part-equiv-bad top-equiv top-equiv-bad top-equiv-final top-equiv-final-bad
 

@@ -66,12 +66,15 @@ NETLIST_STAGE=$EQUIV_STAGE NETLIST_DIR=$inputs OMIT_PORTS="$EQUIV_OMIT_PORTS" \
     env $LAYOUT flow/netlist.tcl
 netlist=$inputs/${DESIGN}_check.v
 
-# One AND gate becomes an OR gate, which the check has to find: the first
-# in the netlist, or the one that EQUIV_MUTANT names.
+# One AND gate becomes an OR gate, or the OR gate that EQUIV_MUTANT names an
+# AND gate, which the check has to find: the first AND in the netlist, or the
+# named gate.
 if [ "$mutate" = 1 ]; then
     cp "$netlist" "$inputs/${DESIGN}_good.v"
     if [ -n "${EQUIV_MUTANT:-}" ]; then
-        sed -i -E "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ ${EQUIV_MUTANT} /\1OR2x2_ASAP7_75t_R ${EQUIV_MUTANT} /" "$netlist"
+        name=$(printf '%s' "$EQUIV_MUTANT" | sed 's/[][\.*^$/]/\\&/g')
+        sed -i -E -e "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1OR2x2_ASAP7_75t_R \2/" \
+            -e "s/^( *)OR2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1AND2x2_ASAP7_75t_R \2/" "$netlist"
     else
         sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
     fi

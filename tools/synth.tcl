@@ -46,8 +46,11 @@ read_rtl -top $top {*}$blackboxes {*}$::env(RTL_FILES)
 
 # Copies of a unit keep their own logic. Their registers are equal from
 # reset, and shared logic would otherwise reach across the die from one copy.
+# The kept modules may still lose outputs that nothing reads: with their
+# ports held as written (-in_place), the field groups' unread BIST background
+# outputs left 3,570 buffers, and later 14 gates, that drove nothing.
 foreach module $::env(KEEP_MODULES) {
-    set_keep_hierarchy -in_place $module
+    set_keep_hierarchy $module
 }
 
 # Registers keep their names and are never merged, so the netlist can be
