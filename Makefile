@@ -54,7 +54,7 @@ PART_ENV = $(COMMON_ENV) NUM_THREADS=$(PART_THREADS) DESIGN=wfs_part LEVEL_DIR=$
            MACRO_LEFS="$(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)"
 
 TOP_ENV = $(COMMON_ENV) NUM_THREADS=$(TOP_THREADS) DESIGN=wfs_top LEVEL_DIR=$(TOP) SDC=constraints/wfs_top.sdc \
-          RTL_FILES="$(TOP_RTL)" BLACKBOXES=wfs_part KEEP_MODULES=wfs_field_group MAX_SIGNAL_LAYER=M7 \
+          RTL_FILES="$(TOP_RTL)" BLACKBOXES=wfs_part KEEP_MODULES="wfs_field_group wfs_merge_half wfs_column_select" MAX_SIGNAL_LAYER=M7 \
           MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_slow.lib" \
           MACRO_LIBS_TT="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_typical.lib" \
           MACRO_LIBS_FF="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART)/wfs_part_fast.lib" \
@@ -78,15 +78,10 @@ $(PART)/synth.v: $(PART)/synth.stamp
 	$(PYTHON) flow/vt_mix.py $@ | tee $(PART)/vt_mix.rpt
 
 $(TOP)/synth.stamp: FORCE $(TOP_RTL) $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef
-	$(call stamp,$(TOP_RTL) constraints/wfs_top.sdc $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef flow/merge_select.py $(TOOL_FILES),$(TOP_ENV) $(TOOL_VERSION))
+	$(call stamp,$(TOP_RTL) constraints/wfs_top.sdc $(PART)/wfs_part_slow.lib $(PART)/wfs_part.lef $(TOOL_FILES),$(TOP_ENV) $(TOOL_VERSION))
 
-# The writer's merge select is rebuilt by field column after synthesis, so
-# that only one read wire a bit crosses the field's middle. The top's
-# equivalence check proves the result against the RTL.
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(TOP_ENV) $(SYNTHESIZE) 2>&1 | tee $(TOP)/logs/synth.log
-	mv $@ $(TOP)/synth_gates.v
-	$(TOP_ENV) $(PYTHON) flow/merge_select.py $(TOP)/synth_gates.v $@ $(TOP)/merge_select.rpt
 	$(PYTHON) flow/vt_mix.py $@ | tee $(TOP)/vt_mix.rpt
 
 # ----------------------------------------------------------------------------
@@ -201,6 +196,10 @@ $(TOP)/congestion.png: $(TOP)/11_groute.odb flow/congestion_picture.py flow/pict
 	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/congestion_picture.py $(TOP)/11_groute.def $(TOP)/congestion.rpt $@ \
 	    $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef | tee $(TOP)/congestion_summary.rpt
 
+# Nets across the middle of the field, by the kind of their driver
+$(TOP)/crossings.rpt: $(TOP)/11_groute.odb flow/field_crossings.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/field_crossings.py $(TOP)/11_groute.def --lef $(PART)/wfs_part.lef > $@
+
 $(TOP)/place.png: $(TOP)/place.odb flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/picture.py $(TOP) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART)/wfs_part.lef
 
@@ -208,7 +207,7 @@ $(TOP)/place.png: $(TOP)/place.odb flow/picture.py
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: part-synth part-floorplan part-global part-place part-cts part-route part-final part-views
-.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-final place clean FORCE
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-final top-views place clean FORCE
 
 part-synth:     $(PART)/synth.v
 part-floorplan: $(PART)/6_power.odb
@@ -218,13 +217,14 @@ part-cts:       $(PART)/10_cts.odb $(PART)/clock_cts.rpt
 part-route:     $(PART)/12_route.odb $(PART)/congestion.png
 part-final:     $(PART)/final.odb $(PART)/final.gds $(PART)/final.png $(PART)/congestion.png $(PART)/clock_final.rpt $(PART_VIEWS)
 part-views:     $(PART_VIEWS)
+top-views:      $(TOP_VIEWS)
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/6_power.odb
 top-global:     $(TOP)/7_global.odb
 top-place:      $(TOP)/place.odb $(TOP)/place.png
 top-cts:        $(TOP)/10_cts.odb $(TOP)/clock_cts.rpt
-top-route:      $(TOP)/12_route.odb $(TOP)/congestion.png
-top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/congestion.png $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
+top-route:      $(TOP)/12_route.odb $(TOP)/congestion.png $(TOP)/crossings.rpt
+top-final:      $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/congestion.png $(TOP)/crossings.rpt $(TOP)/clock_final.rpt signoff/wfs_top.bumps.toml
 place:          part-place top-place
 
 clean:

@@ -15,6 +15,8 @@
     "rtl/wfs_part_bist.sv",
     "rtl/wfs_part.sv",
     "rtl/wfs_decoder.sv",
+    "rtl/wfs_column_select.sv",
+    "rtl/wfs_merge_half.sv",
     "rtl/wfs_dl_writer.sv",
     "rtl/wfs_field.sv",
     "rtl/wfs_field_group.sv",

@@ -32,6 +32,8 @@
     "top": "wfs_tb",
     "files": [
       "rtl/wfs_decoder.sv",
+      "rtl/wfs_column_select.sv",
+      "rtl/wfs_merge_half.sv",
       "rtl/wfs_dl_writer.sv",
       "rtl/wfs_field.sv",
       "rtl/wfs_field_group.sv",

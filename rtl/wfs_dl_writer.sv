@@ -267,8 +267,40 @@ module wfs_dl_writer
     end
   end
 
-  assign old_even = rd_data[{head.group, 1'b0}];
-  assign old_odd  = rd_data[{head.group, 1'b1}];
+  // The head beat's group selects the read data of one macro pair. The
+  // select is built by field column, where the macros stand: a column's two
+  // groups (c in row N, c + 4 in row S) first, then the two columns of each
+  // half of the field, so that only the halves' results meet here. Half h
+  // holds columns 2h and 2h + 1; its inputs are in the order of
+  // wfs_merge_half's select.
+  logic [7:0]   at_group;
+  logic [3:0]   half_sel  [2];
+  logic [191:0] half_rd_even [2][4];
+  logic [191:0] half_rd_odd  [2][4];
+  logic [191:0] half_even [2];
+  logic [191:0] half_odd  [2];
+
+  assign at_group = 8'd1 << head.group;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar i = 0; i < 4; i++) begin : g_input
+      localparam int GROUP = 2 * h + (i % 2) + 4 * (i / 2);
+      assign half_sel[h][i]     = at_group[GROUP];
+      assign half_rd_even[h][i] = rd_data[2 * GROUP];
+      assign half_rd_odd[h][i]  = rd_data[2 * GROUP + 1];
+    end
+
+    wfs_merge_half u_merge (
+      .sel       (half_sel[h]),
+      .rd_even   (half_rd_even[h]),
+      .rd_odd    (half_rd_odd[h]),
+      .half_even (half_even[h]),
+      .half_odd  (half_odd[h])
+    );
+  end
+
+  assign old_even = half_even[0] | half_even[1];
+  assign old_odd  = half_odd[0]  | half_odd[1];
 
   wfs_clock_gate u_merge_gate (
     .clk     (clk),

@@ -132,13 +132,14 @@ module wfs_field
 
   // The sixteen BIST engines start together and run the same sequence, so
   // the engine of group 0 gives the background for every macro of a parity.
-  logic [255:0] bist_wdata_even [8];
-  logic [255:0] bist_wdata_odd  [8];
+  // Each engine writes one background value into every bit of its macro.
+  logic         bist_bg_even [8];
+  logic         bist_bg_odd  [8];
   logic [255:0] wdata_even;
   logic [255:0] wdata_odd;
 
-  assign wdata_even = bist_data[0] ? bist_wdata_even[0] : {64'd0, wr_data_even};
-  assign wdata_odd  = bist_data[1] ? bist_wdata_odd[0]  : {64'd0, wr_data_odd};
+  assign wdata_even = bist_data[0] ? {256{bist_bg_even[0]}} : {64'd0, wr_data_even};
+  assign wdata_odd  = bist_data[1] ? {256{bist_bg_odd[0]}}  : {64'd0, wr_data_odd};
 
   // ==========================================================================
   // Groups: macros, row alignment, edge 3
@@ -170,8 +171,8 @@ module wfs_field
       .bist_start     (bist_start),
       .bist_done      (bist_done[2*g +: 2]),
       .bist_fail      (bist_fail[2*g +: 2]),
-      .bist_wdata_even (bist_wdata_even[g]),
-      .bist_wdata_odd  (bist_wdata_odd[g])
+      .bist_bg_even   (bist_bg_even[g]),
+      .bist_bg_odd    (bist_bg_odd[g])
     );
   end
 
@@ -257,7 +258,7 @@ module wfs_field
       end
 
       for (int g = 1; g < 8; g++) begin
-        assert (!bist_active || (bist_wdata_even[g] == bist_wdata_even[0] && bist_wdata_odd[g] == bist_wdata_even[0]))
+        assert (!bist_active || (bist_bg_even[g] == bist_bg_even[0] && bist_bg_odd[g] == bist_bg_even[0]))
           else $error("BIST engine of group %0d is out of step", g);
       end
 

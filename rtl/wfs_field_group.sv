@@ -34,8 +34,8 @@ module wfs_field_group
   input  logic                bist_start,
   output logic [1:0]          bist_done,
   output logic [1:0]          bist_fail,
-  output logic [255:0]        bist_wdata_even,
-  output logic [255:0]        bist_wdata_odd
+  output logic                bist_bg_even,
+  output logic                bist_bg_odd
 );
 
   // ==========================================================================
@@ -63,6 +63,16 @@ module wfs_field_group
   logic         bist_we    [2];
   logic [7:0]   bist_addr  [2];
   logic         bist_select;
+
+  // The engines write one background value into every bit, so only that
+  // value leaves the group.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [255:0] march_wdata_even;
+  logic [255:0] march_wdata_odd;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign bist_bg_even = march_wdata_even[0];
+  assign bist_bg_odd  = march_wdata_odd[0];
 
   // Group's own copy of the BIST select
   always_ff @(posedge clk) begin
@@ -116,7 +126,7 @@ module wfs_field_group
     .mem_ce    (bist_ce[0]),
     .mem_we    (bist_we[0]),
     .mem_addr  (bist_addr[0]),
-    .mem_wdata (bist_wdata_even),
+    .mem_wdata (march_wdata_even),
     .mem_rdata (rdata_even)
   );
 
@@ -133,7 +143,7 @@ module wfs_field_group
     .mem_ce    (bist_ce[1]),
     .mem_we    (bist_we[1]),
     .mem_addr  (bist_addr[1]),
-    .mem_wdata (bist_wdata_odd),
+    .mem_wdata (march_wdata_odd),
     .mem_rdata (rdata_odd)
   );
 
