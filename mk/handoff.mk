@@ -4,6 +4,12 @@
 
 HANDOFF := build/handoff
 
+# The hand-off takes the files that the flow, sign-off and the flat analysis
+# left, and starts none of them. A missing file stops it with the target that
+# writes it, and a level's file must equal the one that its sign-off checked.
+# Each manifest names the commit, the sign-off run and the log of each file.
+HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -11,51 +17,69 @@ HANDOFF := build/handoff
 # Each mode's constraints are the timer's, written with the views, so that
 # reference pins and port budgets are resolved to numbers. Like the views
 # they leave the input drivers out, which the integrating level gives.
-# $(1) level folder, $(2) design
+# $(1) level folder, $(2) design, $(3) level name in make targets
 define level_handoff
-$(HANDOFF)/$(2)/manifest.txt: $(1)/final.gds $(1)/final.v $(1)/final.spef $$(filter $(1)/%,$$(PART_VIEWS) $$(TOP_VIEWS))
-	rm -rf $$(@D)
-	mkdir -p $$(@D)
-	cp $(1)/final.gds   $$(@D)/$(2).gds
-	cp $(1)/final.v     $$(@D)/$(2).v
-	cp $(1)/final.spef  $$(@D)/$(2).spef
-	cp $(1)/$(2).lef    $$(@D)/$(2).lef
-	for role in slow typical fast; do cp $(1)/$(2)_$$$$role.lib $$(@D)/; done
-	for mode in func shift mbist; do cp $(1)/$(2)_$$$$mode.sdc $$(@D)/; done
-	cd $$(@D) && sha256sum $(2).* $(2)_*.lib $(2)_*.sdc > manifest.txt
+.PHONY: handoff-$(3)
+handoff-$(3):
+	$$(HANDOFF_MANIFEST) --out $(HANDOFF)/$(2) --title "hand-off of $(2)" \
+	    --report build/signoff/$(2)/report.json --report-target signoff-$(3) \
+	    $(2).gds=$(1)/final.gds=$(3)-final=$(1)/logs/stream.log \
+	    $(2).v=$(1)/final.v=$(3)-final=$(1)/logs/final.log \
+	    $(2).spef=$(1)/final.spef=$(3)-final=$(1)/logs/final.log \
+	    $(2).lef=$(1)/$(2).lef=$(3)-views=$(1)/logs/views_slow.log \
+	    $$(foreach role,slow typical fast,$(2)_$$(role).lib=$(1)/$(2)_$$(role).lib=$(3)-views=$(1)/logs/views_$$(role).log) \
+	    $$(foreach mode,func shift mbist,$(2)_$$(mode).sdc=$(1)/$(2)_$$(mode).sdc=$(3)-views=$(1)/logs/views_slow.log)
 endef
 
-$(eval $(call level_handoff,$(PART),wfs_part))
-$(eval $(call level_handoff,$(TOP),wfs_top))
+$(eval $(call level_handoff,$(PART),wfs_part,part))
+$(eval $(call level_handoff,$(TOP),wfs_top,top))
 
 # ----------------------------------------------------------------------------
 # Power virus and IR drop
 # ----------------------------------------------------------------------------
 # The virus vectors are the stimulus and the activity of the routed netlists
-# that make virus-final writes, and the IR maps those of the flat analysis.
-$(HANDOFF)/virus/manifest.txt: virus-final
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(VIRUS_FINAL)/stim.mem $(VIRUS_FINAL)/activity.saif $(VIRUS_FINAL)/activity_nets.saif $(@D)/
-	cp $(VIRUS_FINAL)/manifest.txt $(@D)/virus.txt
-	cd $(@D) && sha256sum stim.mem activity.saif activity_nets.saif virus.txt > manifest.txt
+# that make virus-final writes, and the IR maps those of the flat analysis,
+# after and before the bumps reached the die's edges.
+HANDOFF_IR_FILES = \
+    $(foreach net,$(FLAT_IR_NETS), \
+        $(net).after.csv=$(FLAT_IR)/$(net).map.csv=flat-ir=$(FLAT_IR)/flat_ir.log \
+        $(net).after.png=$(FLAT_IR)/$(net).map.png=flat-ir=$(FLAT_IR)/flat_ir.log \
+        $(net).before.csv=$(FLAT_IR)_before/$(net).map.csv=flat-ir-before=$(FLAT_IR)_before/flat_ir.log \
+        $(net).before.png=$(FLAT_IR)_before/$(net).map.png=flat-ir-before=$(FLAT_IR)_before/flat_ir.log) \
+    flat_ir.after.rpt=$(FLAT_IR)/flat_ir.rpt=flat-ir=$(FLAT_IR)/flat_ir.log \
+    flat_ir.before.rpt=$(FLAT_IR)_before/flat_ir.rpt=flat-ir-before=$(FLAT_IR)_before/flat_ir.log \
+    regions.tsv=$(FLAT_IR)/regions.tsv=flat-ir=$(FLAT_IR)/flat_ir.log
 
-$(HANDOFF)/ir/manifest.txt: flat-ir flat-ir-before
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for net in $(FLAT_IR_NETS); do \
-	    cp $(FLAT_IR)/$$net.map.csv $(@D)/$$net.after.csv; cp $(FLAT_IR)/$$net.map.png $(@D)/$$net.after.png; \
-	    cp $(FLAT_IR)_before/$$net.map.csv $(@D)/$$net.before.csv; cp $(FLAT_IR)_before/$$net.map.png $(@D)/$$net.before.png; \
-	done
-	cp $(FLAT_IR)/flat_ir.rpt $(@D)/flat_ir.after.rpt
-	cp $(FLAT_IR)_before/flat_ir.rpt $(@D)/flat_ir.before.rpt
-	cp $(FLAT_IR)/regions.tsv $(@D)/
-	cd $(@D) && sha256sum *.csv *.png *.rpt regions.tsv > manifest.txt
+.PHONY: handoff handoff-virus handoff-ir
 
-.PHONY: handoff handoff-part handoff-top handoff-virus handoff-ir
+handoff-virus:
+	$(HANDOFF_MANIFEST) --out $(HANDOFF)/virus --title "power virus of the routed netlists" \
+	    $(foreach file,stim.mem activity.saif activity_nets.saif,$(file)=$(VIRUS_FINAL)/$(file)=virus-final=$(VIRUS_FINAL)/window.log) \
+	    virus.txt=$(VIRUS_FINAL)/manifest.txt=virus-final=$(VIRUS_FINAL)/window.log
 
-handoff-part:  part-final $(HANDOFF)/wfs_part/manifest.txt
-handoff-top:   top-final $(TOP_VIEWS) $(HANDOFF)/wfs_top/manifest.txt
-handoff-virus: $(HANDOFF)/virus/manifest.txt
-handoff-ir:    $(HANDOFF)/ir/manifest.txt
-handoff:       handoff-part handoff-top handoff-virus handoff-ir
+handoff-ir:
+	$(HANDOFF_MANIFEST) --out $(HANDOFF)/ir --title "flat IR drop at 1.25 times the virus power" $(HANDOFF_IR_FILES)
+
+handoff: handoff-part handoff-top handoff-virus handoff-ir
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+# The hand-off must stop where the partition's GDS differs from the one that
+# its sign-off checked (here a copy of the report with another hash), and
+# where a file is missing.
+HANDOFF_BAD := build/handoff_bad
+
+.PHONY: handoff-bad
+
+handoff-bad: signoff-part
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	sed -E 's|("$(PART)/final.gds": ")[0-9a-f]+"|\1$(shell printf '0%.0s' {1..64})"|' build/signoff/wfs_part/report.json > $(HANDOFF_BAD)/report.json
+	! cmp -s build/signoff/wfs_part/report.json $(HANDOFF_BAD)/report.json
+	! $(HANDOFF_MANIFEST) --out $(HANDOFF_BAD)/changed --title "changed GDS" --report $(HANDOFF_BAD)/report.json \
+	    wfs_part.gds=$(PART)/final.gds=part-final=$(PART)/logs/stream.log 2> $(HANDOFF_BAD)/changed.log
+	grep -q '^handoff: $(PART)/final.gds differs from the file that $(HANDOFF_BAD)/report.json checked$$' $(HANDOFF_BAD)/changed.log
+	! $(HANDOFF_MANIFEST) --out $(HANDOFF_BAD)/missing --title "missing map" \
+	    VDD.after.csv=$(HANDOFF_BAD)/VDD.map.csv=flat-ir=$(FLAT_IR)/flat_ir.log 2> $(HANDOFF_BAD)/missing.log
+	grep -q "^handoff: $(HANDOFF_BAD)/VDD.map.csv is missing: 'make flat-ir' writes it$$" $(HANDOFF_BAD)/missing.log
+	cat $(HANDOFF_BAD)/changed.log $(HANDOFF_BAD)/missing.log

@@ -101,16 +101,20 @@ targets-part: build/wfs_part/place.odb
 	$(PYTHON) scripts/check_targets.py part build/wfs_part/place.def --synth build/wfs_part/synth.v
 
 targets-top: build/wfs_top/place.odb
-	$(PYTHON) scripts/check_targets.py top build/wfs_top/place.def --lef build/wfs_part/wfs_part.lef
+	$(PYTHON) scripts/check_targets.py top build/wfs_top/place.def --lef build/wfs_part/wfs_part.lef --synth build/wfs_top/synth.v
 
 # The check must fail on a placed partition with one macro turned the wrong way
-# and one chain cut.
+# and one chain cut, and on its synthesized netlist with one buffer that drives
+# nothing.
 targets-bad: build/wfs_part/place.odb
 	sed -e '/u_driver_table.u_macro fakeram_256x64/s/ FN ;/ N ;/' \
 	    -e '0,/ SI )/s/ SI )/ D )/' build/wfs_part/place.def > build/targets_bad.def
-	! $(PYTHON) scripts/check_targets.py part build/targets_bad.def > build/targets_bad.log
+	awk '/^endmodule/ && !added { print "  BUFx2_ASAP7_75t_R unread_copy (\n    .Y(unread_copy),\n    .A(clk)\n  );"; added = 1 } { print }' \
+	    build/wfs_part/synth.v > build/targets_bad_synth.v
+	! $(PYTHON) scripts/check_targets.py part build/targets_bad.def --synth build/targets_bad_synth.v > build/targets_bad.log
 	grep -q 'FAIL  macro orientation' build/targets_bad.log
 	grep -q 'FAIL  chains' build/targets_bad.log
+	grep -q 'FAIL  unread cells .* 1 of [0-9]* cells drive no net that is read, such as unread_copy$$' build/targets_bad.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -158,7 +162,7 @@ vt-mix-final: part-final top-final
 # controller's active flag moved to the die's south-west corner.
 targets-final: part-final top-final
 	$(PYTHON) scripts/check_targets.py part build/wfs_part/final.def --synth build/wfs_part/synth.v
-	$(PYTHON) scripts/check_targets.py top build/wfs_top/final.def --lef build/wfs_part/wfs_part.lef
+	$(PYTHON) scripts/check_targets.py top build/wfs_top/final.def --lef build/wfs_part/wfs_part.lef --synth build/wfs_top/synth.v
 	sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    -e '/^ *- u_mbist\.bist_active/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    build/wfs_top/final.def > build/targets_top_bad.def
@@ -174,4 +178,21 @@ flat-ir: signoff-top
 flat-ir-before: signoff-top
 flat-ir-bad: signoff-top
 
-signoff: signoff-part signoff-top own-checks flat-ir flat-ir-before flat-ir-bad
+signoff: signoff-part signoff-top own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad
+
+# ----------------------------------------------------------------------------
+# RTL against release 1.0
+# ----------------------------------------------------------------------------
+# The merge select by column and the groups' one-bit BIST background came
+# after release 1.0. Both changed units are proved equal to that release's
+# text with registers matched, and the proof must find a select that takes
+# the wrong row of a column.
+RTL_RELEASE ?= 028efe0
+
+.PHONY: rtl-equiv rtl-equiv-bad
+
+rtl-equiv:
+	scripts/rtl_equiv.sh build/rtl_equiv $(RTL_RELEASE) 2>&1 | tee build/rtl_equiv.log
+
+rtl-equiv-bad:
+	scripts/rtl_equiv.sh --mutant build/rtl_equiv_bad $(RTL_RELEASE) 2>&1 | tee build/rtl_equiv_bad.log

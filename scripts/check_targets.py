@@ -5,7 +5,7 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets.
 
     check_targets.py part DEF [--synth NETLIST] [--makefile Makefile]
-    check_targets.py top  DEF [--makefile Makefile]
+    check_targets.py top  DEF [--synth NETLIST] [--lef LEF] [--makefile Makefile]
 
 Prints one line per item and exits 1 when any item misses or cannot be read.
 """
@@ -57,15 +57,22 @@ def lef_macros(paths):
     macros = {}
     for path in paths:
         name = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "class": None}
-            elif name and words[:1] == ["CLASS"] and len(words) > 1:
+                macros[name] = {"size": None, "class": None, "outputs": set()}
+            elif name and words[:1] == ["PIN"] and len(words) > 1:
+                pin = words[1]
+            elif name and pin and words[:1] == ["DIRECTION"] and len(words) > 1 and words[1] == "OUTPUT":
+                macros[name]["outputs"].add(pin)
+            elif name and words[:1] == ["CLASS"] and len(words) > 1 and pin is None:
                 macros[name]["class"] = words[1]
             elif name and words[:1] == ["SIZE"] and len(words) >= 4:
                 macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
             elif name and words[:1] == ["END"] and len(words) > 1 and words[1] == name:
                 name = None
     return macros
@@ -279,6 +286,39 @@ def check_chains(design, level):
 
 
 # ----------------------------------------------------------------------------
+# Synthesized netlist
+# ----------------------------------------------------------------------------
+def check_unread_cells(netlist, macros):
+    """Every cell of the synthesized netlist drives a net that is read."""
+    text = Path(netlist).read_text()
+    outputs = set()
+    for declaration in re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, flags=re.M):
+        outputs.update(name.strip() for name in declaration.split(","))
+    cells = re.findall(r"^  (\w+) (\\\S+ |\S+) \((.*?)\n  \);$", text, flags=re.M | re.S)
+    if not cells:
+        raise ValueError(f"no cells in {netlist}")
+    driven = {}
+    reads = set()
+    for master, name, body in cells:
+        if master not in macros:
+            raise KeyError(f"cell {master} of {name.strip()} in no LEF")
+        pins = re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=,?\s*$)", body, flags=re.M | re.S)
+        if len(pins) != body.count("\n    ."):
+            raise ValueError(f"pins of {name.strip()} not read")
+        nets = {pin: [net.strip() for net in value.strip("{}").split(",") if net.strip()] for pin, value in pins}
+        for pin, pin_nets in nets.items():
+            if pin in macros[master]["outputs"]:
+                driven.setdefault(name.strip(), []).extend(pin_nets)
+            else:
+                reads.update(pin_nets)
+    unread = [name for name, nets in driven.items()
+              if not any(net in reads or net.split("[")[0].strip() in outputs for net in nets)]
+    report(not unread, "unread cells",
+           f"{len(unread)} of {len(cells)} cells drive no net that is read"
+           + (f", such as {', '.join(sorted(unread)[:3])}" if unread else ""))
+
+
+# ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 def netlist_cell_area(netlist, macros):
@@ -440,6 +480,8 @@ def main():
     try:
         macros = lef_macros(lefs)
         design = read_def(args.def_file)
+        if args.synth:
+            check_unread_cells(args.synth, macros)
         if args.level == "part":
             check_part(design, macros, args.synth, args.makefile)
         else:
