@@ -125,7 +125,8 @@ $(call stage,$(1),$(2),detail_place,place,$(1)/9_repair.odb)
 $(call stage,$(1),$(2),clock_tree,10_cts,$(1)/place.odb)
 $(call stage,$(1),$(2),global_route,11_groute,$(1)/10_cts.odb $(1)/clock_cts.rpt)
 $(call stage,$(1),$(2),detail_route,12_route,$(1)/11_groute.odb)
-$(call stage,$(1),$(2),eco,13_eco,$(1)/12_route.odb)
+$(if $(filter TOP_ENV,$(2)),$(call stage,$(1),$(2),vt_recover,12_vt,$(1)/12_route.odb))
+$(call stage,$(1),$(2),eco,13_eco,$(1)/$(if $(filter TOP_ENV,$(2)),12_vt,12_route).odb)
 $(call stage,$(1),$(2),final,final,$(1)/13_eco.odb)
 
 $(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb

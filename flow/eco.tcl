@@ -3,7 +3,11 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input 12_route
+# The top's routed layout has its thresholds recovered first. The
+# partition's SLVT share (10.6%) is within its target, and in R12 its slower
+# ports after a recovery moved the top's placement and repairs into an
+# overflow of 415 gcell edges, so it keeps the thresholds of its routing.
+set stage_input [dict get {wfs_part 12_route wfs_top 12_vt} $::env(DESIGN)]
 set stage_corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
 

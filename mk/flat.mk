@@ -100,3 +100,28 @@ flat-ir-bad:
 	! ( $(call flat_ir_run,$(FLAT_IR)_bad,VDD,tests/cases/flat_ir_sparse_bumps/case.toml) ) > $(FLAT_IR)_bad.log 2>&1
 	grep -q '^FAIL VDD: worst drop .* over the limit' $(FLAT_IR)_bad/flat_ir.rpt
 	grep '^sources\|^VDD\|^FAIL' $(FLAT_IR)_bad/flat_ir.rpt
+
+# ----------------------------------------------------------------------------
+# Leakage
+# ----------------------------------------------------------------------------
+# Each level's own cells at SS and TT from its final database, and the flat
+# block as the top with four partitions.
+LEAKAGE         := build/leakage
+LEAKAGE_CORNERS := SS TT
+
+.PHONY: leakage
+
+leakage:
+	mkdir -p $(LEAKAGE)
+	for corner in $(LEAKAGE_CORNERS); do \
+	    $(PART_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_part_$$corner.log 2>&1 || exit 1; \
+	    $(TOP_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_top_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -h '^leakage wfs_' $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/wfs_part_$(corner).log $(LEAKAGE)/wfs_top_$(corner).log) | \
+	    awk '{ value[$$2 " " $$3] = $$4; print } \
+	         END { n = split("$(LEAKAGE_CORNERS)", corners, " "); \
+	               for (i = 1; i <= n; i++) { \
+	                   c = corners[i]; \
+	                   if (!((("wfs_top " c) in value) && (("wfs_part " c) in value))) { print "leakage: no figure at " c; exit 1 } \
+	                   printf "leakage flat %s %.3f mW\n", c, value["wfs_top " c] + 4 * value["wfs_part " c] } }' \
+	    | tee $(LEAKAGE)/leakage.rpt

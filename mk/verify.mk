@@ -158,6 +158,26 @@ vt-mix-final: part-final top-final
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
 	$(PYTHON) flow/vt_mix.py build/wfs_top/final.v
 
+# SLVT cells after each stage that changes cells, at both levels. Only the
+# top has the threshold recovery after routing.
+VT_STAGES_wfs_part := 7_global 9_repair 10_cts 11_groute 13_eco final
+VT_STAGES_wfs_top  := 7_global 9_repair 10_cts 11_groute 12_vt 13_eco final
+
+.PHONY: vt-stages
+
+vt-stages: part-final top-final
+	for level in wfs_part wfs_top; do \
+	    stages="$(VT_STAGES_wfs_part)"; \
+	    if [ $$level = wfs_top ]; then stages="$(VT_STAGES_wfs_top)"; fi; \
+	    for stage in synth $$stages; do \
+	        file=build/$$level/$$stage.def; \
+	        if [ $$stage = synth ]; then file=build/$$level/synth.v; fi; \
+	        $(PYTHON) flow/vt_mix.py $$file > build/$$level/vt_$$stage.rpt || true; \
+	        grep -q '^SLVT ' build/$$level/vt_$$stage.rpt || { echo "vt-stages: no count for $$file"; exit 1; }; \
+	        printf '%-9s %-10s %s\n' $$level $$stage "$$(grep '^SLVT  *[0-9]\|^total' build/$$level/vt_$$stage.rpt | tr -s ' ' | tr '\n' ' ')"; \
+	    done; \
+	done | tee build/vt_stages.rpt
+
 # The top's check must fail with the TAP's state register and the memory test
 # controller's active flag moved to the die's south-west corner.
 targets-final: part-final top-final
@@ -171,7 +191,7 @@ targets-final: part-final top-final
 	grep -q 'FAIL  test logic' build/targets_top_bad.log
 	grep -q 'FAIL  memory test' build/targets_top_bad.log
 
-own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad top-equiv-final top-equiv-final-bad
+own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad top-equiv-final top-equiv-final-bad leakage vt-stages
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
 flat-ir: signoff-top
