@@ -111,7 +111,7 @@ LEAKAGE_CORNERS := SS TT
 
 .PHONY: leakage
 
-leakage:
+leakage: part-final top-final
 	mkdir -p $(LEAKAGE)
 	for corner in $(LEAKAGE_CORNERS); do \
 	    $(PART_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_part_$$corner.log 2>&1 || exit 1; \
