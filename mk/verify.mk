@@ -143,6 +143,7 @@ early-top: build/wfs_top/place.odb
 # Whole sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
 # Run with make -k, so that every check runs and each miss shows.
+# The top's views for the hand-off are written from the signed-off layout.
 .PHONY: signoff signoff-part signoff-top own-checks vt-mix-final targets-final
 
 # SIGNOFF_FLAGS passes --record or --release to both levels' runs.
@@ -198,7 +199,7 @@ flat-ir: signoff-top
 flat-ir-before: signoff-top
 flat-ir-bad: signoff-top
 
-signoff: signoff-part signoff-top own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad
+signoff: signoff-part signoff-top own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad top-views
 
 # ----------------------------------------------------------------------------
 # RTL against release 1.0
