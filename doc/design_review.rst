@@ -13,8 +13,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R9 come from that review, findings S1 to S4 from the same kind of review of
 later changes to the architecture, and findings O1 to O4 from the review of
-the outline derived at RTL freeze (specification, section 8.3). Every fix is part of the Chengdu-WFS
-specification and interface.
+the outline derived at RTL freeze (specification, section 8.3). Findings H1 to
+H4 come from a reading of release 1.0's hand-off as a chip's integrator would
+read it. Every fix is part of the Chengdu-WFS specification and interface.
 
 The tests named are runs of the self-checking testbench, whose case files the
 reference model generates, and an assertion in the RTL. The table records what
@@ -148,4 +149,30 @@ and the test or run that covers it.
 | O4   | The old die's spare width was      | Low      | Corrected. The field row keeps   | Target check, which      |
 |      | about 102 um, not 107.             |          | the 0.072 um back-to-back        | measures the layout      |
 |      |                                    |          | spacings.                        | itself                   |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| H1   | The top's merge select took its    | Medium   | The select is written by column  | ``make top-equiv`` in CI |
+|      | column-first shape from a script   |          | in the RTL (two new modules,     | and ``top-equiv-final``, |
+|      | that rewrote the synthesized       |          | kept through synthesis), and the | ``make rtl-equiv``       |
+|      | netlist, so another synthesis run  |          | rewrite is removed.              | against release 1.0, the |
+|      | or tool version could not give the |          |                                  | crossing report and      |
+|      | same structure.                    |          |                                  | global routing (R12)     |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| H2   | The top's synthesized netlist held | Low      | The groups' BIST background is   | Target check, item       |
+|      | 3,570 BUFx2 cells that drove       |          | one bit, and synthesis lets kept | ``unread cells``, at     |
+|      | nothing, copies of the field       |          | modules lose unread outputs.     | both levels, and ``make  |
+|      | groups' unread BIST write data.    |          |                                  | targets-bad``            |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| H3   | The top's SLVT share rose from     | Medium   | A stage after the top's detailed | ``make vt-stages``, the  |
+|      | 17.7% (R10) to 26.6% (R11) without |          | routing swaps cells to a slower  | Vt mix check of ``make   |
+|      | analysis. Cells faster than their  |          | threshold where setup and hold   | signoff`` and ``make     |
+|      | paths need cost leakage and hold   |          | stay met in every mode, before   | leakage`` (R12)          |
+|      | margin.                            |          | the ECO stage re-closes timing.  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| H4   | ``make handoff`` ran both levels'  | Medium   | The hand-off takes the files     | ``make handoff-bad`` in  |
+|      | whole sign-off again, because the  |          | that the flow, sign-off and the  | ``make signoff``, and    |
+|      | flat IR maps depended on the phony |          | flat analysis left, stops on a   | ``make handoff`` after   |
+|      | sign-off targets. In R11 that      |          | missing file with the target     | the record run (R12)     |
+|      | started a second sign-off beside   |          | that writes it, and checks each  |                          |
+|      | the release run.                   |          | level's files against its        |                          |
+|      |                                    |          | sign-off report.                 |                          |
 +------+------------------------------------+----------+----------------------------------+--------------------------+

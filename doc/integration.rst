@@ -57,8 +57,8 @@ Band between the partitions of a side   29.16 um                                
 Core margin                             2.16 um a side                                             R9
 ======================================  ==================================  =====================  =====
 
-Cells at synthesis are 20,734 in a partition and 34,657 in the top, once the
-writer's merge select is rebuilt by column after synthesis (R11).
+Cells at synthesis are 20,734 in a partition and 33,125 in the top, whose
+netlist builds the writer's merge select by field column from its RTL (R12).
 
 2 Pins and edges
 ================
@@ -198,12 +198,17 @@ File                             Content
 ``<design>_func.sdc``            Constraints of ``func``.
 ``<design>_shift.sdc``           Constraints of ``shift``.
 ``<design>_mbist.sdc``           Constraints of ``mbist``.
-``manifest.txt``                 SHA-256 of every file above.
+``manifest.txt``                 SHA-256 of every file above, with the commit, the sign-off run
+                                 and the log of each file in its comment lines.
 ===============================  ================================================================
 
 ``make handoff`` also writes the power virus and the flat IR maps, listed
 below. ``make handoff-virus`` takes the files of ``make virus-final`` (section
-8.4), and ``make handoff-ir`` those of ``make flat-ir`` (section 8.3).
+8.4), and ``make handoff-ir`` those of ``make flat-ir`` and ``make
+flat-ir-before`` (section 8.3). The hand-off runs after ``make signoff`` and
+starts no flow step or sign-off run. A missing file stops it with the make
+target that writes it, and a level's file that differs from the one that its
+sign-off checked stops it too (``make handoff-bad`` shows both).
 
 ==================================  ================================================================
 File                                Content
@@ -212,14 +217,15 @@ File                                Content
 ``virus/activity.saif``             Activity by cell pin over the virus window.
 ``virus/activity_nets.saif``        Activity by net, as simulated.
 ``virus/virus.txt``                 Test, seed, window, scope and SHA-256 of the netlists.
-``ir/VDD.map.csv``, ``.png``        Flat static drop of VDD over the die.
-``ir/VSS.map.csv``, ``.png``        Flat static drop of VSS over the die.
-``ir/flat_ir.rpt``                  Verdict and worst drop of each rail.
+``ir/VDD.after.csv``, ``.png``      Flat static drop of VDD over the die, bumps to the die's edges.
+``ir/VSS.after.csv``, ``.png``      Flat static drop of VSS over the die, bumps to the die's edges.
+``ir/*.before.csv``, ``.png``       The same with the inset bump grid of R9.
+``ir/flat_ir.after.rpt``            Verdict and worst drop of each rail; ``.before.rpt`` for R9's.
 ``ir/regions.tsv``                  Regions over which the report takes its worst drops.
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories were written from the layouts of R11.
+The hand-off directories were written from the layouts of R12.
 
 3.3 Liberty views
 -----------------
@@ -232,8 +238,8 @@ driver would count in every arc, so the integrating level gives the input
 drivers. The top's views time the partitions through the partition's view of
 the same corner.
 
-In the views of R11 the top's ``drv_valid`` clock-to-output at the lightest
-load reads 627 ps in the slow view and 367 ps in the fast view.
+In the views of R12 the top's ``drv_valid`` clock-to-output at the lightest
+load reads 617 ps in the slow view and 355 ps in the fast view (rising).
 
 3.4 Constraints
 ---------------
@@ -245,33 +251,53 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-Both levels gave SIGNOFF PASS in their whole sign-off of R11 on commit
-028efe0, run by ``make signoff`` in a clean clone, the partition's run first
-and the top's after it. The main figures are listed below.
+Both levels gave SIGNOFF PASS in their whole sign-off of R12 on commit
+c482e9c (release 1.1), run by ``make signoff`` in a clean clone, the
+partition's run first and the top's after it. The main figures are listed
+below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +38.9 ps         +49.2 ps         0       R11
-Hold slack, FF, extracted                  +3.3 ps          +12.4 ps         0       R11
-Flat setup slack, SS                                        +31.2 ps         0       R11
-Flat hold slack, FF                                         +9.4 ps          0       R11
-Port register skew from the mean, SS       9.2 ps           12.9 ps          47.1    R11
-Clock skew, SS, flow's report              12.8 ps          47.4 ps                  R11
-Clock-pin slew, TT                         36.2 ps          39.7 ps          60      R11
-Timed endpoints                            26,388           60,878                   R11
-Mutants caught                             27 of 30         26 of 30         85%     R11
-SLVT share of the routed netlist           10.6%            26.6%            32%     R11
+Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R12
+Hold slack, FF, extracted                  +3.3 ps          +15.1 ps         0       R12
+Flat setup slack, SS                                        +5.8 ps          0       R12
+Flat hold slack, FF                                         +9.4 ps          0       R12
+Port register skew from the mean, SS       9.2 ps           21.1 ps          47.1    R12
+Clock skew, SS, flow's report              12.8 ps          52.4 ps                  R12
+Clock-pin slew, TT                         36.2 ps          38.1 ps          60      R12
+Timed endpoints                            26,388           60,878                   R12
+Mutants caught                             27 of 30         26 of 30         85%     R12
+SLVT share of the routed netlist           10.6%            3.7%             32%     R12
+Leakage, SS                                0.737 mW         2.767 mW                 R12
+Leakage, TT                                0.546 mW         2.259 mW                 R12
 =========================================  ===============  ===============  ======  ==========
 
-The top's flow gave +38.4 ps of setup slack at SS and +12.1 ps of hold slack
-at FF, extracted after the ECO stage, which found no setup or hold miss to
-repair. Flat timing (``make flat-timing``) takes the top with its four
-partitions from both levels' routed netlists and parasitics. In R11 it met
-setup and hold in every mode. Its ports are timed against the mean clock arrival of the whole
-block, which at FF lies about 40 ps before the top's own, so the routed repair
-keeps 20 ps more hold on the top's ``clk`` inputs. The top's DRC in R11 ran
-on 314 of the die's 1,568 windows, as sign-off draws them.
+The top's flow gave +5.8 ps of setup slack at SS and +15.4 ps of hold slack
+at FF, extracted after the ECO stage, which repaired a setup miss of 4.1 ps
+left after detailed routing. Before that stage, the threshold recovery turned
+17,946 of the top's cells to a slower threshold on paths with more than 30 ps
+of setup slack, which took its SLVT share from 22.8% to 3.7%. The partition
+keeps its thresholds. Flat timing (``make flat-timing``) takes the top with
+its four partitions from both levels' routed netlists and parasitics. In R12
+it met setup and hold in every mode; its worst setup path runs from the
+motion unit to the state macro's write data. Its ports are timed against the
+mean clock arrival of the whole block, which at FF lies about 40 ps before
+the top's own, so the routed repair keeps 20 ps more hold on the top's
+``clk`` inputs. The top's DRC in R12 ran on 314 of the die's 1,568 windows,
+as sign-off draws them.
+
+Leakage is that of each level's own cells, memories included, from its
+final layout (``make leakage``). The partition's views carry no leakage, so
+the flat block is the top with four partitions.
+
+=========================  ==========  ==========  ==========  ==========
+Leakage (mW)               R11 SS      R12 SS      R11 TT      R12 TT
+=========================  ==========  ==========  ==========  ==========
+Partition                  0.737       0.737       0.546       0.546
+Top                        5.579       2.767       2.688       2.259
+Flat block                 8.527       5.715       4.872       4.443
+=========================  ==========  ==========  ==========  ==========
 
 4 Clock latency
 ===============
@@ -286,7 +312,7 @@ latency of the partition's timing view, so that a register in the top and one
 in a partition see the same arrival. The SRAM clock pins are fed from the
 register tree.
 
-The latencies of R11 are listed below, from the clock reports of the final
+The latencies of R12 are listed below, from the clock reports of the final
 layouts. Insertion is given as the minimum, mean and maximum over the
 registers, and every figure is in ps.
 
@@ -295,15 +321,15 @@ Point                                                 SS                   TT   
 ====================================================  ===================  ===================  ===================
 Partition, ``clk`` pin to its registers, insertion    202.5, 206.2, 215.3  145.8, 149.5, 156.1  112.9, 117.9, 122.5
 Partition, skew                                       12.8                 10.4                 9.6
-Top, ``clk`` pin to its registers, insertion          445.1, 468.7, 492.4  334.2, 353.1, 372.3  271.5, 288.3, 306.6
-Top, skew                                             47.4                 38.1                 35.0
-Top, port registers from the mean, at most            12.0                 11.3                 10.3
-Top, macro clock pin farthest from the mean           -198.2               -145.6               -116.3
+Top, ``clk`` pin to its registers, insertion          414.4, 444.2, 466.9  312.7, 334.8, 355.2  256.0, 273.8, 293.1
+Top, skew                                             52.4                 42.5                 37.1
+Top, port registers from the mean, at most            23.3                 16.1                 11.5
+Top, macro clock pin farthest from the mean           -197.8               -145.5               -116.5
 ====================================================  ===================  ===================  ===================
 
 The farthest macro clock pins are the partitions' ``clk`` pins, which arrive
 early by about the partition's own insertion. The top's clock-pin slew is
-42.4 ps at TT in the flow's report and 39.7 ps in sign-off.
+38.3 ps at TT in the flow's report and 38.1 ps in sign-off.
 
 5 Port budgets
 ==============
@@ -498,9 +524,9 @@ The results of the levels' sign-off are listed below.
 ===============================  ============  ============  ============  ==========
 Figure                           wfs_part      wfs_top       Sum           Run
 ===============================  ============  ============  ============  ==========
-Static drop, worst rail          0.38%         1.68%         2.06%         R11
+Static drop, worst rail          0.38%         1.68%         2.06%         R12
 Budget                           0.6%          1.8%          2.4%
-Power, workload, SS period       33.15 mW      256.7 mW                    R11
+Power, workload, SS period       33.15 mW      256.1 mW                    R12
 ===============================  ============  ============  ============  ==========
 
 The partition's worst drop is 2.64 mV, by the driver table's clock buffer,
@@ -520,7 +546,7 @@ The bumps are placed on the top's M9 straps by the same generator as the bump
 list. The check fails where either rail drops by more than 3% of the SS
 supply, and ``make flat-ir-bad`` requires it to fail with the bumps at 200 um.
 
-In R11 the check passes. Its inputs are the routed layouts of R11, 320.9 mW
+In R12 the check passes. Its inputs are the routed layouts of R12, 320.2 mW
 (1.25 times the workload power with the SRAM additions) and the 36 VDD and 36
 VSS bumps of section 7.2. The grid as the outline work left it (R9) had its
 bumps half a pitch inside the die and the accumulator banks' straps at the
@@ -540,33 +566,35 @@ R10: denser accumulator straps, bumps       15.56 (2.47%)   14.27 (2.26%)   R10
 edge to edge
 R11: merge select by column, bumps edge     15.57 (2.47%)   14.27 (2.27%)   R11
 to edge
+R12: merge select in the RTL, threshold     15.56 (2.47%)   14.27 (2.26%)   R12
+recovery, bumps edge to edge
 ==========================================  ==============  ==============  ==========
 
 The top's new layout left each partition's drop where it was, within 0.01 mV.
 
-The worst drop of each region in R11 is listed below (the partition's
+The worst drop of each region in R12 is listed below (the partition's
 regions are its four copies, the channels the field's alignment channels).
 
 ==========  ============  ============
 Region      VDD (mV)      VSS (mV)
 ==========  ============  ============
-u_part0     15.57         14.27
+u_part0     15.56         14.27
 u_part1     14.18         14.01
 u_part2     15.15         12.94
-u_part3     14.79         13.47
-Field       8.76          7.87
-Channels    11.44         11.28
-Band        8.68          6.84
-Top logic   9.56          9.76
+u_part3     14.78         13.46
+Field       8.73          7.83
+Channels    11.15         8.61
+Band        9.67          7.78
+Top logic   9.61          9.77
 ==========  ============  ============
 
-The channels' VSS drop rose from 8.85 to 11.28 mV, at the south ends of the
-channels of groups 6 and 7, with the top's new placement. That rise was not
-analysed further, since it stays 7.6 mV within the limit.
+The channels' VSS drop, which had risen from 8.85 (R10) to 11.28 mV (R11) at
+the south ends of the channels of groups 6 and 7, is 8.61 mV on R12's
+placement. The cause of either change was not analysed.
 
 Each partition's worst drop still lies at its accumulator banks, in its outer
 column near the die's west or east edge. The maps of both rails before (R9)
-and after (R10; R11 differs by at most 0.01 mV at the worst points) are in ``doc/images``, and the hand-off holds the maps of the
+and after (R10; R11 and R12 differ by at most 0.01 mV at the worst points) are in ``doc/images``, and the hand-off holds the maps of the
 present layouts with both bump grids (``make handoff-ir``).
 
 8.4 Power virus on the routed netlists
@@ -574,18 +602,19 @@ present layouts with both bump grids (``make handoff-ir``).
 
 ``make virus-final`` runs the power virus on the routed netlists of both
 levels and computes the flat power of the block at the typical corner from
-its activity. Its figures in R11 are listed below.
+its activity. Its figures in R11 and R12 are listed below.
 
-==================================================  ============
-Figure                                              R11
-==================================================  ============
-Frames with the virus held                          5
-Pairs per partition per frame                       8,192
-Objects at the slew limit                           32
-Objects with audio in every window                  32
-Flat power of both levels, typical corner           163.7 mW
-Memory macros' share of that power                  121.6 mW
-==================================================  ============
+==================================================  ============  ============
+Figure                                              R11           R12
+==================================================  ============  ============
+Frames with the virus held                          5             5
+Pairs per partition per frame                       8,192         8,192
+Objects at the slew limit                           32            32
+Objects with audio in every window                  32            32
+Flat power of both levels, typical corner           163.7 mW      163.1 mW
+Memory macros' share of that power                  121.6 mW      121.6 mW
+Leakage in that power                                             4.47 mW
+==================================================  ============  ============
 
 9 Test modes
 ============
@@ -732,8 +761,9 @@ the hand-off does not include.
 12 Open items
 =============
 
-Release 1.0 is declared on commit 028efe0 (R11), and nothing stands in
-``signoff/pending``. The items below are open.
+Release 1.1 is declared on commit c482e9c (R12), and nothing stands in
+``signoff/pending``. Release 1.0 (commit 028efe0, R11) stays the reference
+for its figures. The items below are open.
 
 ==================================  ======================================================================
 Item                                State
@@ -741,8 +771,10 @@ Item                                State
 Clock buffers at the IR hot spots   The memory clock buffers stand beside the memories' clock pins. A
                                     trial that moved them one strap pitch inside the core's edges left
                                     the partition's worst drop where it was (R10).
-Hand-off target                     ``make handoff`` runs both levels' whole sign-off again before the flat
-                                    IR maps, since the flat analysis reads their power tables. For R11 it was
-                                    run with ``-o signoff-top -o signoff-part`` after ``make signoff``.
+Top's setup margin                  +14.2 ps in sign-off and +5.8 ps flat, against +49.2 and +31.2 ps
+                                    in R11. A 30 ps margin in the repairs on global routes gave more,
+                                    but 422 gcell edges over capacity (R12).
+Partition's thresholds              Not recovered. A recovery slowed its ports and moved the top's
+                                    placement into 415 gcell edges over capacity (R12).
 Surviving mutants                   Three in the partition and four at the top (R9).
 ==================================  ======================================================================

@@ -6,7 +6,7 @@
 Chengdu-WFS renderer specification
 ==================================
 
-This specification describes release 1.0 of the block, commit 028efe0.
+This specification describes release 1.1 of the block, commit c482e9c.
 
 1 Design
 ========
@@ -605,8 +605,10 @@ wfs_top    37,257                   about 15,000           45,000
 Block      120,193                  about 119,000
 =========  =======================  =====================  ================
 
-The top's netlist holds 34,657 cells once its merge select is rebuilt by
-column (section 8.2, run R11), so the block's total is 117,593.
+The top's netlist holds 33,125 cells since its merge select is written by
+field column and the field groups' BIST background is one bit (section 15.1,
+run R12), so the block's total is 116,061. No cell of either level's
+synthesized netlist drives a net that nothing reads.
 
 8.2 Placement
 -------------
@@ -651,9 +653,10 @@ the head beat's group. The two macros of a column, group g in row N and group
 g + 4 in row S, are joined first, in the band at the mouth of their channel,
 then the two columns of each half, and only the two halves' results reach the
 register. One read wire a bit therefore crosses the field's middle, against
-at least four for a select that ignores the columns. Synthesis builds the
-select without regard to place, so the structure is set in the netlist after
-synthesis, and the top's equivalence check proves the result against the RTL.
+at least four for a select that ignores the columns. The RTL states this
+order: ``wfs_column_select`` joins a column's two groups and
+``wfs_merge_half`` the two columns of a half, and synthesis keeps both as
+modules, because it would otherwise build the select without regard to place.
 
 The field column fills the core's height, so no strip is left along the south
 edge. The TAP and the ``tck`` tree are held to the south end of the alignment
@@ -976,7 +979,10 @@ Clock       Modes     Period      Uncertainty
 
 Setup is signed off at SS, 0.63 V, 100 C, and hold also at FF, with 5% OCV
 derates early and late on cells and nets. SLVT cells are at most 32% of the
-cells at each level.
+cells at each level. The repairs take the fastest threshold while the wires
+are estimated, so once the top is routed and extracted, cells on paths with
+more than 30 ps of setup slack are moved to a slower threshold where every
+mode keeps setup and hold, and the ECO stage closes timing again.
 
 13.2 Top ports
 --------------
@@ -1228,6 +1234,23 @@ typical corner is computed from the pin file, and the run fails if fewer than
 The RTL is frozen at commit 76382df, from which the layouts of both levels in
 the run records were built. A later change to ``rtl/`` needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded in the
-run records with that reason. One such change has been made, to the
-partition's simulation-only checks, after a failing gate-level run (run
-record R8).
+run records with that reason. The changes made since are listed below.
+
+=======  ==================================  =================================
+Run      Change                              Reason
+=======  ==================================  =================================
+R8       Simulation-only checks of the       A failing gate-level run
+         partition
+R12      The writer's merge select written   R10 traced the top's routing
+         by field column, in two new         overflow to a select that joined
+         modules                             macros from opposite ends of the
+                                             field. R11 rebuilt it in the
+                                             netlist, which must instead come
+                                             from the RTL.
+R12      The field groups' BIST background   The kept groups' unread 256-bit
+         output reduced to one bit           outputs left 3,570 buffers that
+                                             drove nothing
+=======  ==================================  =================================
+
+Both R12 changes were proved equal to release 1.0's RTL, unit by unit with
+registers matched (``make rtl-equiv``, run record R12).

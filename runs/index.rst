@@ -258,6 +258,28 @@ that decided something follows the table.
      - 0
      - IR 1.68%, 256.7 mW with the partitions, release 1.0
      - 028efe0
+   * - R12
+     - wfs_part
+     - whole sign-off in a clean clone, recorded, SIGNOFF PASS; release run
+       SIGNOFF PASS
+     - +38.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - IR 0.38%, layout of R10
+     - c482e9c
+   * - R12
+     - wfs_top
+     - whole sign-off in a clean clone after the partition's, recorded,
+       SIGNOFF PASS; release run SIGNOFF PASS
+     - +14.2
+     - 0
+     - +15.1 (FF)
+     - 16 over adjusted capacity, none short
+     - 0
+     - IR 1.68%, 256.1 mW with the partitions, SLVT 3.7%, release 1.1
+     - c482e9c
 
 1 Records
 =========
@@ -280,3 +302,6 @@ The records are listed below.
   and both levels' whole sign-off
 - ``r11_merge_select.rst``: R11, the writer's merge select built by column,
   the top's global routing and both levels' whole sign-off for release 1.0
+- ``r12_release_1_1.rst``: R12, the merge select in the RTL, no cells that
+  drive nothing, the top's threshold recovery and leakage, the hand-off
+  target, and both levels' whole sign-off for release 1.1

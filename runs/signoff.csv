@@ -23,16 +23,16 @@ wfs_top,bench_virus_from_ns,12152.9
 wfs_top,bench_virus_sample_high_min,7.87891e+06
 wfs_top,bench_virus_sample_low_max,-7.88674e+06
 wfs_top,bench_virus_to_ns,64236.7
-wfs_top,cell_area_um2,10241.8
+wfs_top,cell_area_um2,9770.17
 wfs_top,core_area_um2,150797
 wfs_top,die_area_um2,154379
 wfs_top,excepted_endpoints,616
 wfs_top,exceptions,10
-wfs_top,hold_slack_ns,0.012381
+wfs_top,hold_slack_ns,0.01511
 wfs_top,max_delays_ns,10.9412
 wfs_top,period_ns,0.941176
-wfs_top,power_mw,256.732
-wfs_top,setup_slack_ns,0.049194
-wfs_top,synth_cells,34657
+wfs_top,power_mw,256.147
+wfs_top,setup_slack_ns,0.014184
+wfs_top,synth_cells,33125
 wfs_top,timed_endpoints,60878
-wfs_top,wire_length_um,1.60913e+06
+wfs_top,wire_length_um,1.39477e+06
