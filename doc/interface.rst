@@ -263,9 +263,41 @@ Bits           Field
 [213:206]      Late samples of the beats accepted in frame F, saturating at
                255
 [205:198]      Decode errors in frame F, saturating at 255
-[197:192]      Zero
+[197]          Zero
+[196:192]      Phase k of frame F, 0 to 23 (release 1.1 sends zero here)
 [24k+23:24k]   Driver 8i + k, for k = 0 to 7 (bits [191:0])
 =============  ==============================================================
+
+Walls that are chained on one venue clock must run at the same phase of the
+frame pattern (Chengdu-WFS specification, section 2.1), and the phase field
+lets the amplifier links check this. Every beat of the bank of frame F carries
+the phase at which the timebase ran frame F (section 5.1). The outcome in each
+case is given below.
+
+==========================  ======================================================
+Case                        Phase field
+==========================  ======================================================
+Running                     Advances by one a frame and wraps from 23 to 0, on
+                            frames of both lengths.
+Start                       The first bank sent in the run, that of its first
+                            frame, carries K from the control packet.
+Alignment                   The bank of the last frame before it carries that
+                            frame's phase, and the bank of the first frame after
+                            it carries K.
+Beat held at frame starts   The held beat keeps its whole header. The next bank
+                            sent carries the phase of its own frame, and its
+                            dropped-frame count follows section 4.2.
+Stop, then a start          The bank of the stopped frame is never sent. A bank
+                            still unfinished at the first frame start of the new
+                            run is dropped there, a beat on offer keeps its
+                            header, and the first bank of the new run carries the
+                            new K.
+Reset of ``clk``            A beat on offer is withdrawn as ``rst_n`` is asserted,
+                            and the phase is cleared to 0. No beat is offered
+                            after the release, including its first cycle, until
+                            the second frame of the next run, whose first bank
+                            carries that run's K.
+==========================  ======================================================
 
 4.2 Frames, back-pressure and dropped frames
 --------------------------------------------
