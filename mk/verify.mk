@@ -179,6 +179,49 @@ vt-stages: part-final top-final
 	    done; \
 	done | tee build/vt_stages.rpt
 
+# Cells that each stage turned to SLVT, and their setup slack at SS in mode
+# func on the final layout with its parasitics. VT_SLACK_LEVELS takes other
+# level folders too, such as a release's kept layouts, with a VT_SLACK_DIR of
+# their own. The bad cases lack a stage's DEF and the final parasitics.
+VT_SLACK_LEVELS ?= $(PART) $(TOP)
+VT_SLACK_DIR    ?= build/vt_slack
+VT_SLACK_STAGES := 7_global 9_repair 10_cts 11_groute
+VT_SLACK_ENV     = NUM_THREADS=4 LEVEL_DIR=$$level_dir VT_CELLS=$(VT_SLACK_DIR)/$$level.cells \
+                   VT_SLACK_REPORT=$(VT_SLACK_DIR)/$$level.rpt
+
+.PHONY: vt-slack vt-slack-bad
+
+vt-slack:
+	mkdir -p $(VT_SLACK_DIR)
+	for level_dir in $(VT_SLACK_LEVELS); do \
+	    level=$$(basename $$level_dir); \
+	    rm -f $(VT_SLACK_DIR)/$$level.cells $(VT_SLACK_DIR)/$$level.rpt; \
+	    $(PYTHON) flow/vt_turned.py $$level_dir $(VT_SLACK_DIR)/$$level.cells $(VT_SLACK_STAGES); \
+	    case $$level in \
+	        wfs_part) $(PART_ENV) $(VT_SLACK_ENV) $(LAYOUT) flow/vt_slack.tcl > $(VT_SLACK_DIR)/$$level.log 2>&1 ;; \
+	        wfs_top)  $(TOP_ENV) $(VT_SLACK_ENV) $(LAYOUT) flow/vt_slack.tcl > $(VT_SLACK_DIR)/$$level.log 2>&1 ;; \
+	        *) echo "vt-slack: $$level_dir is no level folder"; exit 1 ;; \
+	    esac || { grep -m 3 'ERROR\|Error' $(VT_SLACK_DIR)/$$level.log || true; echo "vt-slack: no figures for $$level_dir"; exit 1; }; \
+	    test -s $(VT_SLACK_DIR)/$$level.rpt || { echo "vt-slack: no report for $$level_dir"; exit 1; }; \
+	    cat $(VT_SLACK_DIR)/$$level.rpt; \
+	done
+
+vt-slack-bad:
+	rm -rf build/vt_slack_bad
+	for case in stage spef; do \
+	    mkdir -p build/vt_slack_bad/$$case/wfs_part; \
+	    ln -s $(abspath $(PART))/* build/vt_slack_bad/$$case/wfs_part/; \
+	done
+	rm build/vt_slack_bad/stage/wfs_part/10_cts.def build/vt_slack_bad/spef/wfs_part/final.spef
+	! $(MAKE) --no-print-directory vt-slack VT_SLACK_LEVELS=build/vt_slack_bad/stage/wfs_part \
+	    VT_SLACK_DIR=build/vt_slack_bad/stage > build/vt_slack_bad/stage.log 2>&1
+	grep -q 'vt-slack: missing build/vt_slack_bad/stage/wfs_part/10_cts.def' build/vt_slack_bad/stage.log
+	! $(MAKE) --no-print-directory vt-slack VT_SLACK_LEVELS=build/vt_slack_bad/spef/wfs_part \
+	    VT_SLACK_DIR=build/vt_slack_bad/spef > build/vt_slack_bad/spef.log 2>&1
+	grep -q 'vt-slack: no parasitics' build/vt_slack_bad/spef.log
+	grep -q 'vt-slack: no figures for build/vt_slack_bad/spef/wfs_part' build/vt_slack_bad/spef.log
+	echo "vt-slack-bad: both bad cases failed as they must"
+
 # The top's check must fail with the TAP's state register and the memory test
 # controller's active flag moved to the die's south-west corner.
 targets-final: part-final top-final

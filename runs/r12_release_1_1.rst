@@ -101,17 +101,26 @@ Final         2,418 (10.6%)
 ============  ================
 
 The cells come from the layout tool's repairs, which take the fastest
-threshold that closes a path. On R11's routed top, the cells that each stage
-turned to SLVT were followed to the final layout and timed through at SS.
+threshold that closes a path. ``make vt-slack`` follows the cells that each
+stage turned to SLVT to the final layout. A cell is turned at a stage when it
+is SLVT in that stage's DEF and was another threshold, or absent, at the
+stage before (the synthesized netlist before ``7_global``). The table counts
+those cells, the buffers and inverters among them, and those still SLVT in
+the final layout. Every one of them that is still in the final layout, at
+any threshold, is timed on the final database with its extracted parasitics
+at SS in mode func. Its slack is the worst setup slack over its pins other
+than a register's clock, and the table gives the least and the median. Cells
+on no timed path are left out (7 at ``9_repair`` on R11's top). The first
+table is R11's routed top.
 
 ==========  ===========  ===========  =============  ============  ============
 Stage       Turned SLVT  Buffers and  Still SLVT at  Least slack   Median slack
                          inverters    final          (ps)          (ps)
 ==========  ===========  ===========  =============  ============  ============
-7_global    9,329        8,499        3,667          +63.2         +173.8
-9_repair    8,557        7,631        5,460          +38.4         +179.9
-10_cts      7,178        5,954        6,483          +38.4         +174.6
-11_groute   6,971        4,817        6,971          +38.4         +173.4
+7_global    9,329        8,499        3,667          +63.2         +186.4
+9_repair    8,557        7,631        5,460          +38.4         +193.8
+10_cts      7,178        5,955        6,483          +38.4         +174.0
+11_groute   6,971        4,817        6,971          +38.4         +173.3
 ==========  ===========  ===========  =============  ============  ============
 
 All 20,008 SLVT cells of R11's top lay on paths with more than 30 ps of setup
@@ -130,9 +139,9 @@ worst paths start mostly in the geometry pipe (46%) and the window registers
 Partition   Turned SLVT  Buffers and  Still SLVT at  Least slack   Median slack
                          inverters    final          (ps)          (ps)
 ==========  ===========  ===========  =============  ============  ============
-7_global    649          165          479            +31.2         +96.7
-9_repair    821          507          440            +31.2         +189.2
-10_cts      668          273          668            +31.2         +74.7
+7_global    649          165          479            +31.2         +94.2
+9_repair    821          507          440            +31.2         +163.5
+10_cts      668          273          668            +31.2         +74.3
 11_groute   0            0            0
 ==========  ===========  ===========  =============  ============  ============
 
@@ -327,6 +336,27 @@ Not run
 
 The partition's layout was not changed, so its stages past global routing
 were rerun only for the changed scripts, and gave byte-identical files. The
-path analysis of the SLVT cells was made with scripts outside the
-repository, on the layouts of R11 and R12. The memory clock buffers were not
-moved (R10).
+memory clock buffers were not moved (R10).
+
+The two tables of SLVT cells by stage now come from ``make vt-slack``, run on
+R11's top databases, which the flow of commit 4a645e4 wrote and which are
+kept outside the repository (``VT_SLACK_LEVELS`` names their folder), and on
+R12's partition. R11's top cannot be rebuilt from the repository at its
+current commit, since its netlist held the rewritten merge select, whose
+script R12 removed. The first tables were made with scripts outside the
+repository. Their counts and least slacks are confirmed, except that R11's
+top turned 5,955 buffers and inverters at ``10_cts`` (5,954 before). Their
+medians lie near those of the cells still SLVT at the end, which give
++173.8, +179.6, +174.6 and +173.3 ps on R11's top and +96.6, +187.9 and
++74.3 ps on the partition, so the first tables most likely timed only those.
+The tables now time every turned cell that is still in the final layout,
+which moves the medians by up to 25.7 ps (the partition's ``9_repair``). The
+shares of R11's SLVT cells above 30 ps and 100 ps, and the start and end
+units of the partition's paths, are still from the earlier scripts.
+
+No table is given for R12's top. The same target gives there a least slack
+of -1.3 ps for the cells of ``7_global`` and ``9_repair``, against +5.8 ps in
+the flow's final timing. The constraints take the port budgets' reference
+register nearest the mean clock arrival over the corners that are loaded.
+With the slow corner alone another register is chosen, and the path from
+``obj_valid`` to the decoder's ``error_seen`` register loses 8.8 ps.
