@@ -21,6 +21,11 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PART := build/wfs_part
 TOP  := build/wfs_top
 
+# Release 1.2's top is release 1.1's routed top with the beat-header phase
+# ECO, whose patched sources stand in a copy of the frozen tree.
+ECO      := build/wfs_top_eco
+ECO_TREE := build/eco/tree
+
 PART_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/wfs_part.json"))["files"]))')
 TOP_RTL  ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
 
@@ -240,6 +245,8 @@ include mk/verify.mk
 include mk/netlist.mk
 include mk/flat.mk
 include mk/handoff.mk
+include mk/eco.mk
+include mk/eco_bench.mk
 
 .PHONY: ci
 

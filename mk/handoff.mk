@@ -17,22 +17,24 @@ HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
 # Each mode's constraints are the timer's, written with the views, so that
 # reference pins and port budgets are resolved to numbers. Like the views
 # they leave the input drivers out, which the integrating level gives.
-# $(1) level folder, $(2) design, $(3) level name in make targets
+# Release 1.2 hands off the ECO'd top, with the partition's views unchanged.
+# $(1) level folder, $(2) design, $(3) hand-off target, $(4) sign-off
+# configuration, $(5) name of the level in the flow's make targets
 define level_handoff
 .PHONY: handoff-$(3)
 handoff-$(3):
 	$$(HANDOFF_MANIFEST) --out $(HANDOFF)/$(2) --title "hand-off of $(2)" \
-	    --report build/signoff/$(2)/report.json --report-target signoff-$(3) \
-	    $(2).gds=$(1)/final.gds=$(3)-final=$(1)/logs/stream.log \
-	    $(2).v=$(1)/final.v=$(3)-final=$(1)/logs/final.log \
-	    $(2).spef=$(1)/final.spef=$(3)-final=$(1)/logs/final.log \
-	    $(2).lef=$(1)/$(2).lef=$(3)-views=$(1)/logs/views_slow.log \
-	    $$(foreach role,slow typical fast,$(2)_$$(role).lib=$(1)/$(2)_$$(role).lib=$(3)-views=$(1)/logs/views_$$(role).log) \
-	    $$(foreach mode,func shift mbist,$(2)_$$(mode).sdc=$(1)/$(2)_$$(mode).sdc=$(3)-views=$(1)/logs/views_slow.log)
+	    --report build/signoff/$(4)/report.json --report-target signoff-$(5) \
+	    $(2).gds=$(1)/final.gds=$(5)-final=$(1)/logs/stream.log \
+	    $(2).v=$(1)/final.v=$(5)-final=$(1)/logs/final.log \
+	    $(2).spef=$(1)/final.spef=$(5)-final=$(1)/logs/final.log \
+	    $(2).lef=$(1)/$(2).lef=$(5)-views=$(1)/logs/views_slow.log \
+	    $$(foreach role,slow typical fast,$(2)_$$(role).lib=$(1)/$(2)_$$(role).lib=$(5)-views=$(1)/logs/views_$$(role).log) \
+	    $$(foreach mode,func shift mbist,$(2)_$$(mode).sdc=$(1)/$(2)_$$(mode).sdc=$(5)-views=$(1)/logs/views_slow.log)
 endef
 
-$(eval $(call level_handoff,$(PART),wfs_part,part))
-$(eval $(call level_handoff,$(TOP),wfs_top,top))
+$(eval $(call level_handoff,$(PART),wfs_part,part,wfs_part,part))
+$(eval $(call level_handoff,$(ECO),wfs_top,top,wfs_top_eco_phase,eco))
 
 # ----------------------------------------------------------------------------
 # Power virus and IR drop

@@ -9,6 +9,11 @@ SIM_STAGE   ?= place
 SIM_TIMEOUT ?= 900
 CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# The runs of the whole bench take the patched bench and its cases, since
+# the routed top carries the phase ECO.
+ECO_BENCH   := $(addprefix $(ECO_TREE)/,$(BENCH_FILES))
+ECO_CASES   := +cases=$(ECO_TREE)/tests/cases
 PART_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/sram_model.v
 TOP_MODELS  := $(wildcard tb/models/*.v)
 export SIM_TIMEOUT
@@ -21,8 +26,10 @@ export SIM_TIMEOUT
 # the flow left them and never start the flow.
 level_source = $(if $(wildcard $(1)/final.v),$(1)/final,$(1)/$(SIM_STAGE))
 
-PART_SOURCE := $(call level_source,$(PART))
-TOP_SOURCE  := $(call level_source,$(TOP))
+# The choice is made when a run starts, since make signoff writes the routed
+# netlists after it has read this file.
+PART_SOURCE = $(call level_source,$(PART))
+TOP_SOURCE  = $(call level_source,$(ECO))
 
 # $(1) level settings, $(2) design, $(3) source without its extension
 define netlist_copy
@@ -41,7 +48,7 @@ $(NETLIST_SIM)/part/netlist.v: FORCE
 	$(call netlist_copy,PART_ENV,wfs_part,$(PART_SOURCE))
 
 $(NETLIST_SIM)/top/netlist.v: FORCE
-	$(call netlist_copy,TOP_ENV,wfs_top,$(TOP_SOURCE))
+	$(call netlist_copy,ECO_ENV,wfs_top,$(TOP_SOURCE))
 
 # ----------------------------------------------------------------------------
 # Chain tables
@@ -144,21 +151,21 @@ MBIST_FAULT     ?= u_part2.u_coef_table
 MBIST_FAULT_BIT ?= 26
 MBIST_PERIOD    := +period_ns=0.941176
 
-mbist-netlist: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v
-	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(BENCH_FILES) $(TOP_NET))
-	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist.log +test=mbist $(MBIST_PERIOD)
+mbist-netlist: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v build/eco/design.json
+	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(ECO_BENCH) $(TOP_NET))
+	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist.log +test=mbist $(MBIST_PERIOD) $(ECO_CASES)
 	$(call verdict,$(NETLIST_SIM)/top/mbist.log)
 	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist_fault.log +test=mbist_fault \
-	    +mem_fault=$(MBIST_FAULT) +fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PERIOD)
+	    +mem_fault=$(MBIST_FAULT) +fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PERIOD) $(ECO_CASES)
 	$(call verdict,$(NETLIST_SIM)/top/mbist_fault.log)
 	grep 'stuck at 1' $(NETLIST_SIM)/top/mbist_fault.log
 	test $$(grep -c 'stuck at 1' $(NETLIST_SIM)/top/mbist_fault.log) -eq 1
 
 # The passing run, given a faulty macro, must fail on the fail map.
-mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v
-	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(BENCH_FILES) $(TOP_NET))
+mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v build/eco/design.json
+	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(ECO_BENCH) $(TOP_NET))
 	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist_bad.log +test=mbist \
-	    +mem_fault=$(MBIST_FAULT) $(MBIST_PERIOD)
+	    +mem_fault=$(MBIST_FAULT) $(MBIST_PERIOD) $(ECO_CASES)
 	grep 'BENCH FAIL' $(NETLIST_SIM)/top/mbist_bad.log
 	! grep -q '^BENCH PASS$$' $(NETLIST_SIM)/top/mbist_bad.log
 	grep -q "MBIST fail map $$(printf '%09x' $$((1 << $(MBIST_FAULT_BIT))))" $(NETLIST_SIM)/top/mbist_bad.log
@@ -166,6 +173,7 @@ mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v
 # Each run takes the threads that it is given, so the checks run one at a time.
 .NOTPARALLEL: netlist-checks
 
+netlist-checks: part-final eco-final build/eco/design.json
 netlist-checks: scan-part scan-top fourstate-part fourstate-top mbist-netlist
 netlist-checks: scan-part-bad fourstate-bad mbist-netlist-bad
 
@@ -185,8 +193,8 @@ VIRUS_FIGURES   := frames pairs_min slew_objects_min noise_objects_min delay_ste
                    sample_high_min sample_low_max from_ns to_ns
 VIRUS_POWER_ENV  = $(COMMON_ENV) NUM_THREADS=$(VIRUS_THREADS) SDC=constraints/wfs_top.sdc \
                    TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
-                   TOP_NETLIST=$(TOP)/final.v PART_NETLIST=$(PART)/final.v \
-                   TOP_SPEF=$(TOP)/final.spef PART_SPEF=$(PART)/final.spef \
+                   TOP_NETLIST=$(ECO)/final.v PART_NETLIST=$(PART)/final.v \
+                   TOP_SPEF=$(ECO)/final.spef PART_SPEF=$(PART)/final.spef \
                    ACTIVITY_SCOPE=wfs_tb/dut MIN_SHARE=$(VIRUS_MIN_SHARE)
 
 # $(1) log, $(2) figure: its value
@@ -200,7 +208,7 @@ virus_figures = for figure in $(VIRUS_FIGURES); do \
 	    grep -q "^FIGURE virus_$$figure " $(1) || { echo "FAIL  no FIGURE virus_$$figure in $(1)"; exit 1; }; \
 	done
 
-$(VIRUS_FINAL)/top.v: $(TOP)/final.v scripts/netlist_copy.py
+$(VIRUS_FINAL)/top.v: $(ECO)/final.v scripts/netlist_copy.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/netlist_copy.py $< $@
 
@@ -211,33 +219,33 @@ $(VIRUS_FINAL)/part.v: $(PART)/final.v scripts/netlist_copy.py
 .PHONY: virus-final virus-final-bad
 
 virus-final: private NUM_THREADS = $(VIRUS_THREADS)
-virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(TOP)/final.spef $(PART)/final.spef
+virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(ECO)/final.spef $(PART)/final.spef build/eco/design.json
 	rm -f $(VIRUS_FINAL)/*.log $(VIRUS_FINAL)/*.saif $(VIRUS_FINAL)/power.rpt $(VIRUS_FINAL)/manifest.txt
-	$(call file_list,$(VIRUS_FINAL)/bench.f,$(BENCH_FILES) tb/wfs_tb_virus.sv $(filter %.v,$^) $(TOP_MODELS))
+	$(call file_list,$(VIRUS_FINAL)/bench.f,$(ECO_BENCH) $(ECO_TREE)/tb/wfs_tb_virus.sv $(filter %.v,$^) $(TOP_MODELS))
 
-	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/workload.log +test=workload
+	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/workload.log +test=workload $(ECO_CASES)
 	$(call verdict,$(VIRUS_FINAL)/workload.log)
 	$(call virus_figures,$(VIRUS_FINAL)/workload.log)
 	grep '^FIGURE virus_' $(VIRUS_FINAL)/workload.log
 
 	from=$(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns); \
-	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/window.log +test=workload +virus_window \
+	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/window.log +test=workload +virus_window $(ECO_CASES) \
 	    $(call SIM_ACTIVITY,$(VIRUS_FINAL)/activity_nets.saif,wfs_tb.dut,$$from)
 	! grep 'BENCH FAIL' $(VIRUS_FINAL)/window.log
 	grep '^virus: run ended with the power window at' $(VIRUS_FINAL)/window.log
 
 	$(PYTHON) scripts/saif_pins.py $(VIRUS_FINAL)/activity_nets.saif $(VIRUS_FINAL)/activity.saif \
-	    $(TOP)/final.v $(PART)/final.v --scope wfs_tb/dut --top wfs_top --window-ns \
+	    $(ECO)/final.v $(PART)/final.v --scope wfs_tb/dut --top wfs_top --window-ns \
 	    $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) $(call virus_window_end,$(VIRUS_FINAL)/window.log)
 
-	cp tests/cases/workload/stim.mem $(VIRUS_FINAL)/stim.mem
+	cp $(ECO_TREE)/tests/cases/workload/stim.mem $(VIRUS_FINAL)/stim.mem
 	{ echo "virus vectors of wfs_top on its routed netlists, written by make virus-final"; \
 	  echo "test     workload, seed 1, clk period 0.941176 ns"; \
 	  echo "window   $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) ns to $(call virus_window_end,$(VIRUS_FINAL)/window.log) ns"; \
 	  echo "scope    wfs_tb/dut"; \
 	  echo "files    activity.saif by cell pin, activity_nets.saif by net as simulated, stim.mem as run"; \
 	  ( cd $(VIRUS_FINAL) && sha256sum stim.mem activity.saif activity_nets.saif ); \
-	  sha256sum $(TOP)/final.v $(PART)/final.v; } > $(VIRUS_FINAL)/manifest.txt
+	  sha256sum $(ECO)/final.v $(PART)/final.v; } > $(VIRUS_FINAL)/manifest.txt
 	cat $(VIRUS_FINAL)/manifest.txt
 
 	$(VIRUS_POWER_ENV) ACTIVITY=$(VIRUS_FINAL)/activity.saif POWER_REPORT=$(VIRUS_FINAL)/power.rpt \

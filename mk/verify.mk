@@ -144,7 +144,7 @@ early-top: build/wfs_top/place.odb
 # ----------------------------------------------------------------------------
 # Run with make -k, so that every check runs and each miss shows.
 # The top's views for the hand-off are written from the signed-off layout.
-.PHONY: signoff signoff-part signoff-top own-checks vt-mix-final targets-final
+.PHONY: signoff signoff-part signoff-top signoff-eco own-checks vt-mix-final targets-final
 
 # SIGNOFF_FLAGS passes --record or --release to both levels' runs.
 SIGNOFF_FLAGS ?=
@@ -155,27 +155,34 @@ signoff-part: part-final
 signoff-top: top-final signoff-part
 	$(SIGNOFF) run signoff/wfs_top.toml -j 8 $(SIGNOFF_FLAGS)
 
-vt-mix-final: part-final top-final
+# The ECO'd top is release 1.2's top, and the project's own checks take it.
+signoff-eco: eco-final signoff-part build/eco/design.json
+	$(SIGNOFF) run signoff/wfs_top_eco_phase.toml -j 8 $(SIGNOFF_FLAGS)
+
+vt-mix-final: part-final top-final eco-final
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
 	$(PYTHON) flow/vt_mix.py build/wfs_top/final.v
+	$(PYTHON) flow/vt_mix.py $(ECO)/final.v
 
 # SLVT cells after each stage that changes cells, at both levels. Only the
 # top has the threshold recovery after routing.
 VT_STAGES_wfs_part := 7_global 9_repair 10_cts 11_groute 13_eco final
 VT_STAGES_wfs_top  := 7_global 9_repair 10_cts 11_groute 12_vt 13_eco final
+VT_STAGES_wfs_top_eco := 13_eco final
 
 .PHONY: vt-stages
 
-vt-stages: part-final top-final
-	for level in wfs_part wfs_top; do \
+vt-stages: part-final top-final eco-final
+	for level in wfs_part wfs_top wfs_top_eco; do \
 	    stages="$(VT_STAGES_wfs_part)"; \
 	    if [ $$level = wfs_top ]; then stages="$(VT_STAGES_wfs_top)"; fi; \
+	    if [ $$level = wfs_top_eco ]; then stages="$(VT_STAGES_wfs_top_eco)"; fi; \
 	    for stage in synth $$stages; do \
 	        file=build/$$level/$$stage.def; \
 	        if [ $$stage = synth ]; then file=build/$$level/synth.v; fi; \
 	        $(PYTHON) flow/vt_mix.py $$file > build/$$level/vt_$$stage.rpt || true; \
 	        grep -q '^SLVT ' build/$$level/vt_$$stage.rpt || { echo "vt-stages: no count for $$file"; exit 1; }; \
-	        printf '%-9s %-10s %s\n' $$level $$stage "$$(grep '^SLVT  *[0-9]\|^total' build/$$level/vt_$$stage.rpt | tr -s ' ' | tr '\n' ' ')"; \
+	        printf '%-11s %-10s %s\n' $$level $$stage "$$(grep '^SLVT  *[0-9]\|^total' build/$$level/vt_$$stage.rpt | tr -s ' ' | tr '\n' ' ')"; \
 	    done; \
 	done | tee build/vt_stages.rpt
 
@@ -224,25 +231,25 @@ vt-slack-bad:
 
 # The top's check must fail with the TAP's state register and the memory test
 # controller's active flag moved to the die's south-west corner.
-targets-final: part-final top-final
+targets-final: part-final eco-final
 	$(PYTHON) scripts/check_targets.py part build/wfs_part/final.def --synth build/wfs_part/synth.v
-	$(PYTHON) scripts/check_targets.py top build/wfs_top/final.def --lef build/wfs_part/wfs_part.lef --synth build/wfs_top/synth.v
+	$(PYTHON) scripts/check_targets.py top $(ECO)/final.def --lef build/wfs_part/wfs_part.lef --synth $(ECO)/synth.v
 	sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    -e '/^ *- u_mbist\.bist_active/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
-	    build/wfs_top/final.def > build/targets_top_bad.def
+	    $(ECO)/final.def > build/targets_top_bad.def
 	! $(PYTHON) scripts/check_targets.py top build/targets_top_bad.def --lef build/wfs_part/wfs_part.lef \
 	    > build/targets_top_bad.log
 	grep -q 'FAIL  test logic' build/targets_top_bad.log
 	grep -q 'FAIL  memory test' build/targets_top_bad.log
 
-own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad top-equiv-final top-equiv-final-bad leakage vt-stages
+own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad eco-equiv-final eco-equiv-final-bad leakage vt-stages
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
-flat-ir: signoff-top
-flat-ir-before: signoff-top
-flat-ir-bad: signoff-top
+flat-ir: signoff-eco
+flat-ir-before: signoff-eco
+flat-ir-bad: signoff-eco
 
-signoff: signoff-part signoff-top own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad top-views
+signoff: signoff-part signoff-top signoff-eco own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad eco-views
 
 # ----------------------------------------------------------------------------
 # RTL against release 1.0

@@ -1,7 +1,7 @@
 # ============================================================================
 # wfs_top.toml : sign-off configuration of the renderer top level
 # ============================================================================
-include = ["signoff/wfs_top.limits.toml", "signoff/wfs_top.bumps.toml"]
+include = ["signoff/wfs_top.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml"]
 design  = "design.json"
 
 # The top's layout is read flat with the four partitions, and its rule check
@@ -13,151 +13,3 @@ synth = "build/wfs_top/synth.v"
 def   = "build/wfs_top/final.def"
 gds   = "build/wfs_top/final.gds"
 
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/wfs_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/wfs_top.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/wfs_top.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v", "tb/models/sram_model.v"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v", "tb/models/sram_model.v"]
-
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.v", "tb/models/sram_model.v"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v", "tb/models/sram_model.v"]
-
-# ----------------------------------------------------------------------------
-# Power and drop
-# ----------------------------------------------------------------------------
-# Power and drop are taken over the frames of the workload run in which the
-# bench saw the power virus held.
-[power]
-workload = "test=workload"
-from_ns  = "virus_from_ns"
-to_ns    = "virus_to_ns"
-
-# ----------------------------------------------------------------------------
-# Scan, inserted after synthesis
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-[[macro]]
-name = "wfs_part"
-lef  = "build/wfs_part/wfs_part.lef"
-gds  = "build/wfs_part/final.gds"
-lib  = { slow = "build/wfs_part/wfs_part_slow.lib", fast = "build/wfs_part/wfs_part_fast.lib", typical = "build/wfs_part/wfs_part_typical.lib" }
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the specification's streams
-# ----------------------------------------------------------------------------
-# The tester takes a quarter of the clk period on each side of a scan pin, and
-# a quarter of the tck period on each side of a TAP pin.
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func", "mbist"]
-input_ns   = [0.0, 0.235294]
-output_ns  = [0.0, 0.235294]
-
-[[timing.port]]
-name       = "scan_*"
-modes      = ["shift"]
-input_ns   = [0.0, 2.5]
-output_ns  = [0.0, 2.5]
-
-[[timing.port]]
-name       = "tms"
-input_ns   = [0.0, 10.0]
-
-[[timing.port]]
-name       = "tdi"
-input_ns   = [0.0, 10.0]
-
-[[timing.port]]
-name       = "tdo"
-output_ns   = [0.0, 10.0]
-
-# The streams keep their budgets in scan shift, where clk runs at 10 ns.
-[[timing.port]]
-name       = "obj_*"
-modes      = ["shift"]
-input_ns   = [0.0, 0.375]
-output_ns  = [0.0, 0.375]
-
-[[timing.port]]
-name       = "drv_*"
-modes      = ["shift"]
-input_ns   = [0.0, 0.425]
-output_ns  = [0.0, 0.425]
-load_ff    = 10.0
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["obj_data[192]", "obj_data[193]", "obj_data[194]", "obj_data[195]",
-          "obj_data[196]", "obj_data[197]", "obj_data[198]", "obj_data[199]",
-          "obj_data[200]", "obj_data[201]", "obj_data[202]", "obj_data[203]",
-          "obj_data[204]", "obj_data[205]", "obj_data[206]", "obj_data[207]",
-          "obj_data[208]", "obj_data[209]", "obj_data[210]", "obj_data[211]",
-          "obj_data[212]", "obj_data[213]", "obj_data[214]", "obj_data[215]",
-          "obj_data[216]", "obj_data[217]", "obj_data[218]", "obj_data[219]",
-          "obj_data[220]", "obj_data[221]", "obj_data[222]", "obj_data[223]",
-          "obj_data[245]", "obj_data[246]", "obj_data[247]",
-          "obj_data[249]", "obj_data[250]", "obj_data[251]"]
-reason = "reserved in every packet format of the object stream (interface, section 3), which ignores them"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_reset_sync.stage"]
-reason = "rst_n clears the two-stage reset synchroniser at once and its release reaches clk through both stages"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-reason = "the assertion of rst_n through the synchroniser's clear: obj_ready falls with rst_n, as the interface requires, so the accept logic behind it (decoder push and input gate, object-state fill flag, reset pipeline) may sample its fall mid-cycle; the reset pipeline clears each of them one edge later and the memories are cleared after the release, which reaches them only through both synchroniser stages"
-
-[[crossing]]
-scheme = "other"
-from   = ["trst_n"]
-reason = "the TAP's asynchronous reset (IEEE 1149.1): tms is held high across its release, so the controller stays in Test-Logic-Reset and no tck register changes on the first edge after it"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.mbist_req", "u_mbist.mbist_ack", "u_mbist.mbist_busy", "u_mbist.mbist_done", "u_mbist.mbist_fail"]
-reason = "MBIST request and acknowledge levels of a four-phase handshake between tck and clk, and the status levels, which change once a run; each through a two-stage synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.mbist_fail_map"]
-to     = ["u_tap.dr"]
-reason = "the fail map is held from the end of a run until the next request; the TAP captures it only while the synchronised done level is high"
