@@ -53,3 +53,20 @@ top-equiv-final-bad: $(TOP_EQUIV_LEVEL)/final.odb
 	$(TOP_ENV) $(TOP_FINAL_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(TOP_EQUIV_LEVEL)/equiv/final_mutant > $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
 	tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
 	test $$status -eq 1
+
+# The ECO'd top against the patched RTL. Its mutant turns the inverter of the
+# first new phase register's output into a buffer, so that the header's
+# bit 192 takes the inverted phase.
+ECO_EQUIV_LEVEL  := build/wfs_top_eco
+ECO_EQUIV_MUTANT := eco_cell_0
+
+.PHONY: eco-equiv-final eco-equiv-final-bad
+
+eco-equiv-final: $(ECO_EQUIV_LEVEL)/final.odb
+	$(ECO_ENV) $(TOP_FINAL_EQUIV_ENV) tools/equivalence.sh $(ECO_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(ECO_EQUIV_LEVEL)/logs/equiv_final.log
+
+eco-equiv-final-bad: $(ECO_EQUIV_LEVEL)/final.odb
+	status=0; \
+	$(ECO_ENV) $(TOP_FINAL_EQUIV_ENV) EQUIV_MUTANT=$(ECO_EQUIV_MUTANT) tools/equivalence.sh --mutate $(ECO_EQUIV_LEVEL)/equiv/final_mutant > $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
+	tail -n 2 $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
+	test $$status -eq 1
