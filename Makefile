@@ -253,5 +253,7 @@ include mk/eco_bench.mk
 # The test command of the project: model, unit benches, the bench and its
 # mutants under sign-off, the partition's flow through global placement with
 # its equivalence check, the early sign-off of both placed levels, the top's
-# equivalence check with its mutant, and the floorplan and scan targets.
-ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad
+# equivalence check with its mutant, the floorplan and scan targets, and the
+# phase ECO's patched bench under its own configuration and against release
+# 1.1's RTL.
+ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad bench-eco eco-bench-old

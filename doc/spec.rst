@@ -1250,7 +1250,50 @@ R12      The writer's merge select written   R10 traced the top's routing
 R12      The field groups' BIST background   The kept groups' unread 256-bit
          output reduced to one bit           outputs left 3,570 buffers that
                                              drove nothing
+R13      The driver beat header carries the  Chained chips render the walls of
+         phase of its frame in bits          one venue, and the amplifier
+         [196:192] (interface, section 4.1)  links check that every wall is on
+                                             the same phase of the 24-frame
+                                             pattern
 =======  ==================================  =================================
 
 Both R12 changes were proved equal to release 1.0's RTL, unit by unit with
 registers matched (``make rtl-equiv``, run record R12).
+
+15.2 Release 1.2 ECO
+--------------------
+
+The phase field comes after release 1.1, so it is made as a functional ECO
+on release 1.1's routed top, and the partition does not change. The RTL,
+reference model and testbench changes are one patch (``eco/phase.patch``),
+which make applies to a copy of the frozen tree, so that ``rtl/``, ``model/``
+and ``tb/`` still rebuild release 1.1's database.
+
+The timebase's phase register is taken to the output merge, which keeps
+the phase of the frame in progress and moves it to the bank's phase at the
+next frame start, beside the frame number. The header's bits [196:192] are
+loaded from the bank's phase with the other header fields. The estimate of
+the layout change is given in the table below. The timebase lies about
+380 um from the merge, so the five phase bits need repeaters.
+
+==============================  ========  ====================================
+Item                            Estimate  Basis
+==============================  ========  ====================================
+Registers added                 10        Phase of the frame in progress and of
+                                          the bank, five bits each
+Registers changed               5         Header bits [196:192]
+Logic cells added               about 25  A load multiplexer and an inverter
+                                          for each new or changed register
+Buffers and repeaters added     about 30  Five 380 um branches, a repeater
+                                          every 80 um, and buffers on the
+                                          shared enables
+Cells removed                   5         The gates that held bits [196:192]
+                                          at zero
+Placed cells moved              0         New cells take fill sites
+Nets routed again               up to 200 The new cells' nets, the clock
+                                          leaves, scan enables and chain links
+                                          that they join
+==============================  ========  ====================================
+
+The ECO's own sign-off configuration holds these as goals: at most 80 cells
+added, 10 removed, none moved or resized, and 200 nets routed again.

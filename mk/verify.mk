@@ -122,13 +122,16 @@ targets-bad: build/wfs_part/place.odb
 # Each partial run gets its own folder, since a run empties the folder first.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: bench-part bench-top mutants-top early-part early-top
+.PHONY: bench-part bench-top bench-eco mutants-top early-part early-top
 
 bench-part:
 	$(SIGNOFF) run signoff/wfs_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/bench_part
 
 bench-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/bench_top
+
+bench-eco: build/eco/design.json
+	$(SIGNOFF) run signoff/wfs_top_eco_phase.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_eco
 
 mutants-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
