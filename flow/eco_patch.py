@@ -25,7 +25,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-WORDS = 512
+BLOCK = 512
+BLOCKS = [("and", 1), ("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 4), ("or", 4), ("and", 5), ("or", 5),
+          ("and", 1), ("and", 2), ("or", 2)]
+WORDS = BLOCK * len(BLOCKS)
 MASK = (1 << WORDS) - 1
 
 LIBERTY_GROUPS = ["AO_RVT_TT_nldm_211120", "OA_RVT_TT_nldm_211120", "SIMPLE_RVT_TT_nldm_211120",
@@ -157,8 +160,18 @@ def macro_inputs(netlist, lefs):
 # Simulation
 # ----------------------------------------------------------------------------
 def free_value(key, seed=20261227):
+    """Random values of one free signal. Each block of 512 vectors has its
+    own chance of a one, from 1/32 to 31/32, so that a difference behind a
+    wide AND or OR (a counter at its end value, say) is seen too."""
     generator = random.Random(f"{seed}:{key}")
-    return generator.getrandbits(WORDS)
+    value = 0
+    for block, (kind, depth) in enumerate(BLOCKS):
+        word = generator.getrandbits(BLOCK)
+        for _ in range(depth - 1):
+            other = generator.getrandbits(BLOCK)
+            word = word & other if kind == "and" else word | other
+        value |= word << (block * BLOCK)
+    return value
 
 
 def simulate(netlist, functions):

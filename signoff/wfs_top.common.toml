@@ -37,16 +37,6 @@ name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v", "tb/models/sram_model.v"]
 
 # ----------------------------------------------------------------------------
-# Power and drop
-# ----------------------------------------------------------------------------
-# Power and drop are taken over the frames of the workload run in which the
-# bench saw the power virus held.
-[power]
-workload = "test=workload"
-from_ns  = "virus_from_ns"
-to_ns    = "virus_to_ns"
-
-# ----------------------------------------------------------------------------
 # Scan, inserted after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -13,3 +13,12 @@ synth = "build/wfs_top/synth.v"
 def   = "build/wfs_top/final.def"
 gds   = "build/wfs_top/final.gds"
 
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+# Power and drop are taken over the frames of the workload run in which the
+# bench saw the power virus held.
+[power]
+workload = "test=workload"
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"

@@ -12,6 +12,16 @@ def   = "build/wfs_top_eco/final.def"
 gds   = "build/wfs_top_eco/final.gds"
 
 # ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+# Power and drop are taken over the frames of the workload run in which the
+# bench saw the power virus held. The run reads the patched tree's cases.
+[power]
+workload = "test=workload,cases=cases"
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
+
+# ----------------------------------------------------------------------------
 # Frozen from release 1.1
 # ----------------------------------------------------------------------------
 # The ECO adds cells in the fill's sites and routes the nets that it
