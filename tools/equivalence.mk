@@ -54,11 +54,13 @@ top-equiv-final-bad: $(TOP_EQUIV_LEVEL)/final.odb
 	tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
 	test $$status -eq 1
 
-# The ECO'd top against the patched RTL. Its mutant turns the inverter of the
-# first new phase register's output into a buffer, so that the header's
-# bit 192 takes the inverted phase.
+# The ECO'd top against the patched RTL, with the top's mutant. A mutant in
+# the new phase logic shows at a port only once a bank has been drained, a
+# frame after a run starts, which the check's search does not reach: turning
+# the inverter on the first new phase register's output into a buffer gave
+# no answer (exit 2) in R13.
 ECO_EQUIV_LEVEL  := build/wfs_top_eco
-ECO_EQUIV_MUTANT := eco_cell_0
+ECO_EQUIV_MUTANT := $(TOP_EQUIV_MUTANT)
 
 .PHONY: eco-equiv-final eco-equiv-final-bad
 

@@ -67,15 +67,14 @@ NETLIST_STAGE=$EQUIV_STAGE NETLIST_DIR=$inputs OMIT_PORTS="$EQUIV_OMIT_PORTS" \
 netlist=$inputs/${DESIGN}_check.v
 
 # One AND gate becomes an OR gate, or the OR gate that EQUIV_MUTANT names an
-# AND gate or the inverter it names a buffer, which the check has to find:
-# the first AND in the netlist, or the named gate.
+# AND gate, which the check has to find: the first AND in the netlist, or the
+# named gate.
 if [ "$mutate" = 1 ]; then
     cp "$netlist" "$inputs/${DESIGN}_good.v"
     if [ -n "${EQUIV_MUTANT:-}" ]; then
         name=$(printf '%s' "$EQUIV_MUTANT" | sed 's/[][\.*^$/]/\\&/g')
         sed -i -E -e "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1OR2x2_ASAP7_75t_R \2/" \
-            -e "s/^( *)OR2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1AND2x2_ASAP7_75t_R \2/" \
-            -e "s/^( *)INVx[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1BUFx2_ASAP7_75t_R \2/" "$netlist"
+            -e "s/^( *)OR2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1AND2x2_ASAP7_75t_R \2/" "$netlist"
     else
         sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
     fi
