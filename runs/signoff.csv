@@ -36,3 +36,22 @@ wfs_top,setup_slack_ns,0.014184
 wfs_top,synth_cells,33125
 wfs_top,timed_endpoints,60878
 wfs_top,wire_length_um,1.39477e+06
+wfs_top_eco_phase,bench_frame_cycles,11068
+wfs_top_eco_phase,bench_latency_frames,2
+wfs_top_eco_phase,bench_virus_from_ns,12152.9
+wfs_top_eco_phase,bench_virus_sample_high_min,7.87891e+06
+wfs_top_eco_phase,bench_virus_sample_low_max,-7.88674e+06
+wfs_top_eco_phase,bench_virus_to_ns,64236.7
+wfs_top_eco_phase,cell_area_um2,9779.94
+wfs_top_eco_phase,core_area_um2,150797
+wfs_top_eco_phase,die_area_um2,154379
+wfs_top_eco_phase,excepted_endpoints,616
+wfs_top_eco_phase,exceptions,10
+wfs_top_eco_phase,hold_slack_ns,0.014917
+wfs_top_eco_phase,max_delays_ns,10.9412
+wfs_top_eco_phase,period_ns,0.941176
+wfs_top_eco_phase,power_mw,256.149
+wfs_top_eco_phase,setup_slack_ns,0.014174
+wfs_top_eco_phase,synth_cells,32210
+wfs_top_eco_phase,timed_endpoints,60938
+wfs_top_eco_phase,wire_length_um,1.39743e+06
