@@ -76,8 +76,12 @@ $(ECO)/final.png: $(ECO)/final.gds flow/routed_picture.py
 $(ECO)/clock_final.rpt: $(ECO)/final.odb $(ECO)/final.spef flow/clock_report.tcl $(FLOW_FILES)
 	$(ECO_ENV) CLOCK_STAGE=final $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(ECO)/logs/clock_final.log
 
+# The cells that the ECO added (red) and removed (blue) over the routed top
+$(ECO)/eco.png: $(TOP)/final.def $(ECO)/final.def flow/eco_picture.py flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/eco_picture.py $(TOP)/final.def $(ECO)/final.def $@ $(ECO_LEFS)
+
 .PHONY: eco-final
-eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png $(ECO)/clock_final.rpt
+eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png $(ECO)/eco.png $(ECO)/clock_final.rpt
 
 # Timing views of the ECO'd top, one corner a run, for the hand-off
 ECO_VIEWS := $(ECO)/wfs_top.lef $(foreach role,slow typical fast,$(ECO)/wfs_top_$(role).lib)

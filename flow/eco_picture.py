@@ -1,0 +1,97 @@
+# ============================================================================
+# eco_picture.py : cells that an ECO added and removed
+# ============================================================================
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+from picture import PLATFORM, add_layer, lef_sizes, new_view
+
+# Layer, fill colour, frame colour and stipple of each kind of shape
+STYLES = {
+    "die":     (1, "#ffffff", "#000000", 1),
+    "cells":   (2, "#d5dde8", "#d5dde8", 0),
+    "macros":  (3, "#f2d3a0", "#8a5a12", 0),
+    "blocks":  (4, "#e3eedb", "#3c6e1e", 0),
+    "removed": (5, "#1f5fbf", "#1f5fbf", 0),
+    "added":   (6, "#d0202a", "#d0202a", 0),
+}
+
+# New cells are drawn at least this wide, so that they show at the die's scale.
+MARK_UM = 2.5
+
+
+def components(def_file, sizes):
+    """Die and placed instances as name: (master, box), in um."""
+    text = Path(def_file).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    cells = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", section, flags=re.M | re.S):
+        width, height = sizes.get(master, (0.0, 0.0))
+        if orient in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        x0, y0 = float(x) / units, float(y) / units
+        cells[name] = (master, (x0, y0, x0 + width, y0 + height))
+    return die, cells
+
+
+def widened(corners):
+    x0, y0, x1, y1 = corners
+    grow_x = max(0.0, (MARK_UM - (x1 - x0)) / 2)
+    grow_y = max(0.0, (MARK_UM - (y1 - y0)) / 2)
+    return (x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y)
+
+
+def main(start_def, end_def, image, macro_lefs):
+    lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
+    lefs += [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    lefs += [Path(lef) for lef in macro_lefs]
+    sizes = lef_sizes(lefs)
+    _, before = components(start_def, sizes)
+    die, after = components(end_def, sizes)
+
+    fill = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+    added = [name for name in after if name not in before and not fill.match(after[name][0])]
+    removed = [name for name in before if name not in after and not fill.match(before[name][0])]
+    print(f"eco_picture: {len(added)} cells added, {len(removed)} removed")
+
+    picture = db.Layout()
+    picture.dbu = 0.001
+    canvas = picture.create_cell("eco")
+    layers = {kind: picture.layer(number, 0) for kind, (number, *_rest) in STYLES.items()}
+    canvas.shapes(layers["die"]).insert(db.DBox(*die))
+    for name, (master, corners) in after.items():
+        if fill.match(master) or name in added:
+            continue
+        if master.startswith(("fakeram", "fakeregfile")):
+            kind = "macros"
+        elif master.startswith("wfs_"):
+            kind = "blocks"
+        else:
+            kind = "cells"
+        canvas.shapes(layers[kind]).insert(db.DBox(*corners))
+    for name in removed:
+        canvas.shapes(layers["removed"]).insert(db.DBox(*widened(before[name][1])))
+    for name in added:
+        canvas.shapes(layers["added"]).insert(db.DBox(*widened(after[name][1])))
+
+    view = new_view()
+    index = view.create_layout(True)
+    view.cellview(index).layout().assign(picture)
+    view.cellview(index).cell = view.cellview(index).layout().top_cell()
+    for kind, (number, fill_colour, frame, stipple) in STYLES.items():
+        add_layer(view, f"{number}/0@{index + 1}", fill_colour, frame, stipple)
+    view.max_hier()
+    view.zoom_fit()
+    width = 1400
+    height = max(200, int(width * (die[3] - die[1]) / max(die[2] - die[0], 1)))
+    view.save_image(str(image), width, height)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:])
