@@ -7,7 +7,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-from picture import PLATFORM, add_layer, lef_sizes, new_view
+from picture import PLATFORM, lef_sizes, save_picture
 
 # Layer, fill colour, frame colour and stipple of each kind of shape
 STYLES = {
@@ -80,18 +80,7 @@ def main(start_def, end_def, image, macro_lefs):
     for name in added:
         canvas.shapes(layers["added"]).insert(db.DBox(*widened(after[name][1])))
 
-    view = new_view()
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(picture)
-    view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    for kind, (number, fill_colour, frame, stipple) in STYLES.items():
-        add_layer(view, f"{number}/0@{index + 1}", fill_colour, frame, stipple)
-    view.max_hier()
-    view.zoom_fit()
-    width = 1400
-    height = max(200, int(width * (die[3] - die[1]) / max(die[2] - die[0], 1)))
-    view.save_image(str(image), width, height)
-
+    save_picture(picture, STYLES, die, image, 1400)
 
 if __name__ == "__main__":
     main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:])

@@ -97,11 +97,16 @@ def draw(die, instances, pins, image, width):
     for x, y in pins:
         canvas.shapes(layers["pins"]).insert(box(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
 
+    save_picture(picture, STYLES, die, image, width)
+
+
+def save_picture(picture, styles, die, image, width):
+    """Writes a drawn layout as an image of the die's proportions."""
     view = new_view()
     index = view.create_layout(True)
     view.cellview(index).layout().assign(picture)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    for kind, (number, fill, frame, stipple) in STYLES.items():
+    for kind, (number, fill, frame, stipple) in styles.items():
         add_layer(view, f"{number}/0@{index + 1}", fill, frame, stipple)
     view.max_hier()
     view.zoom_fit()
