@@ -182,7 +182,9 @@ FF      Kit's fast           Hold sign-off, fast view, flat timing
 
 ``make handoff`` writes the files below for each level, in
 ``build/handoff/wfs_part/`` and ``build/handoff/wfs_top/``, from the routed
-layout. ``<design>`` stands for ``wfs_part`` or ``wfs_top``.
+layout. ``<design>`` stands for ``wfs_part`` or ``wfs_top``. From release
+1.2 the top's files are those of the ECO'd top (section 3.6), and the
+partition's are unchanged.
 
 ===============================  ================================================================
 File                             Content
@@ -225,7 +227,8 @@ File                                Content
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories were written from the layouts of R12.
+The hand-off directories of release 1.2 were written from the layouts of
+R13.
 
 3.3 Liberty views
 -----------------
@@ -239,7 +242,8 @@ drivers. The top's views time the partitions through the partition's view of
 the same corner.
 
 In the views of R12 the top's ``drv_valid`` clock-to-output at the lightest
-load reads 617 ps in the slow view and 355 ps in the fast view (rising).
+load reads 617 ps in the slow view and 355 ps in the fast view (rising). The
+ECO'd top's views of R13 are written the same way from its own layout.
 
 3.4 Constraints
 ---------------
@@ -251,26 +255,26 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-Both levels gave SIGNOFF PASS in their whole sign-off of R12 on commit
-c482e9c (release 1.1), run by ``make signoff`` in a clean clone, the
-partition's run first and the top's after it. The main figures are listed
-below.
+The partition, release 1.1's top and the ECO'd top gave SIGNOFF PASS in
+their whole sign-off of R13 on commit f2cb486 (release 1.2), run by ``make
+signoff`` in a clean clone in that order. The main figures of the partition
+and of the ECO'd top, which release 1.2 hands off, are listed below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R12
-Hold slack, FF, extracted                  +3.3 ps          +15.1 ps         0       R12
-Flat setup slack, SS                                        +5.8 ps          0       R12
-Flat hold slack, FF                                         +9.4 ps          0       R12
-Port register skew from the mean, SS       9.2 ps           21.1 ps          47.1    R12
-Clock skew, SS, flow's report              12.8 ps          52.4 ps                  R12
-Clock-pin slew, TT                         36.2 ps          38.1 ps          60      R12
-Timed endpoints                            26,388           60,878                   R12
-Mutants caught                             27 of 30         26 of 30         85%     R12
-SLVT share of the routed netlist           10.6%            3.7%             32%     R12
-Leakage, SS                                0.737 mW         2.767 mW                 R12
-Leakage, TT                                0.546 mW         2.259 mW                 R12
+Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R13
+Hold slack, FF, extracted                  +3.3 ps          +14.9 ps         0       R13
+Flat setup slack, SS                                        +5.8 ps          0       R13
+Flat hold slack, FF                                         +9.4 ps          0       R13
+Port register skew from the mean, SS       9.2 ps           20.7 ps          47.1    R13
+Clock skew, SS, flow's report              12.8 ps          52.4 ps                  R13
+Clock-pin slew, TT                         36.2 ps          38.1 ps          60      R13
+Timed endpoints                            26,388           60,938                   R13
+Mutants caught                             27 of 30         26 of 30         85%     R13
+SLVT share of the routed netlist           10.6%            3.7%             32%     R13
+Leakage, SS                                0.737 mW         2.767 mW                 R13
+Leakage, TT                                0.546 mW         2.259 mW                 R13
 =========================================  ===============  ===============  ======  ==========
 
 The top's flow gave +5.8 ps of setup slack at SS and +15.4 ps of hold slack
@@ -298,6 +302,32 @@ Partition                  0.737       0.737       0.546       0.546
 Top                        5.579       2.767       2.688       2.259
 Flat block                 8.527       5.715       4.872       4.443
 =========================  ==========  ==========  ==========  ==========
+
+3.6 Release 1.2 ECO
+-------------------
+
+Release 1.2's top is release 1.1's routed top with the beat-header phase
+ECO (Chengdu-WFS renderer specification, section 15.2). Its ports, pins,
+outline, placed cells and clock tree are release 1.1's, as its sign-off
+configuration (``signoff/wfs_top_eco_phase.toml``) checks, and the partition
+is unchanged. The driver stream's bits [196:192] carry the phase of the
+rendered frame, and bit 197 stays zero (interface, section 4.1). The cells
+that the ECO adds are listed below.
+
+==============================  =====  ==============================================
+Cells                           Count  Place
+==============================  =====  ==============================================
+Phase registers                 10     Output merge, on its gated clock's leaves
+Load multiplexers, inverters    25     Beside the registers that they feed
+Buffers and repeaters           30     On the five 380 um branches from the frame
+                                       timebase, and on two shorter ones
+Removed                         5      The AND gates that held bits [196:192] at zero
+==============================  =====  ==============================================
+
+The new paths start at the timebase's phase register and at the merge's own
+registers, and end in the merge. In R13 they have +146.9 ps of setup at SS
+and +16.5 ps of hold at FF on the extracted wires (the flow's report), and
+the top's worst paths are those of release 1.1.
 
 4 Clock latency
 ===============
@@ -634,13 +664,14 @@ Chains          Through          Flops                                  Run
 ==============  ===============  =====================================  ===========
 4p to 4p + 3    ``u_part<p>``    4,137 a partition, 1,034 and 1,035     R9
                                  a chain
-16 to 19        ``wfs_top``      7,110 in all, 1,777 and 1,778 a        R9
-                                 chain
+16 to 19        ``wfs_top``      7,120 in all, 1,777 and 1,778 a        R13
+                                 chain, and 1,788 in chain 19
 ==============  ===============  =====================================  ===========
 
 The lengths are those of the routed netlists. The target check prints the
-length of every chain and holds their spread to 10%. In R9 the scan flush
-passed through all 20 chains on the netlists after the ECO stage.
+length of every chain and holds their spread to 10%. The phase ECO put its
+ten registers into chain 19, ahead of ``u_merge.drv_data[198]``, and the scan
+flush passed through all 20 chains on the ECO'd netlist (R13).
 
 9.2 TAP
 -------

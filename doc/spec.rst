@@ -1276,24 +1276,24 @@ loaded from the bank's phase with the other header fields. The estimate of
 the layout change is given in the table below. The timebase lies about
 380 um from the merge, so the five phase bits need repeaters.
 
-==============================  ========  ====================================
-Item                            Estimate  Basis
-==============================  ========  ====================================
-Registers added                 10        Phase of the frame in progress and of
-                                          the bank, five bits each
-Registers changed               5         Header bits [196:192]
-Logic cells added               about 25  A load multiplexer and an inverter
-                                          for each new or changed register
-Buffers and repeaters added     about 30  Five 380 um branches, a repeater
-                                          every 80 um, and buffers on the
-                                          shared enables
-Cells removed                   5         The gates that held bits [196:192]
-                                          at zero
-Placed cells moved              0         New cells take fill sites
-Nets routed again               up to 200 The new cells' nets, the clock
-                                          leaves, scan enables and chain links
-                                          that they join
-==============================  ========  ====================================
+==============================  =========  ====================================
+Item                            Estimate   Basis
+==============================  =========  ====================================
+Registers added                 10         Phase of the frame in progress and of
+                                           the bank, five bits each
+Registers changed               5          Header bits [196:192]
+Logic cells added               about 25   A load multiplexer and an inverter
+                                           for each new or changed register
+Buffers and repeaters added     about 30   Five 380 um branches, a repeater
+                                           every 80 um, and buffers on the
+                                           shared enables
+Cells removed                   5          The gates that held bits [196:192]
+                                           at zero
+Placed cells moved              0          New cells take fill sites
+Nets routed again               up to 200  The new cells' nets, the clock
+                                           leaves, scan enables and chain links
+                                           that they join
+==============================  =========  ====================================
 
 The ECO's own sign-off configuration holds these as goals: at most 80 cells
 added, 10 removed, none moved or resized, and 200 nets routed again.

@@ -280,6 +280,40 @@ that decided something follows the table.
      - 0
      - IR 1.68%, 256.1 mW with the partitions, SLVT 3.7%, release 1.1
      - c482e9c
+   * - R13
+     - wfs_part
+     - whole sign-off in a clean clone, recorded, SIGNOFF PASS; release run
+       SIGNOFF PASS
+     - +38.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - IR 0.38%, layout of R10
+     - f2cb486
+   * - R13
+     - wfs_top
+     - release 1.1's top rebuilt, whole sign-off in a clean clone, recorded,
+       SIGNOFF PASS; release run SIGNOFF PASS
+     - +14.2
+     - 0
+     - +15.1 (FF)
+     - 16 over adjusted capacity, none short
+     - 0
+     - layout of R12
+     - f2cb486
+   * - R13
+     - wfs_top_eco_phase
+     - phase ECO on release 1.1's routed top, whole sign-off in a clean
+       clone, recorded, SIGNOFF PASS; release run SIGNOFF PASS
+     - +14.2
+     - 0
+     - +14.9 (FF)
+     - incremental, 0 router violations
+     - 0
+     - 65 cells added, 5 removed, 0 moved, 149 nets rerouted; IR 1.68%,
+       256.1 mW, release 1.2
+     - f2cb486
 
 1 Records
 =========
@@ -305,3 +339,7 @@ The records are listed below.
 - ``r12_release_1_1.rst``: R12, the merge select in the RTL, no cells that
   drive nothing, the top's threshold recovery and leakage, the hand-off
   target, and both levels' whole sign-off for release 1.1
+- ``r13_release_1_2.rst``: R13, the beat-header phase as a functional ECO on
+  release 1.1's routed top, its sign-off configuration, and the whole
+  sign-off of the partition, release 1.1's top and the ECO'd top for
+  release 1.2
