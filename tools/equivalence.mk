@@ -72,3 +72,28 @@ eco-equiv-final-bad: $(ECO_EQUIV_LEVEL)/final.odb
 	$(ECO_ENV) $(TOP_FINAL_EQUIV_ENV) EQUIV_MUTANT=$(ECO_EQUIV_MUTANT) tools/equivalence.sh --mutate $(ECO_EQUIV_LEVEL)/equiv/final_mutant > $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
 	tail -n 2 $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
 	test $$status -eq 1
+
+# Release 1.3's spared levels against their RTL, each with a mutant: the
+# partition's first AND gate, and the top's own. The spared folders hold
+# no synthesis of their own, so the released stages serve as hints.
+SPARE_PART_EQUIV_LEVEL  := build/wfs_part_spare
+SPARE_TOP_EQUIV_LEVEL   := build/wfs_top_spare
+SPARE_PART_EQUIV_MUTANT := _23424_
+SPARE_PART_EQUIV_ENV = $(call equiv_env,final,clk,scan_en=0,scan_out,$(EQUIV_BUDGET)) EQUIV_STAGES=$(abspath $(PART))/stages
+SPARE_TOP_EQUIV_ENV  = $(TOP_FINAL_EQUIV_ENV) EQUIV_STAGES=$(abspath $(ECO))/stages
+
+.PHONY: spare-equiv-final spare-equiv-final-bad
+
+spare-equiv-final: $(SPARE_PART_EQUIV_LEVEL)/final.odb $(SPARE_TOP_EQUIV_LEVEL)/final.odb
+	$(PART_SPARE_ENV) $(SPARE_PART_EQUIV_ENV) tools/equivalence.sh $(SPARE_PART_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final.log
+	$(TOP_SPARE_ENV) $(SPARE_TOP_EQUIV_ENV) tools/equivalence.sh $(SPARE_TOP_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final.log
+
+spare-equiv-final-bad: $(SPARE_PART_EQUIV_LEVEL)/final.odb $(SPARE_TOP_EQUIV_LEVEL)/final.odb
+	status=0; \
+	$(PART_SPARE_ENV) $(SPARE_PART_EQUIV_ENV) EQUIV_MUTANT=$(SPARE_PART_EQUIV_MUTANT) tools/equivalence.sh --mutate $(SPARE_PART_EQUIV_LEVEL)/equiv/final_mutant > $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
+	tail -n 2 $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
+	test $$status -eq 1
+	status=0; \
+	$(TOP_SPARE_ENV) $(SPARE_TOP_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(SPARE_TOP_EQUIV_LEVEL)/equiv/final_mutant > $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
+	tail -n 2 $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
+	test $$status -eq 1

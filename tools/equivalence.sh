@@ -68,12 +68,13 @@ netlist=$inputs/${DESIGN}_check.v
 
 # One AND gate becomes an OR gate, or the OR gate that EQUIV_MUTANT names an
 # AND gate, which the check has to find: the first AND in the netlist, or the
-# named gate.
+# named gate. A named AND gate is changed once: without the branch the second
+# expression turned it back.
 if [ "$mutate" = 1 ]; then
     cp "$netlist" "$inputs/${DESIGN}_good.v"
     if [ -n "${EQUIV_MUTANT:-}" ]; then
         name=$(printf '%s' "$EQUIV_MUTANT" | sed 's/[][\.*^$/]/\\&/g')
-        sed -i -E -e "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1OR2x2_ASAP7_75t_R \2/" \
+        sed -i -E -e "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1OR2x2_ASAP7_75t_R \2/" -e t \
             -e "s/^( *)OR2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1AND2x2_ASAP7_75t_R \2/" "$netlist"
     else
         sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
@@ -82,8 +83,9 @@ if [ "$mutate" = 1 ]; then
     rm "$inputs/${DESIGN}_good.v"
 fi
 
-# Synthesis stages guide the search through the datapath.
-stages=$level_dir/stages
+# Synthesis stages guide the search through the datapath. A level that
+# adds cells after routing takes its release's stages (EQUIV_STAGES).
+stages=${EQUIV_STAGES:-$level_dir/stages}
 if [ ! -f "$stages/hints.lec" ]; then
     echo "equivalence: no synthesis stages in $stages"
     exit 5
