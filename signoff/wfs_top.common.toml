@@ -1,5 +1,5 @@
 # ============================================================================
-# wfs_top.common.toml : top-level settings shared with the ECO
+# wfs_top.common.toml : top-level settings shared by every top
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -44,12 +44,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
-
-[[macro]]
-name = "wfs_part"
-lef  = "build/wfs_part/wfs_part.lef"
-gds  = "build/wfs_part/final.gds"
-lib  = { slow = "build/wfs_part/wfs_part_slow.lib", fast = "build/wfs_part/wfs_part_fast.lib", typical = "build/wfs_part/wfs_part_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's streams

@@ -12,6 +12,15 @@ def   = "build/wfs_top_eco/final.def"
 gds   = "build/wfs_top_eco/final.gds"
 
 # ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "wfs_part"
+lef  = "build/wfs_part/wfs_part.lef"
+gds  = "build/wfs_part/final.gds"
+lib  = { slow = "build/wfs_part/wfs_part_slow.lib", fast = "build/wfs_part/wfs_part_fast.lib", typical = "build/wfs_part/wfs_part_typical.lib" }
+
+# ----------------------------------------------------------------------------
 # Power and drop
 # ----------------------------------------------------------------------------
 # Power and drop are taken over the frames of the workload run in which the
