@@ -26,6 +26,15 @@ TOP  := build/wfs_top
 ECO      := build/wfs_top_eco
 ECO_TREE := build/eco/tree
 
+# Release 1.3 adds spare cells to both levels in folders of their own
+# (mk/spare.mk). The project's own checks and the hand-off take these.
+CHECK_PART     := build/wfs_part_spare
+CHECK_TOP      := build/wfs_top_spare
+CHECK_PART_ENV  = $(PART_SPARE_ENV)
+CHECK_TOP_ENV   = $(TOP_SPARE_ENV)
+CHECK_PART_RUN := wfs_part_spare
+CHECK_TOP_RUN  := wfs_top_spare
+
 PART_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/wfs_part.json"))["files"]))')
 TOP_RTL  ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
 
@@ -247,6 +256,7 @@ include mk/flat.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include mk/spare.mk
 
 .PHONY: ci
 

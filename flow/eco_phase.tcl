@@ -398,52 +398,8 @@ if {[dict size $chain_points]} {
 # ----------------------------------------------------------------------------
 # Cells left without loads
 # ----------------------------------------------------------------------------
-set removed {}
-set nets $released
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]]} {
-        continue
-    }
-    set loads 0
-    set driver {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads || $driver eq {}} {
-        continue
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|fakeram|wfs_part)} $master]} {
-        continue
-    }
-    set outputs_free 1
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-            set outputs_free 0
-        }
-    }
-    if {!$outputs_free} {
-        continue
-    }
-    foreach iterm [$driver getITerms] {
-        set input [$iterm getNet]
-        if {$input ne "NULL" && [$input getSigType] ni {POWER GROUND} && ![$iterm isOutputSignal]} {
-            touch $input
-            lappend nets $input
-        }
-    }
-    puts "eco: removed $master [$driver getName], which fed only the changed registers"
-    lappend removed [$driver getName]
-    dict unset touched [$net getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-}
+source $::env(FLOW_DIR)/sweep.tcl
+set removed [sweep_unloaded $released]
 
 # ----------------------------------------------------------------------------
 # Routing

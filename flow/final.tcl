@@ -3,7 +3,8 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input 13_eco
+# The spared levels end on their own stage.
+set stage_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "13_eco"}]
 set stage_corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
 

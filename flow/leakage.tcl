@@ -59,3 +59,24 @@ puts [format "leakage of hardened blocks in %s: %d instances, %.6f mW from their
     $design [llength $blocks] [expr {1000.0 * $block_leakage}]]
 
 puts [format "leakage %s %s %.3f mW" $design $corner [expr {1000.0 * ($leakage - $block_leakage)}]]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+    with_output_to_variable text { report_power -scene $scene -digits 9 -instances $spares }
+    set spare_leakage 0.0
+    set found 0
+    foreach {line internal switching cell_leakage total name} \
+        [regexp -all -inline -line {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $text] {
+        if {[string is double -strict $cell_leakage]} {
+            set spare_leakage [expr {$spare_leakage + $cell_leakage}]
+            incr found
+        }
+    }
+    if {$found != [llength $spares]} {
+        error "leakage of $found of [llength $spares] spare cells found in the power report"
+    }
+    puts [format "leakage spares %s %s %.6f mW in %d cells" $design $corner [expr {1000.0 * $spare_leakage}] $found]
+}

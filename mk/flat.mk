@@ -4,14 +4,14 @@
 
 FLAT           := build/flat
 FLAT_CORNERS   := SS FF
-FLAT_PART_SPEF ?= $(PART)/final.spef
+FLAT_PART_SPEF ?= $(CHECK_PART)/final.spef
 
 # The run takes both levels' routed netlists and parasitics as the flow left
 # them and never starts the flow, so a missing file fails the check.
-FLAT_ENV = $(COMMON_ENV) NUM_THREADS=$(NUM_THREADS) TOP_DIR=$(ECO) PART_DIR=$(PART) SDC=constraints/wfs_top.sdc \
+FLAT_ENV = $(COMMON_ENV) NUM_THREADS=$(NUM_THREADS) TOP_DIR=$(CHECK_TOP) PART_DIR=$(CHECK_PART) SDC=constraints/wfs_top.sdc \
            TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
-           TOP_REPORT=build/signoff/wfs_top_eco_phase/report.json \
-           PART_REPORT=build/signoff/wfs_part/report.json
+           TOP_REPORT=build/signoff/$(CHECK_TOP_RUN)/report.json \
+           PART_REPORT=build/signoff/$(CHECK_PART_RUN)/report.json
 
 .PHONY: flat-timing flat-timing-bad
 
@@ -38,7 +38,7 @@ flat-timing:
 # a copy of their SPEF in which no name matches the netlist.
 flat-timing-bad:
 	mkdir -p $(FLAT)/bad
-	sed '/^\*NAME_MAP/,/^\*PORTS/s/^\(\*[0-9]* \)/\1renamed_/' $(PART)/final.spef > $(FLAT)/bad/renamed.spef
+	sed '/^\*NAME_MAP/,/^\*PORTS/s/^\(\*[0-9]* \)/\1renamed_/' $(CHECK_PART)/final.spef > $(FLAT)/bad/renamed.spef
 	! $(FLAT_ENV) FLAT_DIR=$(FLAT)/bad CORNER=SS PART_SPEF=$(FLAT)/bad/renamed.spef \
 	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT)/bad/flat_SS.log 2>&1
 	grep -q '^FAIL .* warnings while the parasitics were read' $(FLAT)/bad/flat_SS.log
@@ -57,10 +57,10 @@ FLAT_IR_SCALE      := 1.25
 FLAT_IR_NETS       := VDD VSS
 FLAT_IR_THREADS    := 4
 FLAT_IR_BUMP_GRID  ?= edges
-FLAT_IR_TOP        ?= $(ECO)
-FLAT_IR_PART       ?= $(PART)
-FLAT_IR_TOP_POWER  ?= build/signoff/wfs_top_eco_phase/power/instances.tsv
-FLAT_IR_PART_POWER ?= build/signoff/wfs_part/power/instances.tsv
+FLAT_IR_TOP        ?= $(CHECK_TOP)
+FLAT_IR_PART       ?= $(CHECK_PART)
+FLAT_IR_TOP_POWER  ?= build/signoff/$(CHECK_TOP_RUN)/power/instances.tsv
+FLAT_IR_PART_POWER ?= build/signoff/$(CHECK_PART_RUN)/power/instances.tsv
 OPENROAD           ?= openroad
 
 FLAT_IR_ENV = $(COMMON_ENV) NUM_THREADS=$(FLAT_IR_THREADS) TOP_DEF=$(FLAT_IR_TOP)/final.def \
@@ -73,7 +73,7 @@ define flat_ir_run
 	rm -rf $(1) && mkdir -p $(1); \
 	$(PYTHON) flow/flat_ir.py prepare --out $(1) --top-def $(FLAT_IR_TOP)/final.def --part-def $(FLAT_IR_PART)/final.def \
 	    --top-power $(FLAT_IR_TOP_POWER) --part-power $(FLAT_IR_PART_POWER) \
-	    --top-limits signoff/wfs_top_eco_phase.limits.toml --part-limits signoff/wfs_part.limits.toml \
+	    --top-limits signoff/$(CHECK_TOP_RUN).limits.toml --part-limits signoff/$(CHECK_PART_RUN).limits.toml \
 	    --platform $(PLATFORM_DIR) --scale $(FLAT_IR_SCALE) --bump-grid $(FLAT_IR_BUMP_GRID) $(if $(3),--case $(3)) || exit 1; \
 	status=0; \
 	$(FLAT_IR_ENV) FLAT_IR_DIR=$(1) FLAT_IR_NETS="$(2)" \
@@ -91,7 +91,7 @@ flat-ir:
 # The map before the bump grid reached the die's edges (R9). Its drop is over
 # the limit, so only the maps and the report are kept.
 flat-ir-before:
-	-$(MAKE) --no-print-directory -o signoff-eco -o signoff-top -o signoff-part flat-ir FLAT_IR=$(FLAT_IR)_before FLAT_IR_BUMP_GRID=inset
+	-$(MAKE) --no-print-directory -o signoff-top-spare -o signoff-part-spare flat-ir FLAT_IR=$(FLAT_IR)_before FLAT_IR_BUMP_GRID=inset
 	test -f $(FLAT_IR)_before/VDD.map.png && test -f $(FLAT_IR)_before/VSS.map.png
 
 # The check must fail where the bumps stand at four times their pitch, one
@@ -111,11 +111,11 @@ LEAKAGE_CORNERS := SS TT
 
 .PHONY: leakage
 
-leakage: part-final eco-final
+leakage: check-levels
 	mkdir -p $(LEAKAGE)
 	for corner in $(LEAKAGE_CORNERS); do \
-	    $(PART_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_part_$$corner.log 2>&1 || exit 1; \
-	    $(ECO_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_top_$$corner.log 2>&1 || exit 1; \
+	    $(CHECK_PART_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_part_$$corner.log 2>&1 || exit 1; \
+	    $(CHECK_TOP_ENV) CORNER=$$corner $(LAYOUT) flow/leakage.tcl > $(LEAKAGE)/wfs_top_$$corner.log 2>&1 || exit 1; \
 	done
 	grep -h '^leakage wfs_' $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/wfs_part_$(corner).log $(LEAKAGE)/wfs_top_$(corner).log) | \
 	    awk '{ value[$$2 " " $$3] = $$4; print } \

@@ -17,7 +17,8 @@ HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
 # Each mode's constraints are the timer's, written with the views, so that
 # reference pins and port budgets are resolved to numbers. Like the views
 # they leave the input drivers out, which the integrating level gives.
-# Release 1.2 hands off the ECO'd top, with the partition's views unchanged.
+# Release 1.3 hands off the spared partition and the spared top, each with
+# its table of spare cells.
 # $(1) level folder, $(2) design, $(3) hand-off target, $(4) sign-off
 # configuration, $(5) name of the level in the flow's make targets
 define level_handoff
@@ -33,8 +34,15 @@ handoff-$(3):
 	    $$(foreach mode,func shift mbist,$(2)_$$(mode).sdc=$(1)/$(2)_$$(mode).sdc=$(5)-views=$(1)/logs/views_slow.log)
 endef
 
-$(eval $(call level_handoff,$(PART),wfs_part,part,wfs_part,part))
-$(eval $(call level_handoff,$(ECO),wfs_top,top,wfs_top_eco_phase,eco))
+$(eval $(call level_handoff,$(CHECK_PART),wfs_part,part,$(CHECK_PART_RUN),part-spare))
+$(eval $(call level_handoff,$(CHECK_TOP),wfs_top,top,$(CHECK_TOP_RUN),top-spare))
+
+.PHONY: handoff-spares
+
+handoff-spares:
+	$(HANDOFF_MANIFEST) --out $(HANDOFF)/spares --title "spare cells of both levels" \
+	    wfs_part_spares.csv=$(CHECK_PART)/spare_cells.csv=spare-check=$(CHECK_PART)/spare_check.rpt \
+	    wfs_top_spares.csv=$(CHECK_TOP)/spare_cells.csv=spare-check=$(CHECK_TOP)/spare_check.rpt
 
 # ----------------------------------------------------------------------------
 # Power virus and IR drop
@@ -62,7 +70,7 @@ handoff-virus:
 handoff-ir:
 	$(HANDOFF_MANIFEST) --out $(HANDOFF)/ir --title "flat IR drop at 1.25 times the virus power" $(HANDOFF_IR_FILES)
 
-handoff: handoff-part handoff-top handoff-virus handoff-ir
+handoff: handoff-part handoff-top handoff-spares handoff-virus handoff-ir
 
 # ----------------------------------------------------------------------------
 # Bad input
@@ -74,13 +82,13 @@ HANDOFF_BAD := build/handoff_bad
 
 .PHONY: handoff-bad
 
-handoff-bad: signoff-part
+handoff-bad: signoff-part-spare
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	sed -E 's|("$(PART)/final.gds": ")[0-9a-f]+"|\1$(shell printf '0%.0s' {1..64})"|' build/signoff/wfs_part/report.json > $(HANDOFF_BAD)/report.json
-	! cmp -s build/signoff/wfs_part/report.json $(HANDOFF_BAD)/report.json
+	sed -E 's|("$(CHECK_PART)/final.gds": ")[0-9a-f]+"|\1$(shell printf '0%.0s' {1..64})"|' build/signoff/$(CHECK_PART_RUN)/report.json > $(HANDOFF_BAD)/report.json
+	! cmp -s build/signoff/$(CHECK_PART_RUN)/report.json $(HANDOFF_BAD)/report.json
 	! $(HANDOFF_MANIFEST) --out $(HANDOFF_BAD)/changed --title "changed GDS" --report $(HANDOFF_BAD)/report.json \
-	    wfs_part.gds=$(PART)/final.gds=part-final=$(PART)/logs/stream.log 2> $(HANDOFF_BAD)/changed.log
-	grep -q '^handoff: $(PART)/final.gds differs from the file that $(HANDOFF_BAD)/report.json checked$$' $(HANDOFF_BAD)/changed.log
+	    wfs_part.gds=$(CHECK_PART)/final.gds=part-spare-final=$(CHECK_PART)/logs/stream.log 2> $(HANDOFF_BAD)/changed.log
+	grep -q '^handoff: $(CHECK_PART)/final.gds differs from the file that $(HANDOFF_BAD)/report.json checked$$' $(HANDOFF_BAD)/changed.log
 	! $(HANDOFF_MANIFEST) --out $(HANDOFF_BAD)/missing --title "missing map" \
 	    VDD.after.csv=$(HANDOFF_BAD)/VDD.map.csv=flat-ir=$(FLAT_IR)/flat_ir.log 2> $(HANDOFF_BAD)/missing.log
 	grep -q "^handoff: $(HANDOFF_BAD)/VDD.map.csv is missing: 'make flat-ir' writes it$$" $(HANDOFF_BAD)/missing.log

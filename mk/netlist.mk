@@ -28,8 +28,8 @@ level_source = $(if $(wildcard $(1)/final.v),$(1)/final,$(1)/$(SIM_STAGE))
 
 # The choice is made when a run starts, since make signoff writes the routed
 # netlists after it has read this file.
-PART_SOURCE = $(call level_source,$(PART))
-TOP_SOURCE  = $(call level_source,$(ECO))
+PART_SOURCE = $(call level_source,$(CHECK_PART))
+TOP_SOURCE  = $(call level_source,$(CHECK_TOP))
 
 # $(1) level settings, $(2) design, $(3) source without its extension
 define netlist_copy
@@ -45,10 +45,10 @@ define netlist_copy
 endef
 
 $(NETLIST_SIM)/part/netlist.v: FORCE
-	$(call netlist_copy,PART_ENV,wfs_part,$(PART_SOURCE))
+	$(call netlist_copy,CHECK_PART_ENV,wfs_part,$(PART_SOURCE))
 
 $(NETLIST_SIM)/top/netlist.v: FORCE
-	$(call netlist_copy,ECO_ENV,wfs_top,$(TOP_SOURCE))
+	$(call netlist_copy,CHECK_TOP_ENV,wfs_top,$(TOP_SOURCE))
 
 # ----------------------------------------------------------------------------
 # Chain tables
@@ -85,7 +85,7 @@ PART_NET   := $(NETLIST_SIM)/part/netlist.v $(PART_MODELS)
 TOP_NET    := $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v $(TOP_MODELS)
 
 .PHONY: scan-part scan-top scan-part-bad fourstate-part fourstate-top fourstate-bad
-.PHONY: mbist-netlist mbist-netlist-bad netlist-checks
+.PHONY: mbist-netlist mbist-netlist-bad netlist-checks scan-spare-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift at 100 MHz
@@ -116,6 +116,28 @@ scan-part-bad: $(NETLIST_SIM)/part/chains.txt
 	grep -q 'BENCH FAIL chain 1: length' $(NETLIST_SIM)/part/bad/scan.log
 	grep -q 'BENCH FAIL chain 2: carries the pattern of chain 3' $(NETLIST_SIM)/part/bad/scan.log
 	grep -q 'BENCH FAIL chain 3: carries the pattern of chain 2' $(NETLIST_SIM)/part/bad/scan.log
+
+# The spared partition's netlist must hold spare flip-flops off the chains,
+# and a copy with one ordinary flip-flop taken off its chain, one with a
+# spare group renamed and one with a spare flip-flop's SE on scan_en must
+# each fail.
+SPARE_BAD := $(NETLIST_SIM)/part/spare_bad
+
+scan-spare-bad: $(NETLIST_SIM)/part/chains.txt
+	mkdir -p $(SPARE_BAD)
+	grep '^spare flip-flops off the chains: [1-9][0-9]*, accepted by name$$' $(NETLIST_SIM)/part/chains.log
+	$(PYTHON) scripts/scan_chains.py part $(NETLIST_SIM)/part/netlist.v $(SPARE_BAD)/good.txt \
+	    --unchain $(SPARE_BAD)/unchained.v > $(SPARE_BAD)/unchain.log
+	sed 's/\bspare_g000_/extra_g000_/g' $(NETLIST_SIM)/part/netlist.v > $(SPARE_BAD)/renamed.v
+	sed 's/\.SE(spare_g000_lo)/.SE(scan_en)/' $(NETLIST_SIM)/part/netlist.v > $(SPARE_BAD)/untied.v
+	! cmp -s $(NETLIST_SIM)/part/netlist.v $(SPARE_BAD)/untied.v
+	! $(PYTHON) scripts/scan_chains.py part $(SPARE_BAD)/unchained.v $(SPARE_BAD)/chains.txt > $(SPARE_BAD)/unchained.log
+	grep -q '^FAIL  .*, 1 on none and not spare (first: ' $(SPARE_BAD)/unchained.log
+	! $(PYTHON) scripts/scan_chains.py part $(SPARE_BAD)/renamed.v $(SPARE_BAD)/chains.txt > $(SPARE_BAD)/renamed.log
+	grep -q '^FAIL  .*, 1 on none and not spare (first: extra_g000_sdf)$$' $(SPARE_BAD)/renamed.log
+	! $(PYTHON) scripts/scan_chains.py part $(SPARE_BAD)/untied.v $(SPARE_BAD)/chains.txt > $(SPARE_BAD)/untied.log
+	grep -q '^FAIL  spare flip-flop spare_g000_sdf off the chains: SE not tied$$' $(SPARE_BAD)/untied.log
+	echo "scan-spare-bad: all three copies failed as they must"
 
 # ----------------------------------------------------------------------------
 # Outputs known after reset, from an unknown start
@@ -173,9 +195,9 @@ mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v bu
 # Each run takes the threads that it is given, so the checks run one at a time.
 .NOTPARALLEL: netlist-checks
 
-netlist-checks: part-final eco-final build/eco/design.json
+netlist-checks: check-levels build/eco/design.json
 netlist-checks: scan-part scan-top fourstate-part fourstate-top mbist-netlist
-netlist-checks: scan-part-bad fourstate-bad mbist-netlist-bad
+netlist-checks: scan-part-bad scan-spare-bad fourstate-bad mbist-netlist-bad
 
 # ----------------------------------------------------------------------------
 # Power virus on the routed netlists
@@ -193,8 +215,8 @@ VIRUS_FIGURES   := frames pairs_min slew_objects_min noise_objects_min delay_ste
                    sample_high_min sample_low_max from_ns to_ns
 VIRUS_POWER_ENV  = $(COMMON_ENV) NUM_THREADS=$(VIRUS_THREADS) SDC=constraints/wfs_top.sdc \
                    TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
-                   TOP_NETLIST=$(ECO)/final.v PART_NETLIST=$(PART)/final.v \
-                   TOP_SPEF=$(ECO)/final.spef PART_SPEF=$(PART)/final.spef \
+                   TOP_NETLIST=$(CHECK_TOP)/final.v PART_NETLIST=$(CHECK_PART)/final.v \
+                   TOP_SPEF=$(CHECK_TOP)/final.spef PART_SPEF=$(CHECK_PART)/final.spef \
                    ACTIVITY_SCOPE=wfs_tb/dut MIN_SHARE=$(VIRUS_MIN_SHARE)
 
 # $(1) log, $(2) figure: its value
@@ -208,18 +230,18 @@ virus_figures = for figure in $(VIRUS_FIGURES); do \
 	    grep -q "^FIGURE virus_$$figure " $(1) || { echo "FAIL  no FIGURE virus_$$figure in $(1)"; exit 1; }; \
 	done
 
-$(VIRUS_FINAL)/top.v: $(ECO)/final.v scripts/netlist_copy.py
+$(VIRUS_FINAL)/top.v: $(CHECK_TOP)/final.v scripts/netlist_copy.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/netlist_copy.py $< $@
 
-$(VIRUS_FINAL)/part.v: $(PART)/final.v scripts/netlist_copy.py
+$(VIRUS_FINAL)/part.v: $(CHECK_PART)/final.v scripts/netlist_copy.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/netlist_copy.py $< $@
 
 .PHONY: virus-final virus-final-bad
 
 virus-final: private NUM_THREADS = $(VIRUS_THREADS)
-virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(ECO)/final.spef $(PART)/final.spef build/eco/design.json
+virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(CHECK_TOP)/final.spef $(CHECK_PART)/final.spef build/eco/design.json
 	rm -f $(VIRUS_FINAL)/*.log $(VIRUS_FINAL)/*.saif $(VIRUS_FINAL)/power.rpt $(VIRUS_FINAL)/manifest.txt
 	$(call file_list,$(VIRUS_FINAL)/bench.f,$(ECO_BENCH) $(ECO_TREE)/tb/wfs_tb_virus.sv $(filter %.v,$^) $(TOP_MODELS))
 
@@ -235,7 +257,7 @@ virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(ECO)/final.spef $(PART
 	grep '^virus: run ended with the power window at' $(VIRUS_FINAL)/window.log
 
 	$(PYTHON) scripts/saif_pins.py $(VIRUS_FINAL)/activity_nets.saif $(VIRUS_FINAL)/activity.saif \
-	    $(ECO)/final.v $(PART)/final.v --scope wfs_tb/dut --top wfs_top --window-ns \
+	    $(CHECK_TOP)/final.v $(CHECK_PART)/final.v --scope wfs_tb/dut --top wfs_top --window-ns \
 	    $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) $(call virus_window_end,$(VIRUS_FINAL)/window.log)
 
 	cp $(ECO_TREE)/tests/cases/workload/stim.mem $(VIRUS_FINAL)/stim.mem
@@ -245,7 +267,7 @@ virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(ECO)/final.spef $(PART
 	  echo "scope    wfs_tb/dut"; \
 	  echo "files    activity.saif by cell pin, activity_nets.saif by net as simulated, stim.mem as run"; \
 	  ( cd $(VIRUS_FINAL) && sha256sum stim.mem activity.saif activity_nets.saif ); \
-	  sha256sum $(ECO)/final.v $(PART)/final.v; } > $(VIRUS_FINAL)/manifest.txt
+	  sha256sum $(CHECK_TOP)/final.v $(CHECK_PART)/final.v; } > $(VIRUS_FINAL)/manifest.txt
 	cat $(VIRUS_FINAL)/manifest.txt
 
 	$(VIRUS_POWER_ENV) ACTIVITY=$(VIRUS_FINAL)/activity.saif POWER_REPORT=$(VIRUS_FINAL)/power.rpt \

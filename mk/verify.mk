@@ -146,10 +146,13 @@ early-top: build/wfs_top/place.odb
 # Whole sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
 # Run with make -k, so that every check runs and each miss shows.
-# The top's views for the hand-off are written from the signed-off layout.
-.PHONY: signoff signoff-part signoff-top signoff-eco own-checks vt-mix-final targets-final
+# Release 1.3 is the spared partition and the spared top, and the project's
+# own checks take them. The earlier releases' configurations run in
+# signoff-releases, which make signoff leaves out.
+.PHONY: signoff signoff-part signoff-top signoff-eco signoff-releases own-checks vt-mix-final targets-final
+.PHONY: signoff-part-spare signoff-top-spare check-levels
 
-# SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+# SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_FLAGS ?=
 
 signoff-part: part-final
@@ -158,28 +161,40 @@ signoff-part: part-final
 signoff-top: top-final signoff-part
 	$(SIGNOFF) run signoff/wfs_top.toml -j 8 $(SIGNOFF_FLAGS)
 
-# The ECO'd top is release 1.2's top, and the project's own checks take it.
 signoff-eco: eco-final signoff-part build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_phase.toml -j 8 $(SIGNOFF_FLAGS)
 
-vt-mix-final: part-final top-final eco-final
+signoff-releases: signoff-part signoff-top signoff-eco
+
+signoff-part-spare: part-spare
+	$(SIGNOFF) run signoff/wfs_part_spare.toml -j 8 $(SIGNOFF_FLAGS)
+
+signoff-top-spare: top-spare signoff-part-spare build/eco/design.json
+	$(SIGNOFF) run signoff/wfs_top_spare.toml -j 8 $(SIGNOFF_FLAGS)
+
+check-levels: part-spare top-spare
+
+vt-mix-final: part-final eco-final check-levels
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
-	$(PYTHON) flow/vt_mix.py build/wfs_top/final.v
 	$(PYTHON) flow/vt_mix.py $(ECO)/final.v
+	$(PYTHON) flow/vt_mix.py $(CHECK_PART)/final.v
+	$(PYTHON) flow/vt_mix.py $(CHECK_TOP)/final.v
 
 # SLVT cells after each stage that changes cells, at both levels. Only the
 # top has the threshold recovery after routing.
 VT_STAGES_wfs_part := 7_global 9_repair 10_cts 11_groute 13_eco final
 VT_STAGES_wfs_top  := 7_global 9_repair 10_cts 11_groute 12_vt 13_eco final
 VT_STAGES_wfs_top_eco := 13_eco final
+VT_STAGES_spare       := 13_spare final
 
 .PHONY: vt-stages
 
-vt-stages: part-final top-final eco-final
-	for level in wfs_part wfs_top wfs_top_eco; do \
+vt-stages: part-final top-final eco-final check-levels
+	for level in wfs_part wfs_top wfs_top_eco wfs_part_spare wfs_top_spare; do \
 	    stages="$(VT_STAGES_wfs_part)"; \
 	    if [ $$level = wfs_top ]; then stages="$(VT_STAGES_wfs_top)"; fi; \
 	    if [ $$level = wfs_top_eco ]; then stages="$(VT_STAGES_wfs_top_eco)"; fi; \
+	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; esac; \
 	    for stage in synth $$stages; do \
 	        file=build/$$level/$$stage.def; \
 	        if [ $$stage = synth ]; then file=build/$$level/synth.v; fi; \
@@ -234,25 +249,61 @@ vt-slack-bad:
 
 # The top's check must fail with the TAP's state register and the memory test
 # controller's active flag moved to the die's south-west corner.
-targets-final: part-final eco-final
-	$(PYTHON) scripts/check_targets.py part build/wfs_part/final.def --synth build/wfs_part/synth.v
-	$(PYTHON) scripts/check_targets.py top $(ECO)/final.def --lef build/wfs_part/wfs_part.lef --synth $(ECO)/synth.v
+targets-final: check-levels
+	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def --synth build/wfs_part/synth.v
+	$(PYTHON) scripts/check_targets.py top $(CHECK_TOP)/final.def --lef $(CHECK_PART)/wfs_part.lef --synth $(ECO)/synth.v \
+	    --routed $(CHECK_TOP)/final.v
 	sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    -e '/^ *- u_mbist\.bist_active/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
-	    $(ECO)/final.def > build/targets_top_bad.def
-	! $(PYTHON) scripts/check_targets.py top build/targets_top_bad.def --lef build/wfs_part/wfs_part.lef \
+	    $(CHECK_TOP)/final.def > build/targets_top_bad.def
+	! $(PYTHON) scripts/check_targets.py top build/targets_top_bad.def --lef $(CHECK_PART)/wfs_part.lef \
 	    > build/targets_top_bad.log
 	grep -q 'FAIL  test logic' build/targets_top_bad.log
 	grep -q 'FAIL  memory test' build/targets_top_bad.log
 
-own-checks: vt-mix-final targets-final netlist-checks flat-timing virus-final virus-final-bad eco-equiv-final eco-equiv-final-bad leakage vt-stages
+# The spared levels' check accepts spare flip-flops off the chains and spare
+# cells with open outputs by name alone. It must fail on the spared
+# partition with one ordinary flip-flop taken off its chain, on the spared
+# top with a spare group renamed, and on the spared partition with a spare
+# flip-flop's SE left open.
+TARGETS_SPARE := build/targets_spare
+
+.PHONY: targets-spare-bad
+
+targets-spare-bad: check-levels
+	mkdir -p $(TARGETS_SPARE)
+	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def > $(TARGETS_SPARE)/part.log
+	$(PYTHON) scripts/check_targets.py top $(CHECK_TOP)/final.def --lef $(CHECK_PART)/wfs_part.lef \
+	    --routed $(CHECK_TOP)/final.v > $(TARGETS_SPARE)/top.log
+	grep '^PASS  spare flops  *[1-9][0-9]* off the chains, accepted by name$$' $(TARGETS_SPARE)/part.log
+	grep '^PASS  spare flops  *[1-9][0-9]* off the chains, accepted by name$$' $(TARGETS_SPARE)/top.log
+	grep '^PASS  spare cells  *[1-9][0-9]* with open outputs, accepted by name$$' $(TARGETS_SPARE)/top.log
+	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def \
+	    --unchain $(TARGETS_SPARE)/unchained.def > $(TARGETS_SPARE)/unchain.log
+	! $(PYTHON) scripts/check_targets.py part $(TARGETS_SPARE)/unchained.def > $(TARGETS_SPARE)/unchained.log
+	grep -q 'FAIL  chains .*(scan flops on no chain and not spare: 1, first ' $(TARGETS_SPARE)/unchained.log
+	sed 's/\bspare_g000_/extra_g000_/g' $(CHECK_TOP)/final.def > $(TARGETS_SPARE)/renamed.def
+	sed 's/\bspare_g000_/extra_g000_/g' $(CHECK_TOP)/final.v > $(TARGETS_SPARE)/renamed.v
+	! $(PYTHON) scripts/check_targets.py top $(TARGETS_SPARE)/renamed.def --lef $(CHECK_PART)/wfs_part.lef \
+	    --routed $(TARGETS_SPARE)/renamed.v > $(TARGETS_SPARE)/renamed.log
+	grep -q 'FAIL  chains .*(scan flops on no chain and not spare: 1, first extra_g000_sdf)$$' $(TARGETS_SPARE)/renamed.log
+	grep -q 'FAIL  routed unread cells .* cells drive no net that is read, such as extra_g000_' $(TARGETS_SPARE)/renamed.log
+	sed 's/ ( spare_g000_sdf SE )//' $(CHECK_PART)/final.def > $(TARGETS_SPARE)/untied.def
+	! cmp -s $(CHECK_PART)/final.def $(TARGETS_SPARE)/untied.def
+	! $(PYTHON) scripts/check_targets.py part $(TARGETS_SPARE)/untied.def > $(TARGETS_SPARE)/untied.log
+	grep -q 'FAIL  spare flops .*(first: spare_g000_sdf, SE not tied)$$' $(TARGETS_SPARE)/untied.log
+	echo "targets-spare-bad: the good levels passed with their spares, and the three bad copies failed"
+
+own-checks: vt-mix-final targets-final targets-spare-bad netlist-checks flat-timing virus-final virus-final-bad \
+            spare-equiv-final spare-equiv-final-bad leakage vt-stages spare-check spare-check-bad \
+            spare-protect spare-protect-bad spare-paths spare-views
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
-flat-ir: signoff-eco
-flat-ir-before: signoff-eco
-flat-ir-bad: signoff-eco
+flat-ir: signoff-top-spare
+flat-ir-before: signoff-top-spare
+flat-ir-bad: signoff-top-spare
 
-signoff: signoff-part signoff-top signoff-eco own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad eco-views
+signoff: signoff-part-spare signoff-top-spare own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad top-spare-views
 
 # ----------------------------------------------------------------------------
 # RTL against release 1.0

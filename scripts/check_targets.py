@@ -4,10 +4,13 @@
 # ============================================================================
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets.
 
-    check_targets.py part DEF [--synth NETLIST] [--makefile Makefile]
-    check_targets.py top  DEF [--synth NETLIST] [--lef LEF] [--makefile Makefile]
+    check_targets.py part DEF [--synth NETLIST] [--routed NETLIST] [--makefile Makefile] [--unchain COPY]
+    check_targets.py top  DEF [--synth NETLIST] [--routed NETLIST] [--lef LEF] [--makefile Makefile]
+                          [--unchain COPY]
 
 Prints one line per item and exits 1 when any item misses or cannot be read.
+Spare cells (named spare_) may leave their outputs open and their flip-flops
+off the chains, and each such count is printed.
 """
 
 import argparse
@@ -31,6 +34,8 @@ TOP_LAYER = {"part": "M6", "top": "M7"}
 SUPPLY_LAYERS = {"part": {"M1", "M2", "M3", "M4", "M5", "M6"},
                  "top": {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}}
 OFF_CHAIN = ("u_reset_sync.", "u_tap.")
+SPARE = "spare_"
+TIE = re.compile(r"TIE(HI|LO)x\d+_ASAP7_75t_")
 WINDOW_PREFIXES = ("win_req_", "win_rsp_")
 TOP_SIDES = [("obj_", "west"), ("drv_", "east"), ("clk", "north"), ("rst_n", "north"),
              ("tck", "south"), ("tms", "south"), ("tdi", "south"), ("tdo", "south"),
@@ -253,12 +258,14 @@ def check_chains(design, level):
     sinks = {net: [(i, p) for i, p in terminals if i != "PIN"] for net, terminals in design["nets"].items()}
     lengths = []
     broken = []
+    members = []
     for index in range(CHAIN_COUNT[level]):
         base = 16 if level == "top" else 0
         start, end = f"scan_in[{base + index}]", f"scan_out[{base + index}]"
         net = start
         length = 0
         seen = set()
+        members.append([])
         while True:
             if net in seen or net not in sinks:
                 broken.append(f"chain {index} stops at net {net}")
@@ -273,28 +280,107 @@ def check_chains(design, level):
             inst, net = found
             if inst is not None:
                 length += 1
-                if inst.startswith(OFF_CHAIN):
+                members[-1].append(inst)
+                if inst.startswith(OFF_CHAIN + (SPARE,)):
                     broken.append(f"chain {index} holds {inst}, which must stay off the chains")
         lengths.append(length)
+
+    # Scan flops off the chains, the spare ones accepted by name
+    on_chains = {inst for chain in members for inst in chain}
+    off = sorted(n for n in flops if components[n]["master"].startswith("SDF")
+                 and n not in on_chains and not n.startswith(OFF_CHAIN))
+    spares = [n for n in off if n.startswith(SPARE)]
+    strays = [n for n in off if not n.startswith(SPARE)]
+    if strays:
+        broken.append(f"scan flops on no chain and not spare: {len(strays)}, first {strays[0]}")
     report(not broken, "chains", f"{CHAIN_COUNT[level]} chains, lengths {lengths}"
            + (f" ({broken[0]})" if broken else ""))
+    if spares:
+        faults = [(n, spare_faults(n, design, driver_net)) for n in spares]
+        faults = [(n, f) for n, f in faults if f]
+        report(not faults, "spare flops", f"{len(spares)} off the chains, "
+               + (f"{len(faults)} not tied or not open (first: {faults[0][0]}, {', '.join(faults[0][1])})"
+                  if faults else "accepted by name"))
     if lengths and min(lengths) > 0:
         spread = max(lengths) / min(lengths) - 1
         report(spread <= CHAIN_SPREAD, "chain balance", f"spread {spread:.1%}, at most {CHAIN_SPREAD:.0%}")
     else:
         report(False, "chain balance", "a chain is empty")
+    return members
+
+
+def spare_faults(name, design, driver_net):
+    """Reasons that a spare flop off the chains is not left as a spare."""
+    components = design["components"]
+    pins = driver_net.get(name, {})
+    faults = []
+    for pin in ("D", "SE", "SI"):
+        terminals = design["nets"].get(pins.get(pin), [])
+        if not any(TIE.match(components.get(inst, {}).get("master", "")) for inst, _ in terminals):
+            faults.append(f"{pin} not tied")
+    for pin in ("Q", "QN"):
+        if len(design["nets"].get(pins.get(pin), [])) > 1:
+            faults.append(f"{pin} read")
+    if "CLK" not in pins:
+        faults.append("CLK open")
+    return faults
+
+
+def unchain_copy(path, copy, members):
+    """A copy of the DEF with one flop taken off its chain.
+
+    The flop halfway along the first chain loses its scan input, which its
+    successor on the chain takes over."""
+    chain = members[0]
+    if len(chain) < 3:
+        raise ValueError("the first chain is too short to take a flop off")
+    victim, successor = chain[len(chain) // 2], chain[len(chain) // 2 + 1]
+    text = Path(path).read_text()
+    start = re.search(r"^NETS \d+ ;", text, flags=re.M).end()
+    finish = text.index("\nEND NETS", start)
+    statements = list(re.finditer(r"^\s*- (\S+)(.*?);", text[start:finish], flags=re.M | re.S))
+
+    # Terminals as written, escapes and all
+    found = {}
+    for statement in statements:
+        head = statement.group(2).split("+ ")[0]
+        for terminal in re.finditer(r"\( (\S+) SI \)", head):
+            inst = terminal.group(1).replace("\\", "")
+            if inst in (victim, successor):
+                found[inst] = (statement, terminal.group(0))
+    if set(found) != {victim, successor}:
+        raise ValueError(f"no scan input of {victim} or {successor} in {path}")
+
+    edits = {found[victim][0]: (found[victim][1], " " + found[successor][1]),
+             found[successor][0]: (found[successor][1], "")}
+    pieces = [text[:start]]
+    cursor = start
+    for statement in sorted(edits, key=lambda match: match.start()):
+        terminal, added = edits[statement]
+        begin = start + statement.start()
+        body = text[begin:start + statement.end()]
+        name_end = body.index(statement.group(1)) + len(statement.group(1))
+        changed = body[:name_end] + added + body[name_end:].replace(" " + terminal, "", 1)
+        pieces += [text[cursor:begin], changed]
+        cursor = start + statement.end()
+    pieces.append(text[cursor:])
+    Path(copy).write_text("".join(pieces))
+    print(f"unchained copy: {victim} off the chain, {successor} takes its scan input")
 
 
 # ----------------------------------------------------------------------------
-# Synthesized netlist
+# Cell netlist
 # ----------------------------------------------------------------------------
-def check_unread_cells(netlist, macros):
-    """Every cell of the synthesized netlist drives a net that is read."""
+def check_unread_cells(netlist, macros, item="unread cells"):
+    """Every cell of the netlist drives a net that is read, spare cells aside."""
     text = Path(netlist).read_text()
     outputs = set()
     for declaration in re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, flags=re.M):
         outputs.update(name.strip() for name in declaration.split(","))
-    cells = re.findall(r"^  (\w+) (\\\S+ |\S+) \((.*?)\n  \);$", text, flags=re.M | re.S)
+
+    # Synthesis writes a cell's pins one a line and closes it on a line of
+    # its own, the router starts with the first pin and ends on the last.
+    cells = re.findall(r"^ {1,2}(\w+) (\\\S+ |\S+) \((.*?)(?:\n  )?\);$", text, flags=re.M | re.S)
     if not cells:
         raise ValueError(f"no cells in {netlist}")
     driven = {}
@@ -303,7 +389,7 @@ def check_unread_cells(netlist, macros):
         if master not in macros:
             raise KeyError(f"cell {master} of {name.strip()} in no LEF")
         pins = re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=,?\s*$)", body, flags=re.M | re.S)
-        if len(pins) != body.count("\n    ."):
+        if len(pins) != len(re.findall(r"(?:^|\n)\s*\.\w+\(", body)):
             raise ValueError(f"pins of {name.strip()} not read")
         nets = {pin: [net.strip() for net in value.strip("{}").split(",") if net.strip()] for pin, value in pins}
         for pin, pin_nets in nets.items():
@@ -311,11 +397,21 @@ def check_unread_cells(netlist, macros):
                 driven.setdefault(name.strip(), []).extend(pin_nets)
             else:
                 reads.update(pin_nets)
+
+        # The router leaves an open pin out of the netlist, so a cell that
+        # lists none of its outputs drives nothing.
+        output_pins = {pin.split("[")[0] for pin in macros[master]["outputs"]}
+        if output_pins and not output_pins & set(nets):
+            driven.setdefault(name.strip(), [])
     unread = [name for name, nets in driven.items()
               if not any(net in reads or net.split("[")[0].strip() in outputs for net in nets)]
-    report(not unread, "unread cells",
+    spares = [name for name in unread if name.lstrip("\\").startswith(SPARE)]
+    unread = [name for name in unread if name not in spares]
+    report(not unread, item,
            f"{len(unread)} of {len(cells)} cells drive no net that is read"
            + (f", such as {', '.join(sorted(unread)[:3])}" if unread else ""))
+    if spares:
+        report(True, "spare cells", f"{len(spares)} with open outputs, accepted by name")
 
 
 # ----------------------------------------------------------------------------
@@ -473,6 +569,8 @@ def main():
     parser.add_argument("--synth")
     parser.add_argument("--makefile", default="Makefile")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--routed")
+    parser.add_argument("--unchain")
     args = parser.parse_args()
 
     lefs = sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
@@ -482,12 +580,16 @@ def main():
         design = read_def(args.def_file)
         if args.synth:
             check_unread_cells(args.synth, macros)
+        if args.routed:
+            check_unread_cells(args.routed, macros, "routed unread cells")
         if args.level == "part":
             check_part(design, macros, args.synth, args.makefile)
         else:
             check_top(design, macros)
-        check_chains(design, args.level)
+        members = check_chains(design, args.level)
         check_layers(design, args.level, args.makefile)
+        if args.unchain:
+            unchain_copy(args.def_file, args.unchain, members)
     except (OSError, AttributeError, KeyError, TypeError, ValueError) as error:
         report(False, "read", f"{type(error).__name__}: {error}")
     print(f"targets: {'FAIL' if failures else 'PASS'}" + (f" ({', '.join(failures)})" if failures else ""))

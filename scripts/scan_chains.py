@@ -4,11 +4,13 @@
 # ============================================================================
 """Traces every scan chain of a netlist and writes its length and inversions.
 
-    scan_chains.py part NETLIST TABLE [--def DEF] [--break COPY]
-    scan_chains.py top  NETLIST TABLE --part-table TABLE [--def DEF]
+    scan_chains.py part NETLIST TABLE [--def DEF] [--break COPY] [--unchain COPY]
+    scan_chains.py top  NETLIST TABLE --part-table TABLE [--def DEF] [--unchain COPY]
 
 Exits 1 when a chain cannot be traced, when a scan flip-flop is on no chain
 or on another clock, or when the DEF's chains differ from the netlist's.
+Spare flip-flops (named spare_) stay off the chains with their inputs tied,
+their outputs open and their clock from clk, and their count is printed.
 """
 
 import argparse
@@ -32,6 +34,8 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"(BUF|HB\d|CKBUF)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"ICGx\w*_ASAP7_75t_")
+TIE = re.compile(r"TIE(HI|LO)x\d+_ASAP7_75t_")
+SPARE = "spare_"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 
 
@@ -126,9 +130,12 @@ def read_netlist(text, name):
     end = text.index("endmodule", start.end())
     body = text[start.start():end]
     widths = {}
-    for low, high, net in re.findall(r"^\s*(?:input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*;",
-                                     body, flags=re.M):
+    outputs = set()
+    for kind, low, high, net in re.findall(
+            r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*;", body, flags=re.M):
         widths[net] = abs(int(low) - int(high)) + 1 if low else 1
+        if kind == "output":
+            outputs.add(net)
 
     instances = {}
     pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -150,7 +157,7 @@ def read_netlist(text, name):
     for index in range(32):
         ends[("in", index)] = f"scan_in[{index}]"
         ends[("out", index)] = f"scan_out[{index}]"
-    return {"instances": instances, "ends": ends}
+    return {"instances": instances, "ends": ends, "outputs": outputs}
 
 
 def read_layout(path):
@@ -265,9 +272,45 @@ def clock_root(design, net):
     return net
 
 
+def spare_faults(design, name):
+    """Reasons that a spare flip-flop off the chains is not left as a spare."""
+    pins = design["instances"][name]["pins"]
+    faults = []
+    for pin in ("D", "SE", "SI"):
+        net = pins.get(pin)
+        driver = design["drivers"].get(net)
+        if net not in ("1'b0", "1'b1") and not (driver and TIE.match(design["instances"][driver[0]]["master"])):
+            faults.append(f"{pin} not tied")
+    for pin in ("Q", "QN"):
+        net = pins.get(pin)
+        if net and (design["readers"].get(net) or net.split("[")[0] in design["outputs"]):
+            faults.append(f"{pin} read")
+    root = clock_root(design, pins.get("CLK"))
+    if root != CLOCK:
+        faults.append(f"clock from {root or 'nothing'}")
+    return faults
+
+
 # ----------------------------------------------------------------------------
-# Broken copy
+# Broken copies
 # ----------------------------------------------------------------------------
+def rewire(text, instances, edits):
+    """The netlist text with the SI pin of each instance on a new net."""
+    pieces = []
+    cursor = 0
+    for instance, net in sorted(edits, key=lambda edit: instances[edit[0]]["span"][0]):
+        begin, finish = instances[instance]["span"]
+        body = text[begin:finish]
+        replacement = f".SI({net} )" if net.startswith("\\") else f".SI({net})"
+        changed = re.sub(r"\.SI\((?:\\\S+ |[^)]*)\)", lambda _: replacement, body, count=1)
+        if changed == body:
+            raise TraceError(f"no SI pin on {instance}")
+        pieces += [text[cursor:begin], changed]
+        cursor = finish
+    pieces.append(text[cursor:])
+    return "".join(pieces)
+
+
 def break_chains(text, design, chains, level):
     """Three faults in the level's own chains: one cut, one short of a flip-flop, two swapped."""
     cut, short, first, second = list(OWN_CHAINS[level])
@@ -289,21 +332,25 @@ def break_chains(text, design, chains, level):
     edits.append((last_first, instances[last_second]["pins"]["SI"]))
     edits.append((last_second, instances[last_first]["pins"]["SI"]))
 
-    pieces = []
-    cursor = 0
-    for instance, net in sorted(edits, key=lambda edit: instances[edit[0]]["span"][0]):
-        begin, finish = instances[instance]["span"]
-        body = text[begin:finish]
-        replacement = f".SI({net} )" if net.startswith("\\") else f".SI({net})"
-        changed = re.sub(r"\.SI\((?:\\\S+ |[^)]*)\)", lambda _: replacement, body, count=1)
-        if changed == body:
-            raise TraceError(f"no SI pin on {instance}")
-        pieces += [text[cursor:begin], changed]
-        cursor = finish
-    pieces.append(text[cursor:])
     print(f"broken copy: chain {cut} cut at {victim}, chain {short} short of {members[middle - 1]}, "
           f"chains {first} and {second} swapped before their last flip-flops")
-    return "".join(pieces)
+    return rewire(text, instances, edits)
+
+
+def unchain(text, design, chains, level):
+    """One flip-flop halfway along the level's first own chain taken off it.
+
+    Its successor takes its scan input and its own SI is tied low, so the
+    chain still traces and the flip-flop is on none."""
+    chain = OWN_CHAINS[level][0]
+    members = chains[chain]["members"]
+    if len(members) < 3:
+        raise TraceError(f"chain {chain} is too short to take a flip-flop off")
+    victim, successor = members[len(members) // 2], members[len(members) // 2 + 1]
+    instances = design["instances"]
+    edits = [(victim, "1'b0"), (successor, instances[victim]["pins"]["SI"])]
+    print(f"unchained copy: {victim} off chain {chain}, {successor} takes its scan input")
+    return rewire(text, instances, edits)
 
 
 def read_table(path):
@@ -328,6 +375,7 @@ def main():
     parser.add_argument("--part-table")
     parser.add_argument("--def", dest="layout")
     parser.add_argument("--break", dest="broken")
+    parser.add_argument("--unchain")
     args = parser.parse_args()
 
     failures = []
@@ -339,12 +387,28 @@ def main():
         part_table = read_table(args.part_table) if args.level == "top" else {}
         chains = trace(design, args.level, part_table)
 
-        # Every scan flip-flop of the level on exactly one chain, on clk
+        # Every scan flip-flop of the level on exactly one chain, on clk,
+        # but for the spare ones, which stay off the chains
         flops = {name for name, cell in design["instances"].items() if SCAN_FLOP.match(cell["master"])}
         on_chains = [name for chain in chains.values() for name in chain["members"]]
-        if len(on_chains) != len(set(on_chains)) or set(on_chains) != flops:
-            failures.append(f"{len(flops)} scan flip-flops, {len(set(on_chains))} of them on the chains")
-        print(f"scan flip-flops of {top}: {len(flops)}, {len(set(on_chains))} on the chains")
+        members = set(on_chains)
+        spares = sorted(name for name in flops - members if name.lstrip("\\").startswith(SPARE))
+        strays = sorted(flops - members - set(spares))
+        if len(on_chains) != len(members) or strays:
+            failures.append(f"{len(flops)} scan flip-flops, {len(members)} of them on the chains"
+                            + (f", {len(strays)} on none and not spare (first: {strays[0]})" if strays else ""))
+        print(f"scan flip-flops of {top}: {len(flops)}, {len(members)} on the chains")
+        if spares:
+            faulty = [(name, spare_faults(design, name)) for name in spares]
+            faulty = [(name, faults) for name, faults in faulty if faults]
+            print(f"spare flip-flops off the chains: {len(spares)}, "
+                  + (f"{len(faulty)} of them not left as spares" if faulty else "accepted by name"))
+            if faulty:
+                failures.append(f"spare flip-flop {faulty[0][0]} off the chains: {', '.join(faulty[0][1])}"
+                                + (f" ({len(faulty) - 1} more)" if len(faulty) > 1 else ""))
+        chained = sorted(name for name in members if name.lstrip("\\").startswith(SPARE))
+        if chained:
+            failures.append(f"{len(chained)} spare flip-flops on the chains (first: {chained[0]})")
         for index, chain in chains.items():
             foreign = [name for name in chain["members"]
                        if clock_root(design, design["instances"][name]["pins"].get("CLK")) != CLOCK]
@@ -376,6 +440,8 @@ def main():
             if args.level != "part":
                 raise TraceError("a broken copy is made of the partition only")
             Path(args.broken).write_text(break_chains(text, design, chains, args.level))
+        if args.unchain:
+            Path(args.unchain).write_text(unchain(text, design, chains, args.level))
     except (OSError, TraceError, KeyError, IndexError, ValueError, AttributeError) as error:
         failures.append(f"{type(error).__name__}: {error}")
 

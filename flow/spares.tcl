@@ -1,0 +1,258 @@
+# ============================================================================
+# spares.tcl : spare-cell groups in the fill of a routed level
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input start
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set start_wires [$net getName] [list [$wire count] [$wire length]]
+    }
+}
+puts "spares: [dict size $start_cells] cells and [dict size $start_wires] routed nets at the start"
+
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# Every input is tied: the NAND and AND gates' high, all others' low, the
+# flip-flop's D, SE and SI too. Outputs stay open. The flip-flop hangs on
+# the clock leaf that the plan names, once the tie nets are routed.
+set spare_cells {}
+set spare_nets  {}
+set leaves      {}
+set clock_pins  {}
+
+proc spare_group {index leaf args} {
+    set high [odb::dbNet_create $::block spare_g${index}_hi]
+    set low  [odb::dbNet_create $::block spare_g${index}_lo]
+    lappend ::spare_nets $high $low
+    foreach cell $args {
+        lassign $cell kind master x y orient
+        set inst [odb::dbInst_create $::block [$::db findMaster $master] spare_g${index}_$kind]
+        $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ::spare_cells $inst
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            switch -glob -- $kind,$pin {
+                tiehi,H  { $iterm connect $high }
+                tielo,L  { $iterm connect $low }
+                sdf,CLK  {
+                    set net [$::block findNet $leaf]
+                    if {$net eq "NULL"} {
+                        error "spares: no clock leaf $leaf"
+                    }
+                    dict set ::leaves $leaf $net
+                    lappend ::clock_pins $iterm $net
+                }
+                nand2,*  -
+                and2,*   { if {[$iterm isInputSignal]} { $iterm connect $high } }
+                default  { if {[$iterm isInputSignal]} { $iterm connect $low } }
+            }
+        }
+    }
+}
+
+source $level_dir/spare_plan.tcl
+global_connect
+puts "spares: [llength $spare_cells] cells in [expr {[llength $spare_nets] / 2}] groups, on [dict size $leaves] clock leaves"
+
+set placement_log [check_placement -verbose]
+
+# ----------------------------------------------------------------------------
+# Routing of the spares' nets
+# ----------------------------------------------------------------------------
+# The router moves neighbouring wires too, even those of special nets, so
+# each other net is taken out of its reach for the run: its wire is
+# detached and put back afterwards, and where it lies near the nets to be
+# routed its shapes stand in as fixed special wires.
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+
+proc near_areas {box areas} {
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc route_only {routed layers step} {
+    set areas {}
+    foreach net $routed {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        lappend areas [list [expr {[tcl::mathfunc::min {*}$xs] - $::margin}] [expr {[tcl::mathfunc::min {*}$ys] - $::margin}] \
+                            [expr {[tcl::mathfunc::max {*}$xs] + $::margin}] [expr {[tcl::mathfunc::max {*}$ys] + $::margin}]]
+    }
+
+    set held {}
+    set stand_ins {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || $net in $routed} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [near_areas [$wire getBBox] $areas]} {
+            set stand_in [odb::dbSWire_create $net ROUTED]
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    set via_box [$via getBBox]
+                    odb::dbSBox_create $stand_in $via [expr {[$shape xMin] - [$via_box xMin]}] \
+                        [expr {[$shape yMin] - [$via_box yMin]}] NONE
+                } else {
+                    odb::dbSBox_create $stand_in [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+            }
+            lappend stand_ins $stand_in
+        }
+        if {$wire ne "NULL"} {
+            $wire detach
+        }
+        $net setSpecial
+        lappend held [list $net $wire]
+    }
+    puts "spares: $step, [llength $routed] nets on $layers, [llength $held] held, [llength $stand_ins] of them near"
+
+    set_routing_layers -signal $layers -clock $layers
+    global_route -congestion_report_file $::level_dir/congestion_$step.rpt
+    detailed_route \
+        -output_drc $::level_dir/${step}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+
+    foreach stand_in $stand_ins {
+        odb::dbSWire_destroy $stand_in
+    }
+    foreach item $held {
+        lassign $item net wire
+        $net clearSpecial
+        if {$wire ne "NULL"} {
+            $wire attach $net
+        }
+    }
+    lassign [route_faults $step $::level_dir/${step}_drc.rpt] violations wiring_faults
+    if {$violations || $wiring_faults} {
+        write_db $::level_dir/13_spare_failed.odb
+        error "$violations router violations and $wiring_faults wiring faults after routing the $step"
+    }
+}
+
+# Tie nets stay on M2 and M3. A clock leaf that gained a flip-flop is routed
+# again whole, on the layers that it used before.
+route_only $spare_nets M2-M3 tie_nets
+foreach {iterm net} $clock_pins {
+    $iterm connect $net
+}
+dict for {name net} $leaves {
+    odb::dbWire_destroy [$net getWire]
+}
+route_only [dict values $leaves] M2-M4 leaves
+set routed [concat $spare_nets [dict values $leaves]]
+
+fill_rows
+
+# Later stages leave the spares alone: no repair, sweep or legalizer may
+# size, move or remove them.
+foreach inst $spare_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+    $net setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+set figures {added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0}
+set end_cells {}
+foreach inst [$block getInsts] {
+    dict set end_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+dict for {name cell} $end_cells {
+    set fill [string match FILLER_* $name]
+    if {![dict exists $start_cells $name]} {
+        dict incr figures [expr {$fill ? "fill_added" : "added"}]
+    } elseif {[lindex [dict get $start_cells $name] 1] ne [lindex $cell 1]} {
+        dict incr figures moved
+        puts "spares: $name moved"
+    } elseif {[lindex [dict get $start_cells $name] 0] ne [lindex $cell 0]} {
+        dict incr figures [expr {$fill ? "fill_added" : "resized"}]
+    }
+}
+dict for {name cell} $start_cells {
+    if {![dict exists $end_cells $name]} {
+        dict incr figures [expr {[string match FILLER_* $name] ? "fill_removed" : "removed"}]
+    }
+}
+
+set changed {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {![dict exists $start_wires $name] || $wire eq "NULL"} {
+        continue
+    }
+    if {[dict get $start_wires $name] ne [list [$wire count] [$wire length]]} {
+        lappend changed $name
+    }
+}
+set other {}
+foreach name $changed {
+    if {![string match spare_* $name] && ![dict exists $leaves $name]} {
+        lappend other $name
+    }
+}
+set report [open $level_dir/spare.rpt w]
+puts $report "Spare groups in the fill of the routed level"
+dict for {key value} $figures {
+    puts $report [format "cells %-14s %d" $key $value]
+}
+puts $report [format "nets %-15s %d" routed [llength $routed]]
+puts $report [format "nets %-15s %d" "leaves routed" [dict size $leaves]]
+puts $report [format "nets %-15s %d" "others changed" [llength $other]]
+puts $report "leaves          [join [lsort [dict keys $leaves]] { }]"
+close $report
+puts "spares: [join [lmap {key value} $figures {format {%s %d} $key $value}] {, }]"
+
+if {[llength $other]} {
+    write_db $level_dir/13_spare_failed.odb
+    write_def $level_dir/13_spare_failed.def
+    error "spares: released nets routed again: [join $other { }]"
+}
+if {[dict get $figures moved] || [dict get $figures removed] || [dict get $figures resized]} {
+    error "spares: placed cells moved, removed or resized"
+}
+
+save_stage 13_spare

@@ -1,0 +1,170 @@
+# ============================================================================
+# spare.mk : spare-cell groups on release 1.2's routed levels
+# ============================================================================
+
+# Each spared level has a folder of its own, so that release 1.2's folders
+# and stamps stay as they are. The spared top reads the spared partition's
+# views and layout.
+PART_SPARE := build/wfs_part_spare
+TOP_SPARE  := build/wfs_top_spare
+
+PART_SPARE_VIEWS := $(PART_SPARE)/wfs_part.lef $(foreach role,slow typical fast,$(PART_SPARE)/wfs_part_$(role).lib)
+TOP_SPARE_VIEWS  := $(TOP_SPARE)/wfs_top.lef $(foreach role,slow typical fast,$(TOP_SPARE)/wfs_top_$(role).lib)
+
+PART_SPARE_ENV = $(PART_ENV) LEVEL_DIR=$(PART_SPARE)
+TOP_SPARE_ENV  = $(ECO_ENV) LEVEL_DIR=$(TOP_SPARE) \
+    MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART_SPARE)/wfs_part_slow.lib" \
+    MACRO_LIBS_TT="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART_SPARE)/wfs_part_typical.lib" \
+    MACRO_LIBS_FF="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PART_SPARE)/wfs_part_fast.lib" \
+    MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_SPARE)/wfs_part.lef"
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PART_SPARE_LEFS = $(KIT_LEFS) $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+TOP_SPARE_LEFS  = $(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_SPARE)/wfs_part.lef
+
+# Grid pitch and reach of the groups, in um
+SPARE_PITCH := 32
+SPARE_REACH := 22
+
+# ----------------------------------------------------------------------------
+# Spared levels
+# ----------------------------------------------------------------------------
+# $(1) spared folder, $(2) released folder, $(3) settings, $(4) LEFs,
+# $(5) settings' dependencies, $(6) block GDS, $(7) views
+define spare_level
+$(1)/start.odb: $(2)/final.odb
+	mkdir -p $$(@D)/logs
+	cp $$< $$@
+
+$(1)/spare_plan.tcl: $(2)/final.def flow/spare_plan.py scripts/check_targets.py $(5)
+	mkdir -p $$(@D)
+	$$(PYTHON) flow/spare_plan.py $(2)/final.def $$@ --lef $(4) \
+	    --pitch $$(SPARE_PITCH) --reach $$(SPARE_REACH) --report $(1)/spare_plan.rpt
+
+$(1)/13_spare.stamp: FORCE $(1)/start.odb $(1)/spare_plan.tcl $(5)
+	$$(call stamp,$(1)/start.odb $(1)/spare_plan.tcl $(5) flow/spares.tcl $$(FLOW_FILES) constraints/$(subst _spare,,$(notdir $(1))).sdc,$$($(3)))
+
+$(1)/13_spare.odb: $(1)/13_spare.stamp
+	$$($(3)) $$(LAYOUT) flow/spares.tcl 2>&1 | tee $(1)/logs/spares.log
+
+$(1)/final.stamp: FORCE $(1)/13_spare.odb $(5)
+	$$(call stamp,$(1)/13_spare.odb $(5) flow/final.tcl $$(FLOW_FILES) constraints/$(subst _spare,,$(notdir $(1))).sdc,$$($(3)))
+
+$(1)/final.odb: $(1)/final.stamp
+	$$($(3)) FINAL_INPUT=13_spare $$(LAYOUT) flow/final.tcl 2>&1 | tee $(1)/logs/final.log
+
+$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb
+	@test -f $$@
+
+$(1)/final.gds: $(1)/final.def flow/stream.py $(5) $(6)
+	$$($(3)) $$(LAYOUT_PYTHON) flow/stream.py $(1)/final.def $$@ $(6) 2>&1 | tee $(1)/logs/stream.log
+
+$(1)/clock_final.rpt: $(1)/final.odb $(1)/final.spef flow/clock_report.tcl $$(FLOW_FILES)
+	$$($(3)) CLOCK_STAGE=final $$(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(1)/logs/clock_final.log
+
+$(1)/views.stamp: FORCE $(1)/final.odb $(1)/final.spef
+	$$(call stamp,$(1)/final.odb $(1)/final.spef flow/views.tcl $$(FLOW_FILES) constraints/$(subst _spare,,$(notdir $(1))).sdc,$$($(3)))
+
+$(7) &: $(1)/views.stamp
+	$$($(3)) CORNER=SS $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_slow.log
+	$$($(3)) CORNER=TT $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_typical.log
+	$$($(3)) CORNER=FF $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_fast.log
+endef
+
+$(eval $(call spare_level,$(PART_SPARE),$(PART),PART_SPARE_ENV,$$(PART_SPARE_LEFS),,,$$(PART_SPARE_VIEWS)))
+$(eval $(call spare_level,$(TOP_SPARE),$(ECO),TOP_SPARE_ENV,$$(TOP_SPARE_LEFS),$$(PART_SPARE_VIEWS),$(PART_SPARE)/final.gds,$$(TOP_SPARE_VIEWS)))
+
+.PHONY: part-spare top-spare
+part-spare: $(PART_SPARE)/final.odb $(PART_SPARE)/final.gds $(PART_SPARE)/clock_final.rpt $(PART_SPARE_VIEWS)
+top-spare:  $(TOP_SPARE)/final.odb $(TOP_SPARE)/final.gds $(TOP_SPARE)/clock_final.rpt
+
+# ----------------------------------------------------------------------------
+# Protection of the spares
+# ----------------------------------------------------------------------------
+# The sweep of unloaded cells must keep a spare cell, and the same sweep
+# without its guard must take it.
+.PHONY: spare-protect spare-protect-bad
+
+spare-protect: $(PART_SPARE)/final.odb flow/sweep.tcl flow/sweep_test.tcl
+	LEVEL_DIR=$(PART_SPARE) FLOW_DIR=flow $(LAYOUT) flow/sweep_test.tcl 2>&1 | tee $(PART_SPARE)/sweep_test.log
+
+spare-protect-bad: $(PART_SPARE)/final.odb flow/sweep.tcl flow/sweep_test.tcl
+	mkdir -p $(PART_SPARE)/sweep_bad
+	sed '/string match spare_\*/,/^        }$$/d' flow/sweep.tcl > $(PART_SPARE)/sweep_bad/sweep.tcl
+	! cmp -s flow/sweep.tcl $(PART_SPARE)/sweep_bad/sweep.tcl
+	! LEVEL_DIR=$(PART_SPARE) FLOW_DIR=$(PART_SPARE)/sweep_bad $(LAYOUT) flow/sweep_test.tcl > $(PART_SPARE)/sweep_bad/test.log 2>&1
+	grep -q '^eco: removed INVx2_ASAP7_75t_R spare_g000_inv_a' $(PART_SPARE)/sweep_bad/test.log
+	@echo "spare-protect-bad: the sweep without its guard removed spare_g000_inv_a"
+
+# ----------------------------------------------------------------------------
+# Worst paths against release 1.2
+# ----------------------------------------------------------------------------
+# $(1) level folder, $(2) settings
+define worst_paths
+$(1)/worst_paths.txt: $(1)/final.odb $(1)/final.spef flow/worst_paths.tcl
+	$$($(2)) WORST_PATHS=$$@ $$(LAYOUT) flow/worst_paths.tcl > $(1)/logs/worst_paths.log 2>&1
+endef
+
+$(eval $(call worst_paths,$(PART),PART_ENV))
+$(eval $(call worst_paths,$(ECO),ECO_ENV))
+$(eval $(call worst_paths,$(PART_SPARE),PART_SPARE_ENV))
+$(eval $(call worst_paths,$(TOP_SPARE),TOP_SPARE_ENV))
+
+.PHONY: spare-paths
+spare-paths: $(PART)/worst_paths.txt $(PART_SPARE)/worst_paths.txt $(ECO)/worst_paths.txt $(TOP_SPARE)/worst_paths.txt flow/worst_paths.py
+	$(PYTHON) flow/worst_paths.py $(PART)/worst_paths.txt $(PART_SPARE)/worst_paths.txt | tee build/spare_paths.rpt
+	$(PYTHON) flow/worst_paths.py $(ECO)/worst_paths.txt $(TOP_SPARE)/worst_paths.txt | tee -a build/spare_paths.rpt
+
+.PHONY: part-spare-final part-spare-views top-spare-final top-spare-views
+part-spare-final: $(PART_SPARE)/final.odb $(PART_SPARE)/final.gds
+part-spare-views: $(PART_SPARE_VIEWS)
+top-spare-final:  $(TOP_SPARE)/final.odb $(TOP_SPARE)/final.gds
+top-spare-views:  $(TOP_SPARE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Spare check
+# ----------------------------------------------------------------------------
+# Every logic cell must lie within the level's limit of a complete group,
+# and every planned group must stand in the routed layout. The top's rails
+# carry the grid's M2 vias every 5.4 um, which leaves shorter fill runs
+# there, so its limit is wider. The bad case takes the groups of the
+# partition's middle out of a copy.
+SPARE_LIMIT_PART := 25
+SPARE_LIMIT_TOP  := 35
+SPARE_BAD_BOX    := 15 30 70 65
+SPARE_CHECK  = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/spare_check.py
+SPARE_PIC    = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/spare_picture.py
+
+.PHONY: spare-check spare-check-part spare-check-top spare-check-bad
+
+spare-check: spare-check-part spare-check-top
+
+spare-check-part: $(PART_SPARE)/final.def $(PART_SPARE)/spare_plan.tcl
+	$(SPARE_CHECK) $< --max-distance $(SPARE_LIMIT_PART) --min-groups $$(grep -c '^spare_group' $(PART_SPARE)/spare_plan.tcl) \
+	    --table $(PART_SPARE)/spare_cells.csv --json $(PART_SPARE)/spare_check.json | tee $(PART_SPARE)/spare_check.rpt
+	$(SPARE_PIC) $< $(PART_SPARE)/spare.png --reach $(SPARE_LIMIT_PART) --figures $(PART_SPARE)/spare_check.json --width 700 \
+	    --lef $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+spare-check-top: $(TOP_SPARE)/final.def $(TOP_SPARE)/spare_plan.tcl $(PART_SPARE)/wfs_part.lef
+	$(SPARE_CHECK) $< --lef $(PART_SPARE)/wfs_part.lef --max-distance $(SPARE_LIMIT_TOP) \
+	    --min-groups $$(grep -c '^spare_group' $(TOP_SPARE)/spare_plan.tcl) \
+	    --table $(TOP_SPARE)/spare_cells.csv --json $(TOP_SPARE)/spare_check.json | tee $(TOP_SPARE)/spare_check.rpt
+	$(SPARE_PIC) $< $(TOP_SPARE)/spare.png --reach $(SPARE_LIMIT_TOP) --figures $(TOP_SPARE)/spare_check.json --width 1400 \
+	    --lef $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_SPARE)/wfs_part.lef
+
+spare-check-bad: $(PART_SPARE)/final.def
+	$(SPARE_CHECK) $< --max-distance $(SPARE_LIMIT_PART) --drop-groups-in $(SPARE_BAD_BOX) --write-def $(PART_SPARE)/spare_bad.def
+	! $(SPARE_CHECK) $(PART_SPARE)/spare_bad.def --max-distance $(SPARE_LIMIT_PART) --json $(PART_SPARE)/spare_bad.json \
+	    > $(PART_SPARE)/spare_bad.log
+	cat $(PART_SPARE)/spare_bad.log
+	grep -q 'FAIL  distance .* limit $(SPARE_LIMIT_PART) um; [0-9]* cells beyond it' $(PART_SPARE)/spare_bad.log
+	$(SPARE_PIC) $(PART_SPARE)/spare_bad.def $(PART_SPARE)/spare_bad.png --reach $(SPARE_LIMIT_PART) \
+	    --figures $(PART_SPARE)/spare_bad.json --width 700 --lef $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# ----------------------------------------------------------------------------
+# Views of the spared partition against release 1.2's
+# ----------------------------------------------------------------------------
+.PHONY: spare-views
+
+spare-views: part-spare-views part-views scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py $(PART) $(PART_SPARE) | tee build/spare_views.rpt
