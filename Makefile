@@ -263,7 +263,9 @@ include mk/spare.mk
 # The test command of the project: model, unit benches, the bench and its
 # mutants under sign-off, the partition's flow through global placement with
 # its equivalence check, the early sign-off of both placed levels, the top's
-# equivalence check with its mutant, the floorplan and scan targets, and the
-# phase ECO's patched bench under its own configuration and against release
-# 1.1's RTL.
-ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad bench-eco eco-bench-old
+# equivalence check with its mutant, the floorplan and scan targets, and for
+# the phase ECO the patched model's self-test and its end check on a damaged
+# case, and the patched bench under its own configuration, against release
+# 1.1's RTL and against a header fault, and the locks of the spared levels'
+# configurations, whose layouts CI does not build.
+ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad eco-model-test eco-model-bad bench-eco eco-bench-old eco-bench-bad lock-spare

@@ -46,8 +46,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
 diff -ruN a/model/wfs_model.py b/model/wfs_model.py
---- a/model/wfs_model.py	2026-12-27 04:10:33.051912095 +0000
-+++ b/model/wfs_model.py	2026-12-27 04:18:07.827056522 +0000
+--- a/model/wfs_model.py	2026-12-27 10:12:54.777986457 +0000
++++ b/model/wfs_model.py	2026-12-27 10:13:00.406252041 +0000
 @@ -255,7 +255,7 @@
  
  def bank_beats(bank, dropped=0):
@@ -57,20 +57,43 @@ diff -ruN a/model/wfs_model.py b/model/wfs_model.py
      beats = []
      for index in range(BEATS_PER_FRAME):
          word = head | (index << 248)
-@@ -707,9 +707,10 @@
+@@ -344,7 +344,7 @@
+ 
+ class Bank:
+     __slots__ = ("index", "number", "phase", "start", "length", "sums", "clamped",
+-                 "late", "errors", "complete", "sent", "audible", "r8", "unwritten")
++                 "late", "errors", "complete", "sent", "stopped", "audible", "r8", "unwritten")
+ 
+     def __init__(self, index, number, phase, start, length):
+         self.index = index
+@@ -358,6 +358,7 @@
+         self.errors = 0
+         self.complete = False
+         self.sent = True
++        self.stopped = False
+         self.audible = []
+         self.r8 = {}
+         self.unwritten = 0
+@@ -493,6 +494,7 @@
+         end = self.start + self.length
+         if self.stopping:
+             bank.sent = False
++            bank.stopped = True
+             self.mode = "stopped"
+             self.stopping = False
+             self.stop_frame = self.number
+@@ -707,8 +709,10 @@
              if self.mode != "running":
                  raise ModelError("renderer stopped before the last expected frame")
              self.advance(self.start + self.length)
--        for bank in self.banks[:frames]:
++        # A frame that a stop ended sends nothing, and the testbench follows
++        # the stop. Every other bank must be sent.
+         for bank in self.banks[:frames]:
 -            if not bank.sent:
--                raise ModelError(f"bank {bank.index} is never sent")
-+        # A stopped frame's sums are never sent, and the testbench follows the
-+        # stop, so only the last expected bank must be sent.
-+        if not self.banks[frames - 1].sent:
-+            raise ModelError(f"bank {frames - 1} is never sent")
++            if not bank.sent and not bank.stopped:
+                 raise ModelError(f"bank {bank.index} is never sent")
  
      def expected_beats(self, frames):
-         self.finish(frames)
 diff -ruN a/rtl/wfs_out_merge.sv b/rtl/wfs_out_merge.sv
 --- a/rtl/wfs_out_merge.sv	2026-12-27 04:10:33.051017846 +0000
 +++ b/rtl/wfs_out_merge.sv	2026-12-27 04:10:33.322546033 +0000
@@ -249,3 +272,38 @@ diff -ruN a/tb/wfs_tb_sink.sv b/tb/wfs_tb_sink.sv
    endfunction
  
    // Intervals between first beats offered on time, against the pattern
+diff -ruN a/tests/model/test_model.py b/tests/model/test_model.py
+--- a/tests/model/test_model.py
++++ b/tests/model/test_model.py
+@@ -299,6 +299,12 @@
+     assert model.mode == "stopped" and model.stop_frame == 41
+     assert len(model.banks) == 2 and not model.banks[1].sent
+ 
++    # after a new start only the stopped bank may stay unsent
++    model.accept(m.pack_control(1, 23, 60), start + 30000, start + 30000)
++    model.finish(4)
++    assert [(bank.number, bank.phase) for bank in model.banks[:4]] == [(40, 0), (41, 1), (60, 23), (61, 0)]
++    assert m.bits_of(m.bank_beats(model.banks[2])[0], 196, 192) == 23
++
+ 
+ # =============================================================================
+ # Object state
+@@ -497,7 +503,7 @@
+ 
+ 
+ def test_header_layout():
+-    bank = m.Bank(0, 0x2A5, 3, 0, 11067)
++    bank = m.Bank(0, 0x2A5, 23, 0, 11067)
+     bank.clamped, bank.late, bank.errors = 70000, 300, 4
+     bank.sums[8 * 5 + 7] = 0x123456
+     beats = m.bank_beats(bank, dropped=257)
+@@ -509,7 +515,8 @@
+     assert m.bits_of(beats[5], 221, 214) == 1
+     assert m.bits_of(beats[5], 213, 206) == 255
+     assert m.bits_of(beats[5], 205, 198) == 4
+-    assert m.bits_of(beats[5], 197, 192) == 0
++    assert m.bits_of(beats[5], 197, 197) == 0
++    assert m.bits_of(beats[5], 196, 192) == 23
+     assert m.bits_of(beats[5], 191, 168) == 0x123456
+ 
+ 

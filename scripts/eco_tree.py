@@ -2,7 +2,7 @@
 # ============================================================================
 # eco_tree.py : patched copy of the frozen sources
 # ============================================================================
-"""Copies the RTL, model, bench and cases into a folder, applies an ECO's
+"""Copies the RTL, model, bench, cases and model tests into a folder, applies an ECO's
 patch there, writes the cases again from the patched model and a design
 description whose paths lead into the copy.
 
@@ -15,7 +15,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SOURCES = ["rtl", "model", "tb", "tests/cases"]
+SOURCES = ["rtl", "model", "tb", "tests/cases", "tests/model"]
 
 
 def main():
