@@ -197,7 +197,7 @@ def pin_edge(orient):
 
 def check_layers(design, level, makefile):
     text = Path(makefile).read_text()
-    setting = re.search(rf"{'PART' if level == 'part' else 'TOP'}_ENV\s*=.*?MAX_SIGNAL_LAYER=(M\d+)", text, re.S)
+    setting = re.search(rf"^{'PART' if level == 'part' else 'TOP'}_ENV\s*=.*?MAX_SIGNAL_LAYER=(M\d+)", text, re.S | re.M)
     found = setting.group(1) if setting else None
     report(found == TOP_LAYER[level], "signal layers", f"flow setting {found}, target {TOP_LAYER[level]}")
     metals = {layer for layer in design["special_layers"] if layer.startswith("M")}
