@@ -166,5 +166,8 @@ spare-check-bad: $(PART_SPARE)/final.def
 # ----------------------------------------------------------------------------
 .PHONY: spare-views
 
+# Every difference goes to the report, and the largest within the slews
+# that the top drives (the clock-pin bar, 60 ps) to the log.
 spare-views: part-spare-views part-views scripts/compare_views.py
-	$(PYTHON) scripts/compare_views.py $(PART) $(PART_SPARE) | tee build/spare_views.rpt
+	$(PYTHON) scripts/compare_views.py $(PART) $(PART_SPARE) > build/spare_views.rpt
+	$(PYTHON) scripts/compare_views.py $(PART) $(PART_SPARE) --slew-max 60 --limit 3 | tee build/spare_views_60ps.rpt

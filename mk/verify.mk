@@ -202,8 +202,8 @@ vt-stages: part-final top-final eco-final check-levels
 	    stages="$(VT_STAGES_wfs_part)"; \
 	    if [ $$level = wfs_top ]; then stages="$(VT_STAGES_wfs_top)"; fi; \
 	    if [ $$level = wfs_top_eco ]; then stages="$(VT_STAGES_wfs_top_eco)"; fi; \
-	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; esac; \
-	    for stage in synth $$stages; do \
+	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; *) stages="synth $$stages";; esac; \
+	    for stage in $$stages; do \
 	        file=build/$$level/$$stage.def; \
 	        if [ $$stage = synth ]; then file=build/$$level/synth.v; fi; \
 	        $(PYTHON) flow/vt_mix.py $$file > build/$$level/vt_$$stage.rpt || true; \
@@ -272,8 +272,8 @@ targets-final: check-levels
 # The spared levels' check accepts spare flip-flops off the chains and spare
 # cells with open outputs by name alone. It must fail on the spared
 # partition with one ordinary flip-flop taken off its chain, on the spared
-# top with a spare group renamed, and on the spared partition with a spare
-# flip-flop's SE left open.
+# top with its first group that has a flip-flop renamed, and on the spared
+# partition with a spare flip-flop's SE left open.
 TARGETS_SPARE := build/targets_spare
 
 .PHONY: targets-spare-bad
@@ -290,12 +290,14 @@ targets-spare-bad: check-levels
 	    --unchain $(TARGETS_SPARE)/unchained.def > $(TARGETS_SPARE)/unchain.log
 	! $(PYTHON) scripts/check_targets.py part $(TARGETS_SPARE)/unchained.def > $(TARGETS_SPARE)/unchained.log
 	grep -q 'FAIL  chains .*(scan flops on no chain and not spare: 1, first ' $(TARGETS_SPARE)/unchained.log
-	sed 's/\bspare_g000_/extra_g000_/g' $(CHECK_TOP)/final.def > $(TARGETS_SPARE)/renamed.def
-	sed 's/\bspare_g000_/extra_g000_/g' $(CHECK_TOP)/final.v > $(TARGETS_SPARE)/renamed.v
+	group=$$(grep -o -m 1 'spare_g[0-9]*_sdf' $(CHECK_TOP)/final.v | sed 's/spare_\(g[0-9]*\)_sdf/\1/'); \
+	test -n "$$group"; \
+	sed "s/\bspare_$${group}_/extra_$${group}_/g" $(CHECK_TOP)/final.def > $(TARGETS_SPARE)/renamed.def; \
+	sed "s/\bspare_$${group}_/extra_$${group}_/g" $(CHECK_TOP)/final.v > $(TARGETS_SPARE)/renamed.v; \
 	! $(PYTHON) scripts/check_targets.py top $(TARGETS_SPARE)/renamed.def --lef $(CHECK_PART)/wfs_part.lef \
-	    --routed $(TARGETS_SPARE)/renamed.v > $(TARGETS_SPARE)/renamed.log
-	grep -q 'FAIL  chains .*(scan flops on no chain and not spare: 1, first extra_g000_sdf)$$' $(TARGETS_SPARE)/renamed.log
-	grep -q 'FAIL  routed unread cells .* cells drive no net that is read, such as extra_g000_' $(TARGETS_SPARE)/renamed.log
+	    --routed $(TARGETS_SPARE)/renamed.v > $(TARGETS_SPARE)/renamed.log; \
+	grep -q "FAIL  chains .*(scan flops on no chain and not spare: 1, first extra_$${group}_sdf)$$" $(TARGETS_SPARE)/renamed.log; \
+	grep -q "FAIL  routed unread cells .* cells drive no net that is read, such as extra_$${group}_" $(TARGETS_SPARE)/renamed.log
 	sed 's/ ( spare_g000_sdf SE )//' $(CHECK_PART)/final.def > $(TARGETS_SPARE)/untied.def
 	! cmp -s $(CHECK_PART)/final.def $(TARGETS_SPARE)/untied.def
 	! $(PYTHON) scripts/check_targets.py part $(TARGETS_SPARE)/untied.def > $(TARGETS_SPARE)/untied.log

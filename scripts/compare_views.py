@@ -400,7 +400,10 @@ def compare_liberty(old, new, axes):
         if before == after:
             continue
         changes = [(abs(a - b), r, c, b, a) for r, (row_b, row_a) in enumerate(zip(before, after))
-                   for c, (b, a) in enumerate(zip(row_b, row_a)) if b != a]
+                   for c, (b, a) in enumerate(zip(row_b, row_a)) if b != a
+                   and within_slew(axes.get(key[:-1], []), r, c, len(before))]
+        if not changes:
+            continue
         _, row, column, b, a = max(changes)
         total = sum(len(r) for r in before)
         where = " at " + point(axes.get(key[:-1], []), row, column, len(before)) if key[-1] == "values" else ""
@@ -409,6 +412,22 @@ def compare_liberty(old, new, axes):
         else:
             lines.append(f"{label(key)}: {len(changes)} of {total} changed, largest {change_text(b, a)}{where}")
     return lines
+
+
+# Table points whose transitions lie above SLEW_MAX (ps) are left out when
+# it is set, since the tables reach far beyond the slews that a level sees.
+SLEW_MAX = None
+
+
+def within_slew(axes, row, column, rows):
+    if SLEW_MAX is None or not axes:
+        return True
+    indices = [column] if rows == 1 else [row, column]
+    for (variable, points), index in zip(axes, indices):
+        value = number(points[index]) if index < len(points) else None
+        if "transition" in variable and value is not None and value > SLEW_MAX:
+            return False
+    return True
 
 
 def point(axes, row, column, rows):
@@ -443,7 +462,10 @@ def main():
     parser.add_argument("other")
     parser.add_argument("--design", default="wfs_part")
     parser.add_argument("--limit", type=int, default=0, help="differences listed per file, 0 for all")
+    parser.add_argument("--slew-max", type=float, help="leave out table points at larger transitions, in ps")
     args = parser.parse_args()
+    global SLEW_MAX
+    SLEW_MAX = args.slew_max
 
     names = [f"{args.design}.lef"] + [f"{args.design}_{corner}.lib" for corner in CORNERS]
     unreadable = 0
