@@ -329,6 +329,56 @@ registers, and end in the merge. In R13 they have +146.9 ps of setup at SS
 and +16.5 ps of hold at FF on the extracted wires (the flow's report), and
 the top's worst paths are those of release 1.1.
 
+3.7 Release 1.3 spare cells
+---------------------------
+
+Release 1.3 is release 1.2 with groups of spare cells in the fill of both
+levels (Chengdu-WFS renderer specification, section 16). Placed cells,
+ports, pins, outline, clock tree and every layer from V4 up are release
+1.2's, as the sign-off configurations ``signoff/wfs_part_spare.toml`` and
+``signoff/wfs_top_spare.toml`` check. The spared top holds four copies of
+the spared partition, whose LEF equals release 1.2's. The groups of each
+level are listed below (run R14), and each level's hand-off holds a table of
+its spare cells (name, cell, place).
+
+=====================  ==========  ==========  =================================
+Figure                 Partition   Top         Note
+=====================  ==========  ==========  =================================
+Groups                 14          115         Top: 71 with a flip-flop
+Spare cells            182         1,451
+Greatest distance      20.97 um    32.65 um    From a logic cell to the nearest
+                                               complete group
+=====================  ==========  ==========  =================================
+
+3.8 Metal-only fixes
+--------------------
+
+A fix on release 1.3 is made in metal and vias alone, from the routed
+database of the level that it changes. It is a scripted stage in a build
+folder of its own, whose start is the released layout. The steps are:
+
+1. Take the spare cells that the fix needs from the groups nearest the
+   logic that it changes. The table of spare cells gives each cell's name and
+   place. A group's tie cells also serve as constants.
+2. Clear dont_touch on each spare that the fix takes and on its tie nets.
+   Disconnect the inputs that a signal replaces from the tie nets, and
+   connect the fix's signals. Inputs that the fix leaves unused stay tied.
+3. Destroy the wires of the released nets whose pins change, and route only
+   the changed nets with every other net held, as the spare stage does.
+   Wires stay on M2 to M4 where they can, and the grid's straps stay as
+   they are.
+4. Leave every cell, its place and the fill as they are. Do not run the
+   legalizer, repair or the sweep of unloaded cells on the spares. A spare
+   flip-flop keeps the clock leaf that it has.
+5. Sign the change off with a configuration whose ``[frozen]`` table starts
+   at the released layout and keeps ``base_layers``, ``placement``, ports,
+   pins, outline and the clock tree, with each layer above the fix's wiring.
+
+A fix that needs a register takes a spare flip-flop on a clock leaf of the
+register's own domain. A flip-flop that joins a function must also join a
+scan chain, which a metal-only fix can do by rewiring one chain link, so the
+scan-chain check's table changes with it.
+
 4 Clock latency
 ===============
 

@@ -6,7 +6,9 @@
 Chengdu-WFS renderer specification
 ==================================
 
-This specification describes release 1.1 of the block, commit c482e9c.
+This specification describes release 1.1 of the block, commit c482e9c, with
+the phase ECO of release 1.2 (section 15.2) and the spare cells of release
+1.3 (section 16).
 
 1 Design
 ========
@@ -1297,3 +1299,172 @@ Nets routed again               up to 200  The new cells' nets, the clock
 
 The ECO's own sign-off configuration holds these as goals: at most 80 cells
 added, 10 removed, none moved or resized, and 200 nets routed again.
+
+16 Spare cells
+==============
+
+Release 1.3 places groups of spare cells in the fill of both levels' routed
+layouts, so that a later fix can be made by changing metal and vias alone.
+Release 1.2's phase ECO needed 65 new cells and therefore new base layers.
+The function does not change.
+
+16.1 Group
+----------
+
+Each group holds the cells listed below. They are chosen for the fixes that
+this block is most likely to need: an inverted or gated enable, a changed
+multiplexer select, a header or counter bit, and a long wire that needs a
+buffer. Release 1.2's ECO used inverters, AO32 gates, strong buffers and scan
+flip-flops. Every spare cell is RVT, the flavour with the lowest leakage,
+since a spare serves a fix on a slow path and can't change its flavour in
+metal.
+
+========  ===============  =====  ============================================
+Kind      Cell             Count  Serves
+========  ===============  =====  ============================================
+tiehi     TIEHIx1          1      Ties the NAND and AND inputs; a constant 1
+tielo     TIELOx1          1      Ties every other input; a constant 0
+inv_a/b   INVx2            2      An inverted enable or select, a polarity fix
+nand2     NAND2x1          1      A gated enable with an inverted output
+nor2      NOR2x1           1      A gated enable of two active-low terms
+and2      AND2x2           1      A gated or forced enable
+or2       OR2x2            1      An enable that another term forces on
+ao22      AO22x1           1      A 2:1 multiplexer, with one inverter for its
+                                  select
+ao32      AO32x1           1      A register's load multiplexer with an enable,
+                                  as in release 1.2's header bits
+xor2      XOR2x1           1      A counter bit, a parity or a polarity chosen
+                                  by a signal
+buf       BUFx6f           1      A repeater for about 100 um of wire, as
+                                  release 1.2's were every 80 um
+sdf       SDFHx1           0 or 1 A register for a header or counter bit
+========  ===============  =====  ============================================
+
+A group with its flip-flop is 5.51 um of one row's sites (102 sites,
+1.49 um²), and one without it 4.16 um (1.12 um²).
+
+16.2 Names and connections
+--------------------------
+
+The cells of group ``NNN`` are named ``spare_gNNN_KIND`` and its tie nets
+``spare_gNNN_hi`` and ``spare_gNNN_lo``, so that the sign-off configurations
+and every later stage can name them by the prefix ``spare_``. The NAND and
+AND gates' inputs are tied high, and every other input low, through the
+group's own tie cells. No input is tied to a rail. Outputs are left open.
+The tie nets are routed on M2 and M3 only, within the group.
+
+Each spare cell and tie net is marked dont_touch, so that repair and the
+legalizer leave them, and the sweep of unloaded cells that an ECO stage runs
+keeps any cell named ``spare_`` however unloaded.
+
+16.3 Spare flip-flops
+---------------------
+
+A spare flip-flop is a scan flip-flop (SDFHx1) whose clock is the nearest
+leaf of the functional clock tree, with D, SE and SI tied low and QN open. A
+flip-flop with a tied clock would be an unclocked register with an
+unconstrained input, which sign-off's constrained check fails. The spare
+flip-flops stay off the scan chains, because their outputs are open and a
+chain through them would change when a fix takes one. The scan-chain and
+target checks accept a scan flip-flop off the chains only by the prefix
+``spare_``.
+
+A group takes its flip-flop only where a register on a clock leaf routed on
+M1 to M4 lies within 15 um of the group, and a leaf takes at most two spare
+flip-flops. Elsewhere the group has no flip-flop rather than a long clock
+stub, and a fix that needs a register takes the nearest group that has one.
+Each leaf that gains a flip-flop is routed again whole, on M2 to M4.
+
+One group in the partition, with its flip-flop, was first signed off for
+logic and timing alone. Equivalence with the synthesis and the RTL, and the
+constrained check, passed with no setting for the spares. An ``[[allow]]``
+entry for the spares' outputs failed, since it matched no finding, so the
+configurations list none.
+
+The cost of the spare flip-flops is given in the table below (run R14).
+
+========================  ==================  ==================
+Figure                    Partition           Top
+========================  ==================  ==================
+Spare flip-flops          14 on 13 leaves     71 on 59 leaves
+Clock sinks               4,137 to 4,151      7,122 to 7,193
+Mean clock arrival, SS    +0.1 ps             Reported in R14
+Stuck-at faults added     On the spares'      On the spares'
+                          pins only, all      pins only, all
+                          untestable          untestable
+========================  ==================  ==================
+
+The spares' outputs can't be observed, so every fault on a spare pin is
+untestable. The faults of the block's own logic and their coverage do not
+change.
+
+16.4 Placement
+--------------
+
+The groups stand on a grid of 32 um pitch over the rows that hold logic. In
+each grid square with 40 or more logic cells a group is placed at the median
+of that logic, in the nearest run of fill that holds half a group. More
+groups are added until every logic cell lies within 22 um of a group's point
+or no fill run lies near enough. A group's cells then take the fill sites
+nearest its point, within 8 um.
+
+A site is free only where fill stands, where no released wire on M1 or M2
+passes over it, and away from the grid's vias onto the M2 rails. Released
+wires over a spare cell would short its own M2 shapes or bar its pins, and
+the cells that have M2 shapes can't stand beside the grid's vias. The top's
+M3 straps put such vias on every rail at a pitch of 5.4 um, so its fill runs
+are shorter and its groups lie farther apart. Each level's groups, cells,
+area and distances are given in the table below (run R14).
+
+==================================  ===========  ===========
+Figure                              Partition    Top
+==================================  ===========  ===========
+Groups                              14           115
+Groups with a flip-flop             14           71
+Spare cells                         182          1,451
+Spare area                          20.82 um²    154.99 um²
+Greatest distance of a logic cell   20.97 um     32.65 um
+Limit of the spare check            25 um        35 um
+==================================  ===========  ===========
+
+The groups lie beside the logic that a fix would touch. In the partition
+they cover the geometry pipe, interpolator, gain and accumulators. At the
+top they stand in the middle band between the macro rows, where release
+1.2's repeaters ran, and beside the output merge, the decoder, the object
+state and the motion unit.
+
+16.5 Change estimate
+--------------------
+
+The insertion adds the groups, routes their tie nets and each clock leaf
+that gains a flip-flop, and redoes the fill. No placed cell moves, changes
+size or is removed, and every other released wire stays where it is. The
+estimate is given in the table below, and each level's sign-off
+configuration holds it as goals.
+
+==========================  ===============  ===============
+Item                        Partition        Top
+==========================  ===============  ===============
+Cells added                 182, at most 200 1,451, at most
+                                             1,500
+Cells moved, resized or     0                0
+removed
+Nets routed                 28 tie nets and  230 tie nets and
+                            13 leaves, at    59 leaves, at
+                            most 50          most 320
+Layers that change          M1 to M4 and     M1 to M4 and
+                            their vias       their vias
+==========================  ===============  ===============
+
+16.6 Metal-only fixes
+---------------------
+
+A fix on release 1.3 connects spare cells by new wires and vias. It clears
+dont_touch on the spares that it takes, disconnects their inputs from the
+tie nets where a signal replaces the constant, and routes the changed nets.
+Cells, their places and the fill stay as released, so the fix's sign-off
+configuration freezes ``base_layers`` as well as the placement. A fix
+changes wires and vias from V1 up to the level's top signal layer (M6 in the
+partition, M7 at the top), and keeps the grid's straps. The spare tie cells
+serve as constants for a fix, and a tie net that a fix leaves without loads
+stays routed.
