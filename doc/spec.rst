@@ -1388,15 +1388,13 @@ Figure                    Partition           Top
 ========================  ==================  ==================
 Spare flip-flops          14 on 13 leaves     71 on 59 leaves
 Clock sinks               4,137 to 4,151      7,122 to 7,193
-Mean clock arrival, SS    +0.1 ps             Reported in R14
-Stuck-at faults added     On the spares'      On the spares'
-                          pins only, all      pins only, all
-                          untestable          untestable
+Mean clock arrival, SS    +0.1 ps             +0.2 ps
 ========================  ==================  ==================
 
-The spares' outputs can't be observed, so every fault on a spare pin is
-untestable. The faults of the block's own logic and their coverage do not
-change.
+The spares' outputs can't be observed, so every stuck-at fault on a spare
+pin is untestable and is left out of the coverage, whose faults of the
+block's own logic do not change. No fault simulation was run on the spared
+levels.
 
 16.4 Placement
 --------------
@@ -1423,6 +1421,8 @@ Groups                              14           115
 Groups with a flip-flop             14           71
 Spare cells                         182          1,451
 Spare area                          20.82 um²    154.99 um²
+Spare leakage, SS                   0.34 uW      2.65 uW
+Spare leakage, TT                   0.03 uW      0.20 uW
 Greatest distance of a logic cell   20.97 um     32.65 um
 Limit of the spare check            25 um        35 um
 ==================================  ===========  ===========
