@@ -171,3 +171,24 @@ spare-check-bad: $(PART_SPARE)/final.def
 spare-views: part-spare-views part-views scripts/compare_views.py
 	$(PYTHON) scripts/compare_views.py $(PART) $(PART_SPARE) > build/spare_views.rpt
 	$(PYTHON) scripts/compare_views.py $(PART) $(PART_SPARE) --slew-max 60 --limit 3 | tee build/spare_views_60ps.rpt
+
+# ----------------------------------------------------------------------------
+# Released wiring
+# ----------------------------------------------------------------------------
+# Every released net other than the leaves that gained a spare flip-flop must
+# keep its wiring, and a copy with one more segment on an ordinary net must
+# fail.
+.PHONY: spare-nets spare-nets-bad
+
+spare-nets: check-levels flow/spare_nets.py
+	$(PYTHON) flow/spare_nets.py $(PART)/final.def $(PART_SPARE)/final.def $(PART_SPARE)/spare.rpt | tee $(PART_SPARE)/spare_nets.rpt
+	$(PYTHON) flow/spare_nets.py $(ECO)/final.def $(TOP_SPARE)/final.def $(TOP_SPARE)/spare.rpt | tee $(TOP_SPARE)/spare_nets.rpt
+
+spare-nets-bad: check-levels flow/spare_nets.py
+	sed -E '/^ *- _07762_ /,/; *$$/ s/\+ ROUTED /+ ROUTED M2 ( 0 0 ) ( 54 * ) NEW /' $(PART_SPARE)/final.def > $(PART_SPARE)/spare_nets_bad.def
+	! cmp -s $(PART_SPARE)/final.def $(PART_SPARE)/spare_nets_bad.def
+	! $(PYTHON) flow/spare_nets.py $(PART)/final.def $(PART_SPARE)/spare_nets_bad.def $(PART_SPARE)/spare.rpt \
+	    > $(PART_SPARE)/spare_nets_bad.log
+	grep -q '^  other nets changed  *1 _07762_$$' $(PART_SPARE)/spare_nets_bad.log
+	grep -q '^FAIL  released wiring changed' $(PART_SPARE)/spare_nets_bad.log
+	echo "spare-nets-bad: the copy with one more segment on _07762_ failed"
