@@ -15,10 +15,8 @@ set units [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
-set start_cells {}
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+source $::env(FLOW_DIR)/cell_figures.tcl
+set start_cells [cell_places $block]
 puts "eco: [dict size $start_cells] cells at the start"
 
 remove_fillers
@@ -451,27 +449,7 @@ foreach scene $scenes {
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-set end_cells {}
-foreach inst [$block getInsts] {
-    dict set end_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set figures {added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0}
-dict for {name cell} $end_cells {
-    set fill [string match FILLER_* $name]
-    if {![dict exists $start_cells $name]} {
-        dict incr figures [expr {$fill ? "fill_added" : "added"}]
-    } elseif {[lindex [dict get $start_cells $name] 1] ne [lindex $cell 1]} {
-        dict incr figures moved
-        puts "eco: $name moved"
-    } elseif {[lindex [dict get $start_cells $name] 0] ne [lindex $cell 0]} {
-        dict incr figures [expr {$fill ? "fill_added" : "resized"}]
-    }
-}
-dict for {name cell} $start_cells {
-    if {![dict exists $end_cells $name]} {
-        dict incr figures [expr {[string match FILLER_* $name] ? "fill_removed" : "removed"}]
-    }
-}
+set figures [cell_figures $start_cells $block eco]
 set report [open $level_dir/eco.rpt w]
 puts $report "ECO of the beat header's phase on release 1.1's routed top"
 dict for {key value} $figures {

@@ -47,6 +47,20 @@ def widened(corners):
     return (x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y)
 
 
+def draw_cells(canvas, layers, cells, skip):
+    """Each placed cell, memory and block in its layer, but those that skip takes."""
+    for name, (master, corners) in cells.items():
+        if skip(name, master):
+            continue
+        if master.startswith(("fakeram", "fakeregfile")):
+            kind = "macros"
+        elif master.startswith("wfs_"):
+            kind = "blocks"
+        else:
+            kind = "cells"
+        canvas.shapes(layers[kind]).insert(db.DBox(*corners))
+
+
 def main(start_def, end_def, image, macro_lefs):
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -65,16 +79,7 @@ def main(start_def, end_def, image, macro_lefs):
     canvas = picture.create_cell("eco")
     layers = {kind: picture.layer(number, 0) for kind, (number, *_rest) in STYLES.items()}
     canvas.shapes(layers["die"]).insert(db.DBox(*die))
-    for name, (master, corners) in after.items():
-        if fill.match(master) or name in added:
-            continue
-        if master.startswith(("fakeram", "fakeregfile")):
-            kind = "macros"
-        elif master.startswith("wfs_"):
-            kind = "blocks"
-        else:
-            kind = "cells"
-        canvas.shapes(layers[kind]).insert(db.DBox(*corners))
+    draw_cells(canvas, layers, after, lambda name, master: fill.match(master) or name in added)
     for name in removed:
         canvas.shapes(layers["removed"]).insert(db.DBox(*widened(before[name][1])))
     for name in added:

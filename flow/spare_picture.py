@@ -8,7 +8,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-from eco_picture import components, widened
+from eco_picture import components, draw_cells, widened
 from picture import PLATFORM, lef_sizes, save_picture
 
 # Layer, fill colour, frame colour and stipple of each kind of shape
@@ -91,16 +91,7 @@ def main():
     canvas = picture.create_cell("spare")
     layers = {kind: picture.layer(number, 0) for kind, (number, *_rest) in STYLES.items()}
     canvas.shapes(layers["die"]).insert(db.DBox(*die))
-    for name, (master, corners) in cells.items():
-        if FILL.match(master) or SPARE.match(name):
-            continue
-        if master.startswith(("fakeram", "fakeregfile")):
-            kind = "macros"
-        elif master.startswith("wfs_"):
-            kind = "blocks"
-        else:
-            kind = "cells"
-        canvas.shapes(layers[kind]).insert(db.DBox(*corners))
+    draw_cells(canvas, layers, cells, lambda name, master: FILL.match(master) or SPARE.match(name))
 
     # Marks, with the reach clipped to the die so that the image keeps its frame
     outline = db.Region(db.DBox(*die).to_itype(picture.dbu))

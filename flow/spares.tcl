@@ -12,10 +12,8 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
-set start_cells {}
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+source $::env(FLOW_DIR)/cell_figures.tcl
+set start_cells [cell_places $block]
 set start_wires {}
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -195,27 +193,7 @@ foreach net $spare_nets {
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-set figures {added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0}
-set end_cells {}
-foreach inst [$block getInsts] {
-    dict set end_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-dict for {name cell} $end_cells {
-    set fill [string match FILLER_* $name]
-    if {![dict exists $start_cells $name]} {
-        dict incr figures [expr {$fill ? "fill_added" : "added"}]
-    } elseif {[lindex [dict get $start_cells $name] 1] ne [lindex $cell 1]} {
-        dict incr figures moved
-        puts "spares: $name moved"
-    } elseif {[lindex [dict get $start_cells $name] 0] ne [lindex $cell 0]} {
-        dict incr figures [expr {$fill ? "fill_added" : "resized"}]
-    }
-}
-dict for {name cell} $start_cells {
-    if {![dict exists $end_cells $name]} {
-        dict incr figures [expr {[string match FILLER_* $name] ? "fill_removed" : "removed"}]
-    }
-}
+set figures [cell_figures $start_cells $block spares]
 
 set changed {}
 foreach net [$block getNets] {

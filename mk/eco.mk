@@ -53,7 +53,7 @@ $(ECO)/eco_patch.tcl: $(TOP)/synth.v $(ECO)/synth.v flow/eco_patch.py $(PART)/wf
 	    --lef $(ECO_LEFS) --report $(ECO)/eco_patch.rpt
 
 $(ECO)/13_eco.stamp: FORCE $(ECO)/start.odb $(ECO)/eco_patch.tcl $(TOP_ENV_DEPS)
-	$(call stamp,$(ECO)/start.odb $(ECO)/eco_patch.tcl $(TOP_ENV_DEPS) flow/eco_phase.tcl flow/sweep.tcl $(FLOW_FILES) constraints/wfs_top.sdc,$(ECO_ENV))
+	$(call stamp,$(ECO)/start.odb $(ECO)/eco_patch.tcl $(TOP_ENV_DEPS) flow/eco_phase.tcl flow/sweep.tcl flow/cell_figures.tcl $(FLOW_FILES) constraints/wfs_top.sdc,$(ECO_ENV))
 
 $(ECO)/13_eco.odb: $(ECO)/13_eco.stamp
 	$(ECO_ENV) $(LAYOUT) flow/eco_phase.tcl 2>&1 | tee $(ECO)/logs/eco_phase.log
