@@ -7,7 +7,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-from picture import PLATFORM, lef_sizes, save_picture
+from picture import PLATFORM, cell_kind, lef_sizes, save_picture
 
 # Layer, fill colour, frame colour and stipple of each kind of shape
 STYLES = {
@@ -50,15 +50,8 @@ def widened(corners):
 def draw_cells(canvas, layers, cells, skip):
     """Each placed cell, memory and block in its layer, but those that skip takes."""
     for name, (master, corners) in cells.items():
-        if skip(name, master):
-            continue
-        if master.startswith(("fakeram", "fakeregfile")):
-            kind = "macros"
-        elif master.startswith("wfs_"):
-            kind = "blocks"
-        else:
-            kind = "cells"
-        canvas.shapes(layers[kind]).insert(db.DBox(*corners))
+        if not skip(name, master):
+            canvas.shapes(layers[cell_kind(master)]).insert(db.DBox(*corners))
 
 
 def main(start_def, end_def, image, macro_lefs):

@@ -21,6 +21,15 @@ STYLES = {
 }
 
 
+
+def cell_kind(master):
+    """The layer of a placed master: memories, hardened blocks or cells."""
+    if master.startswith(("fakeram", "fakeregfile")):
+        return "macros"
+    if master.startswith("wfs_"):
+        return "blocks"
+    return "cells"
+
 def lef_sizes(lef_files):
     sizes = {}
     for lef in lef_files:
@@ -87,13 +96,7 @@ def draw(die, instances, pins, image, width):
 
     canvas.shapes(layers["die"]).insert(box(*die))
     for master, corners in instances:
-        if master.startswith(("fakeram", "fakeregfile")):
-            kind = "macros"
-        elif master.startswith("wfs_"):
-            kind = "blocks"
-        else:
-            kind = "cells"
-        canvas.shapes(layers[kind]).insert(box(*corners))
+        canvas.shapes(layers[cell_kind(master)]).insert(box(*corners))
     for x, y in pins:
         canvas.shapes(layers["pins"]).insert(box(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
 
