@@ -192,3 +192,60 @@ spare-nets-bad: check-levels flow/spare_nets.py
 	grep -q '^  other nets changed  *1 _07762_$$' $(PART_SPARE)/spare_nets_bad.log
 	grep -q '^FAIL  released wiring changed' $(PART_SPARE)/spare_nets_bad.log
 	echo "spare-nets-bad: the copy with one more segment on _07762_ failed"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 rebuilt unchanged
+# ----------------------------------------------------------------------------
+# SHA-256 of release 1.2's signed-off files, as its sign-off reports of R13
+# hold them. The spare stages start from these files, which make rebuilds
+# from the frozen tree, and each must come out as released. The bad case
+# checks a list with one hash changed.
+RELEASE_1_2_SHA256 := \
+    947adfc399747048ba9f7fa70af652b117e66229fa96f991c041c7d83279bb4a=build/wfs_part/final.def \
+    6372a1ca2b0e546485f7603f4b8c7a3cd878b35722819fc002a64b4c3e8fda28=build/wfs_part/final.gds \
+    504e29b96a1c9b4c51f7b2f9fa1368e551c7105cd85b036bf3340ac2963d9c6d=build/wfs_part/synth.v \
+    1b744a70fa4d7de47ea6e86897d08d327acb36a14dcfc0725769aaf8081250ef=build/wfs_part/wfs_part.lef \
+    7fca5218dc0c1a23cc4320108715a5cde9715c2554a337facc94a7be7166a0ac=build/wfs_part/wfs_part_slow.lib \
+    fbe14d763837307409463108477b19abdd095ff069573d5f7405d33f32e1d0a7=build/wfs_part/wfs_part_typical.lib \
+    228e3d0aa2f32a40d2977e20bc11d60446695c16bd59218d3a05647356760343=build/wfs_part/wfs_part_fast.lib \
+    07bab32dada57382e71345b4fbd4f10ccea011159dfc55987ed1ffa2a6030531=build/wfs_top/final.def \
+    edcdfb1c670cad7e77888e0a818a68e1d390d4428111e5eeab209a591fa9ad12=build/wfs_top_eco/final.def \
+    da679b04d29f4935578e41db75cf19eaebedff2bc423808d6c5aba56291e07a3=build/wfs_top_eco/final.gds \
+    9d7e3c6ba9caff816fbf232f44be2019ae7852b788fddd2b92d115be24615431=build/wfs_top_eco/synth.v
+
+.PHONY: release-unchanged release-unchanged-bad
+
+release-unchanged: part-final eco-final part-views
+	for item in $(RELEASE_1_2_SHA256); do \
+	    echo "$${item%%=*}  $${item#*=}"; \
+	done > build/release_1_2.sha256
+	sha256sum -c build/release_1_2.sha256
+
+release-unchanged-bad: release-unchanged
+	sed '1s/^./0/;1s/^00/11/' build/release_1_2.sha256 > build/release_1_2_bad.sha256
+	! cmp -s build/release_1_2.sha256 build/release_1_2_bad.sha256
+	! sha256sum -c build/release_1_2_bad.sha256 > build/release_1_2_bad.log 2>&1
+	grep -q 'build/wfs_part/final.def: FAILED' build/release_1_2_bad.log
+	echo "release-unchanged-bad: a changed hash failed"
+
+# ----------------------------------------------------------------------------
+# Spared partition in the merged top
+# ----------------------------------------------------------------------------
+# The top's GDS must hold the spared partition four times, cell for cell,
+# and its netlist the spared partition's netlist with its spare cells. The
+# ECO'd top of release 1.2, which holds the released partition, must fail.
+.PHONY: spare-merged spare-merged-bad
+
+spare-merged: check-levels spare-check flow/spare_merged.py
+	$(LAYOUT_PYTHON) flow/spare_merged.py $(TOP_SPARE)/final.gds $(PART_SPARE)/final.gds $(PART)/final.gds \
+	    $(PART_SPARE)/spare_cells.csv | tee $(TOP_SPARE)/spare_merged.rpt
+	test $$(grep -c '^ *wfs_part u_part[0-3] ' $(TOP_SPARE)/final.v) -eq 4
+	test $$(grep -c '^ *[A-Za-z0-9_]* spare_g[0-9]*_[a-z0-9_]* ' $(PART_SPARE)/final.v) -eq \
+	    $$(($$(wc -l < $(PART_SPARE)/spare_cells.csv) - 1))
+	echo "spare-merged: the top's netlist places four partitions, whose netlist holds $$(($$(wc -l < $(PART_SPARE)/spare_cells.csv) - 1)) spare cells"
+
+spare-merged-bad: check-levels spare-check flow/spare_merged.py
+	! $(LAYOUT_PYTHON) flow/spare_merged.py $(ECO)/final.gds $(PART_SPARE)/final.gds $(PART)/final.gds \
+	    $(PART_SPARE)/spare_cells.csv > build/spare_merged_bad.log
+	grep -q "^FAIL  the top's partition cell differs from the spared partition's GDS" build/spare_merged_bad.log
+	echo "spare-merged-bad: release 1.2's top, with the released partition, failed"

@@ -306,7 +306,8 @@ targets-spare-bad: check-levels
 
 own-checks: vt-mix-final targets-final targets-spare-bad netlist-checks flat-timing virus-final virus-final-bad \
             spare-equiv-final spare-equiv-final-bad leakage vt-stages spare-check spare-check-bad \
-            spare-protect spare-protect-bad spare-paths spare-views spare-nets spare-nets-bad
+            spare-protect spare-protect-bad spare-paths spare-views spare-nets spare-nets-bad \
+            spare-merged spare-merged-bad release-unchanged release-unchanged-bad
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
 flat-ir: signoff-top-spare
