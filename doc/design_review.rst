@@ -15,7 +15,9 @@ R9 come from that review, findings S1 to S4 from the same kind of review of
 later changes to the architecture, and findings O1 to O4 from the review of
 the outline derived at RTL freeze (specification, section 8.3). Findings H1 to
 H4 come from a reading of release 1.0's hand-off as a chip's integrator would
-read it. Every fix is part of the Chengdu-WFS specification and interface.
+read it, and findings P1 to P5 from the review of the spare-cell plan
+(specification, section 16). Every fix is part of the Chengdu-WFS
+specification and interface.
 
 The tests named are runs of the self-checking testbench, whose case files the
 reference model generates, and an assertion in the RTL. The table records what
@@ -175,4 +177,37 @@ and the test or run that covers it.
 |      | started a second sign-off beside   |          | that writes it, and checks each  |                          |
 |      | the release run.                   |          | level's files against its        |                          |
 |      |                                    |          | sign-off report.                 |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| P1   | Written into the partition's own   | High     | Each spared level has its own    | ``make spare-merged``    |
+|      | folder, the spare stage would      |          | folder, the top's configurations | and ``make               |
+|      | change views that the top's stages |          | name the partition macro each,   | release-unchanged``,     |
+|      | hash, and written elsewhere the    |          | and the merge and flat checks    | with their bad cases     |
+|      | top's settings, GDS merge and flat |          | take the level folders as        | (R14)                    |
+|      | checks would still read release    |          | parameters.                      |                          |
+|      | 1.2's partition.                   |          |                                  |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| P2   | Spare flip-flops fail sign-off     | High     | Scan flip-flops on the nearest   | The logic and timing     |
+|      | however they are connected unless  |          | clock leaf with D, SE and SI     | trial of one group,      |
+|      | planned: a tied clock leaves them  |          | tied, off the chains, a          | ``make scan-spare-bad``  |
+|      | unconstrained, a clock adds a      |          | clock-tree except for            | and ``make               |
+|      | clock-tree sink, and off the       |          | ``spare_*``, and the scan and    | targets-spare-bad``      |
+|      | chains they fail the scan and      |          | target checks accept them by     | (R14)                    |
+|      | target checks.                     |          | prefix.                          |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| P3   | Routing the tie nets could move    | High     | Groups hold their own tie cells, | The frozen layers item,  |
+|      | released wiring without showing    |          | tie nets stay on M2 and M3,      | ``make spare-nets`` with |
+|      | it, since the router moves         |          | every other net is held during   | its bad case and ``make  |
+|      | neighbours and the margins are     |          | the spares' routing, and the     | spare-paths`` (R14)      |
+|      | thin.                              |          | layers from V4 up are frozen.    |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| P4   | CI could not run the spare check's | Medium   | The spare check and its bad case | ``make spare-check-bad`` |
+|      | bad case, since spares exist only  |          | run in ``make signoff``, and CI  | in ``make signoff``,     |
+|      | on routed layouts.                 |          | checks only the spared           | ``make lock-spare`` in   |
+|      |                                    |          | configurations' locks.           | CI (R14)                 |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| P5   | A fallback for equivalence would   | Medium   | The trial settled equivalence    | ``signoff run            |
+|      | leave release 1.3 without a        |          | first. Spares need no inserted   | --release`` of both      |
+|      | defined outcome.                   |          | declaration, and an open item    | spared configurations    |
+|      |                                    |          | means that release 1.3 is not    | (R14)                    |
+|      |                                    |          | signed off.                      |                          |
 +------+------------------------------------+----------+----------------------------------+--------------------------+
