@@ -1337,7 +1337,7 @@ xor2      XOR2x1           1      A counter bit, a parity or a polarity chosen
                                   by a signal
 buf       BUFx6f           1      A repeater for about 100 um of wire, as
                                   release 1.2's were every 80 um
-sdf       SDFHx1           0 or 1 A register for a header or counter bit
+sdf       SDFHx1           0, 1   A register for a header or counter bit
 ========  ===============  =====  ============================================
 
 A group with its flip-flop is 5.51 um of one row's sites (102 sites,
@@ -1442,19 +1442,17 @@ size or is removed, and every other released wire stays where it is. The
 estimate is given in the table below, and each level's sign-off
 configuration holds it as goals.
 
-==========================  ===============  ===============
-Item                        Partition        Top
-==========================  ===============  ===============
-Cells added                 182, at most 200 1,451, at most
-                                             1,500
-Cells moved, resized or     0                0
+==========================  ==================  ==================
+Item                        Partition           Top
+==========================  ==================  ==================
+Cells added                 182, at most 200    1,451, at most 1,500
+Cells moved, resized or     0                   0
 removed
-Nets routed                 28 tie nets and  230 tie nets and
-                            13 leaves, at    59 leaves, at
-                            most 50          most 320
-Layers that change          M1 to M4 and     M1 to M4 and
-                            their vias       their vias
-==========================  ===============  ===============
+Nets routed                 28 tie nets and 13  230 tie nets and 59
+                            leaves, at most 50  leaves, at most 320
+Layers that change          M1 to M4 and their  M1 to M4 and their
+                            vias                vias
+==========================  ==================  ==================
 
 16.6 Metal-only fixes
 ---------------------
