@@ -134,12 +134,14 @@ bench-eco: build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_phase.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_eco
 
 # The spared levels exist only on routed layouts, so CI checks their
-# configurations' locks alone.
+# configurations' locks and designs alone. Where no lock is at hand the lock
+# is not applicable, and a run that judges nothing fails, so the design
+# check runs beside it.
 .PHONY: lock-spare
 
-lock-spare:
-	$(SIGNOFF) run signoff/wfs_part_spare.toml --only lock -j $(SIGNOFF_JOBS) --out build/ci/lock_part_spare
-	$(SIGNOFF) run signoff/wfs_top_spare.toml --only lock -j $(SIGNOFF_JOBS) --out build/ci/lock_top_spare
+lock-spare: build/eco/design.json
+	$(SIGNOFF) run signoff/wfs_part_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_part_spare
+	$(SIGNOFF) run signoff/wfs_top_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_top_spare
 
 mutants-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
