@@ -17,6 +17,24 @@ wfs_part,setup_slack_ns,0.038898
 wfs_part,synth_cells,20734
 wfs_part,timed_endpoints,26388
 wfs_part,wire_length_um,103580
+wfs_part_spare,bench_frame_cycles,11068
+wfs_part_spare,bench_latency_frames,2
+wfs_part_spare,bench_virus_from_ns,12152.9
+wfs_part_spare,bench_virus_sample_high_min,7.87891e+06
+wfs_part_spare,bench_virus_sample_low_max,-7.88674e+06
+wfs_part_spare,bench_virus_to_ns,64236.7
+wfs_part_spare,cell_area_um2,3514.06
+wfs_part_spare,core_area_um2,8327.28
+wfs_part_spare,die_area_um2,10438.6
+wfs_part_spare,excepted_endpoints,0
+wfs_part_spare,exceptions,2
+wfs_part_spare,hold_slack_ns,0.003021
+wfs_part_spare,period_ns,0.941176
+wfs_part_spare,power_mw,33.1635
+wfs_part_spare,setup_slack_ns,0.038898
+wfs_part_spare,synth_cells,20734
+wfs_part_spare,timed_endpoints,26388
+wfs_part_spare,wire_length_um,103710
 wfs_top,bench_frame_cycles,11068
 wfs_top,bench_latency_frames,2
 wfs_top,bench_virus_from_ns,12152.9
@@ -55,3 +73,22 @@ wfs_top_eco_phase,setup_slack_ns,0.014174
 wfs_top_eco_phase,synth_cells,32210
 wfs_top_eco_phase,timed_endpoints,60938
 wfs_top_eco_phase,wire_length_um,1.39743e+06
+wfs_top_spare,bench_frame_cycles,11068
+wfs_top_spare,bench_latency_frames,2
+wfs_top_spare,bench_virus_from_ns,12152.9
+wfs_top_spare,bench_virus_sample_high_min,7.87891e+06
+wfs_top_spare,bench_virus_sample_low_max,-7.88674e+06
+wfs_top_spare,bench_virus_to_ns,64236.7
+wfs_top_spare,cell_area_um2,9934.93
+wfs_top_spare,core_area_um2,150797
+wfs_top_spare,die_area_um2,154379
+wfs_top_spare,excepted_endpoints,616
+wfs_top_spare,exceptions,10
+wfs_top_spare,hold_slack_ns,0.012302
+wfs_top_spare,max_delays_ns,10.9412
+wfs_top_spare,period_ns,0.941176
+wfs_top_spare,power_mw,256.288
+wfs_top_spare,setup_slack_ns,0.014168
+wfs_top_spare,synth_cells,32210
+wfs_top_spare,timed_endpoints,60938
+wfs_top_spare,wire_length_um,1.39861e+06
