@@ -183,8 +183,10 @@ FF      Kit's fast           Hold sign-off, fast view, flat timing
 ``make handoff`` writes the files below for each level, in
 ``build/handoff/wfs_part/`` and ``build/handoff/wfs_top/``, from the routed
 layout. ``<design>`` stands for ``wfs_part`` or ``wfs_top``. From release
-1.2 the top's files are those of the ECO'd top (section 3.6), and the
-partition's are unchanged.
+1.3 the files are those of the spared partition and the spared top
+(section 3.7), and ``build/handoff/spares/`` holds each level's table of
+spare cells (``wfs_part_spares.csv``, ``wfs_top_spares.csv``: name, cell and
+place in um).
 
 ===============================  ================================================================
 File                             Content
@@ -227,8 +229,8 @@ File                                Content
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories of release 1.2 were written from the layouts of
-R13.
+The hand-off directories of release 1.3 were written from the layouts of
+R14.
 
 3.3 Liberty views
 -----------------
@@ -243,7 +245,10 @@ the same corner.
 
 In the views of R12 the top's ``drv_valid`` clock-to-output at the lightest
 load reads 617 ps in the slow view and 355 ps in the fast view (rising). The
-ECO'd top's views of R13 are written the same way from its own layout.
+ECO'd top's views of R13 and the spared levels' views of R14 are written the
+same way from their own layouts. The spared partition's LEF equals release
+1.2's, and its Liberty views differ by the spares' area and by a few ps on
+the arcs of registers whose clock leaves were routed again (R14).
 
 3.4 Constraints
 ---------------
@@ -255,26 +260,26 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-The partition, release 1.1's top and the ECO'd top gave SIGNOFF PASS in
-their whole sign-off of R13 on commit f2cb486 (release 1.2), run by ``make
-signoff`` in a clean clone in that order. The main figures of the partition
-and of the ECO'd top, which release 1.2 hands off, are listed below.
+The spared partition and the spared top gave SIGNOFF PASS in their whole
+sign-off of R14 on commit 1db7d63 (release 1.3), run by ``make signoff`` in
+a clean clone in that order. Their main figures, which release 1.3 hands
+off, are listed below.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R13
-Hold slack, FF, extracted                  +3.3 ps          +14.9 ps         0       R13
-Flat setup slack, SS                                        +5.8 ps          0       R13
-Flat hold slack, FF                                         +9.4 ps          0       R13
-Port register skew from the mean, SS       9.2 ps           20.7 ps          47.1    R13
-Clock skew, SS, flow's report              12.8 ps          52.4 ps                  R13
-Clock-pin slew, TT                         36.2 ps          38.1 ps          60      R13
-Timed endpoints                            26,388           60,938                   R13
-Mutants caught                             27 of 30         26 of 30         85%     R13
-SLVT share of the routed netlist           10.6%            3.7%             32%     R13
-Leakage, SS                                0.737 mW         2.767 mW                 R13
-Leakage, TT                                0.546 mW         2.259 mW                 R13
+Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R14
+Hold slack, FF, extracted                  +3.0 ps          +12.3 ps         0       R14
+Flat setup slack, SS                                        +5.9 ps          0       R14
+Flat hold slack, FF                                         +9.1 ps          0       R14
+Port register skew from the mean, SS       9.1 ps           21.0 ps          47.1    R14
+Clock skew, SS, flow's report              12.8 ps          51.7 ps                  R14
+Clock-pin slew, TT                         36.6 ps          40.0 ps          60      R14
+Timed endpoints                            26,388           60,938                   R14
+Mutants caught                             27 of 30         26 of 30         85%     R14
+SLVT share of the routed netlist           10.5%            3.6%             32%     R14
+Leakage, SS                                0.738 mW         2.770 mW                 R14
+Leakage, TT                                0.546 mW         2.259 mW                 R14
 =========================================  ===============  ===============  ======  ==========
 
 The top's flow gave +5.8 ps of setup slack at SS and +15.4 ps of hold slack

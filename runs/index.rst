@@ -314,6 +314,32 @@ that decided something follows the table.
      - 65 cells added, 5 removed, 0 moved, 149 nets rerouted; IR 1.68%,
        256.1 mW, release 1.2
      - f2cb486
+   * - R14
+     - wfs_part_spare
+     - 14 spare groups in release 1.2's routed partition, whole sign-off in
+       a clean clone, recorded, SIGNOFF PASS; release run
+       SIGNOFF PASS
+     - +38.9
+     - 0
+     - +3.0 (FF)
+     - spares' nets only, 0 router violations
+     - 0
+     - 182 cells added, 0 moved, 41 nets routed; IR 0.38%, 33.16 mW,
+       release 1.3
+     - 1db7d63
+   * - R14
+     - wfs_top_spare
+     - 115 spare groups in release 1.2's ECO'd top, with four spared
+       partitions, whole sign-off in a clean clone, recorded, SIGNOFF PASS;
+       release run SIGNOFF PASS
+     - +14.2
+     - 0
+     - +12.3 (FF)
+     - spares' nets only, 0 router violations
+     - 0
+     - 1,451 cells added, 0 moved, 289 nets routed; IR 1.68%, 256.3 mW,
+       release 1.3
+     - 1db7d63
 
 1 Records
 =========
@@ -343,3 +369,6 @@ The records are listed below.
   release 1.1's routed top, its sign-off configuration, and the whole
   sign-off of the partition, release 1.1's top and the ECO'd top for
   release 1.2
+- ``r14_release_1_3.rst``: R14, spare cells in both levels' fill, their
+  stage and checks, and the whole sign-off of the spared partition and the
+  spared top for release 1.3
