@@ -42,7 +42,7 @@ $(1)/spare_plan.tcl: $(2)/final.def flow/spare_plan.py scripts/check_targets.py 
 	    --pitch $$(SPARE_PITCH) --reach $$(SPARE_REACH) --report $(1)/spare_plan.rpt
 
 $(1)/13_spare.stamp: FORCE $(1)/start.odb $(1)/spare_plan.tcl $(5)
-	$$(call stamp,$(1)/start.odb $(1)/spare_plan.tcl $(5) flow/spares.tcl flow/cell_figures.tcl $$(FLOW_FILES) constraints/$(subst _spare,,$(notdir $(1))).sdc,$$($(3)))
+	$$(call stamp,$(1)/start.odb $(1)/spare_plan.tcl $(5) flow/spares.tcl flow/route_only.tcl flow/cell_figures.tcl $$(FLOW_FILES) constraints/$(subst _spare,,$(notdir $(1))).sdc,$$($(3)))
 
 $(1)/13_spare.odb: $(1)/13_spare.stamp
 	$$($(3)) $$(LAYOUT) flow/spares.tcl 2>&1 | tee $(1)/logs/spares.log

@@ -3,10 +3,10 @@
 # eco_tree.py : patched copy of the frozen sources
 # ============================================================================
 """Copies the RTL, model, bench, cases and model tests into a folder, applies an ECO's
-patch there, writes the cases again from the patched model and a design
-description whose paths lead into the copy.
+patches there in order, writes the cases again from the patched model and a
+design description whose paths lead into the copy.
 
-    eco_tree.py PATCH FOLDER
+    eco_tree.py PATCH [PATCH ...] FOLDER
 """
 
 import json
@@ -19,20 +19,24 @@ SOURCES = ["rtl", "model", "tb", "tests/cases", "tests/model"]
 
 
 def main():
-    patch, folder = Path(sys.argv[1]), Path(sys.argv[2])
+    if len(sys.argv) < 3:
+        sys.exit("usage: eco_tree.py PATCH [PATCH ...] FOLDER")
+    patches, folder = [Path(arg) for arg in sys.argv[1:-1]], Path(sys.argv[-1])
     if folder.exists():
         shutil.rmtree(folder)
     for source in SOURCES:
         shutil.copytree(source, folder / source)
 
-    # The patch must apply whole, without fuzz or offsets.
-    result = subprocess.run(["patch", "-p1", "--forward", "--fuzz=0", "-d", str(folder), "-i", str(patch.resolve())],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-        sys.exit(f"eco_tree: {patch} does not apply cleanly\n{result.stderr}")
-    for stray in list(folder.rglob("*.orig")) + list(folder.rglob("*.rej")):
-        sys.exit(f"eco_tree: {stray} left by the patch")
+    # Each patch must apply whole, without fuzz or offsets, on the ones
+    # before it.
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--forward", "--fuzz=0", "-d", str(folder), "-i", str(patch.resolve())],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            sys.exit(f"eco_tree: {patch} does not apply cleanly\n{result.stderr}")
+        for stray in list(folder.rglob("*.orig")) + list(folder.rglob("*.rej")):
+            sys.exit(f"eco_tree: {stray} left by {patch}")
 
     cases = subprocess.run([sys.executable, str(folder / "model/gen_cases.py"), "--out", str(folder / "tests/cases")],
                            capture_output=True, text=True)
