@@ -82,18 +82,45 @@ SPARE_PART_EQUIV_MUTANT := _23424_
 SPARE_PART_EQUIV_ENV = $(call equiv_env,final,clk,scan_en=0,scan_out,$(EQUIV_BUDGET)) EQUIV_STAGES=$(abspath $(PART))/stages
 SPARE_TOP_EQUIV_ENV  = $(TOP_FINAL_EQUIV_ENV) EQUIV_STAGES=$(abspath $(ECO))/stages
 
-.PHONY: spare-equiv-final spare-equiv-final-bad
+.PHONY: spare-equiv-final spare-equiv-final-bad spare-equiv-part spare-equiv-part-bad spare-equiv-top spare-equiv-top-bad
 
-spare-equiv-final: $(SPARE_PART_EQUIV_LEVEL)/final.odb $(SPARE_TOP_EQUIV_LEVEL)/final.odb
+spare-equiv-final: spare-equiv-part spare-equiv-top
+spare-equiv-final-bad: spare-equiv-part-bad spare-equiv-top-bad
+
+spare-equiv-part: $(SPARE_PART_EQUIV_LEVEL)/final.odb
 	$(PART_SPARE_ENV) $(SPARE_PART_EQUIV_ENV) tools/equivalence.sh $(SPARE_PART_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final.log
+
+spare-equiv-top: $(SPARE_TOP_EQUIV_LEVEL)/final.odb
 	$(TOP_SPARE_ENV) $(SPARE_TOP_EQUIV_ENV) tools/equivalence.sh $(SPARE_TOP_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final.log
 
-spare-equiv-final-bad: $(SPARE_PART_EQUIV_LEVEL)/final.odb $(SPARE_TOP_EQUIV_LEVEL)/final.odb
+spare-equiv-part-bad: $(SPARE_PART_EQUIV_LEVEL)/final.odb
 	status=0; \
 	$(PART_SPARE_ENV) $(SPARE_PART_EQUIV_ENV) EQUIV_MUTANT=$(SPARE_PART_EQUIV_MUTANT) tools/equivalence.sh --mutate $(SPARE_PART_EQUIV_LEVEL)/equiv/final_mutant > $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
 	tail -n 2 $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
 	test $$status -eq 1
+
+spare-equiv-top-bad: $(SPARE_TOP_EQUIV_LEVEL)/final.odb
 	status=0; \
 	$(TOP_SPARE_ENV) $(SPARE_TOP_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(SPARE_TOP_EQUIV_LEVEL)/equiv/final_mutant > $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
 	tail -n 2 $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
+	test $$status -eq 1
+
+# Release 1.4's fixed top against the tree with both patches, with the
+# taken AO22 turned into an OA22 as the mutant. Exit 1 is a mutant found;
+# no answer (exit 2) is listed as undecided, never as a pass.
+FIX_EQUIV_LEVEL  := build/wfs_top_eco_dropped
+FIX_EQUIV_MUTANT  = $(shell sed -n '2s/,.*//p' $(FIX_EQUIV_LEVEL)/spares_taken.csv 2>/dev/null)
+FIX_EQUIV_ENV     = $(TOP_FINAL_EQUIV_ENV) EQUIV_STAGES=$(abspath $(FIX_EQUIV_LEVEL))/stages
+
+.PHONY: fix-equiv-final fix-equiv-final-bad
+
+fix-equiv-final: $(FIX_EQUIV_LEVEL)/final.odb
+	$(FIX_ENV) $(FIX_EQUIV_ENV) tools/equivalence.sh $(FIX_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(FIX_EQUIV_LEVEL)/logs/equiv_final.log
+
+fix-equiv-final-bad: $(FIX_EQUIV_LEVEL)/final.odb
+	test -n "$(FIX_EQUIV_MUTANT)"
+	status=0; \
+	$(FIX_ENV) $(FIX_EQUIV_ENV) EQUIV_MUTANT=$(FIX_EQUIV_MUTANT) tools/equivalence.sh --mutate $(FIX_EQUIV_LEVEL)/equiv/final_mutant > $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
+	tail -n 2 $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
+	if [ $$status -eq 2 ]; then echo "fix-equiv-final-bad: undecided for the mutant in $(FIX_EQUIV_MUTANT)"; fi; \
 	test $$status -eq 1

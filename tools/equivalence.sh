@@ -67,15 +67,16 @@ NETLIST_STAGE=$EQUIV_STAGE NETLIST_DIR=$inputs OMIT_PORTS="$EQUIV_OMIT_PORTS" \
 netlist=$inputs/${DESIGN}_check.v
 
 # One AND gate becomes an OR gate, or the OR gate that EQUIV_MUTANT names an
-# AND gate, which the check has to find: the first AND in the netlist, or the
-# named gate. A named AND gate is changed once: without the branch the second
-# expression turned it back.
+# AND gate, or the AO22 that it names an OA22, which the check has to find:
+# the first AND in the netlist, or the named gate. A named AND gate is
+# changed once: without the branch the second expression turned it back.
 if [ "$mutate" = 1 ]; then
     cp "$netlist" "$inputs/${DESIGN}_good.v"
     if [ -n "${EQUIV_MUTANT:-}" ]; then
         name=$(printf '%s' "$EQUIV_MUTANT" | sed 's/[][\.*^$/]/\\&/g')
         sed -i -E -e "s/^( *)AND2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1OR2x2_ASAP7_75t_R \2/" -e t \
-            -e "s/^( *)OR2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1AND2x2_ASAP7_75t_R \2/" "$netlist"
+            -e "s/^( *)OR2x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1AND2x2_ASAP7_75t_R \2/" -e t \
+            -e "s/^( *)AO22x[0-9]+_ASAP7_75t_[A-Z]+ (\\\\?${name} )/\1OA22x2_ASAP7_75t_R \2/" "$netlist"
     else
         sed -i '0,/\bAND2x2_ASAP7_75t_R\b/s//OR2x2_ASAP7_75t_R/' "$netlist"
     fi
