@@ -27,13 +27,18 @@ ECO      := build/wfs_top_eco
 ECO_TREE := build/eco/tree
 
 # Release 1.3 adds spare cells to both levels in folders of their own
-# (mk/spare.mk). The project's own checks and the hand-off take these.
-CHECK_PART     := build/wfs_part_spare
-CHECK_TOP      := build/wfs_top_spare
-CHECK_PART_ENV  = $(PART_SPARE_ENV)
-CHECK_TOP_ENV   = $(TOP_SPARE_ENV)
-CHECK_PART_RUN := wfs_part_spare
-CHECK_TOP_RUN  := wfs_top_spare
+# (mk/spare.mk), and release 1.4 fixes the top in metal on release 1.3's
+# (mk/eco_dropped.mk). The project's own checks and the hand-off take the
+# spared partition and the fixed top.
+CHECK_PART      := build/wfs_part_spare
+CHECK_TOP       := build/wfs_top_eco_dropped
+CHECK_PART_ENV   = $(PART_SPARE_ENV)
+CHECK_TOP_ENV    = $(FIX_ENV)
+CHECK_PART_RUN  := wfs_part_spare
+CHECK_TOP_RUN   := wfs_top_eco_dropped
+CHECK_TOP_SYNTH := build/wfs_top_eco_dropped/synth.v
+CHECK_TREE      := build/eco_dropped/tree
+CHECK_DESIGN    := build/eco_dropped/design.json
 
 PART_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/wfs_part.json"))["files"]))')
 TOP_RTL  ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
@@ -257,6 +262,8 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_bench.mk
 include mk/spare.mk
+include mk/eco_dropped.mk
+include mk/merge_bench.mk
 
 .PHONY: ci
 
@@ -266,6 +273,8 @@ include mk/spare.mk
 # equivalence check with its mutant, the floorplan and scan targets, and for
 # the phase ECO the patched model's self-test and its end check on a damaged
 # case, and the patched bench under its own configuration, against release
-# 1.1's RTL and against a header fault, and the locks of the spared levels'
-# configurations, whose layouts CI does not build.
-ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad eco-model-test eco-model-bad bench-eco eco-bench-old eco-bench-bad lock-spare
+# 1.1's RTL and against a header fault, the locks of the spared levels' and
+# the fixed top's configurations, whose layouts CI does not build, and for
+# the dropped-count fix the patched model's self-test and the merge's bench
+# with its failing run on release 1.3's merge.
+ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad eco-model-test eco-model-bad bench-eco eco-bench-old eco-bench-bad lock-spare lock-dropped dropped-model-test merge-sat merge-sat-old

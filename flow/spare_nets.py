@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spare_nets.py : nets whose wiring the spare stage changed
+# spare_nets.py : nets whose wiring a spare or fix stage changed
 # ============================================================================
-"""Compares the routed nets of a released and a spared DEF.
+"""Compares the routed nets of a released and a changed DEF.
 
-    spare_nets.py RELEASED SPARED LEAVES
+    spare_nets.py RELEASED CHANGED REPORT
 
-LEAVES is the stage's report, whose 'leaves' line names the clock leaves
-that gained a spare flip-flop. Lists the nets whose wiring differs, by kind,
-and exits 1 when a released net other than those leaves changed or was
-removed, or when a file can't be read.
+REPORT is the stage's report. Its 'leaves' line names the clock leaves that
+gained a spare flip-flop, and its 'routed' line the nets that a fix routed
+again. Lists the nets whose pins or wiring differ, by kind, and exits 1
+when a released net not listed there changed or was removed, or when a file
+can't be read.
 """
 
 import re
@@ -34,26 +35,29 @@ def routed_nets(path):
 def main():
     released, spared = routed_nets(sys.argv[1]), routed_nets(sys.argv[2])
     report = Path(sys.argv[3]).read_text()
-    leaves = set(re.search(r"^leaves\s+(.*)$", report, flags=re.M).group(1).split())
+    lines = re.findall(r"^(?:leaves|routed)\s+(.*)$", report, flags=re.M)
+    if not lines:
+        raise SystemExit(f"spare_nets: no 'leaves' or 'routed' line in {sys.argv[3]}")
+    leaves = set(" ".join(lines).split())
     changed = {"spare": [], "leaf": [], "other": [], "removed": []}
     for name, (pins, wiring) in spared.items():
         if name not in released:
-            if not name.startswith("spare_"):
-                changed["other"].append(name)
-            else:
+            if name.startswith("spare_") or name in leaves:
                 changed["spare"].append(name)
-        elif released[name][1] != wiring:
+            else:
+                changed["other"].append(name)
+        elif released[name] != (pins, wiring):
             changed["leaf" if name in leaves else "other"].append(name)
     changed["removed"] = [name for name in released if name not in spared]
-    print(f"spare_nets: {len(released)} released nets, {len(spared)} spared")
-    print(f"  new spare nets                {len(changed['spare'])}")
-    print(f"  clock leaves routed again     {len(changed['leaf'])} of {len(leaves)} in the stage's report")
+    print(f"spare_nets: {len(released)} released nets, {len(spared)} after the stage")
+    print(f"  new nets                      {len(changed['spare'])}")
+    print(f"  listed nets routed again      {len(changed['leaf'])} of {len(leaves)} in the stage's report")
     print(f"  other nets changed            {len(changed['other'])} {' '.join(changed['other'][:10])}")
     print(f"  released nets removed         {len(changed['removed'])} {' '.join(changed['removed'][:10])}")
     if changed["other"] or changed["removed"] or len(changed["leaf"]) > len(leaves):
-        print("FAIL  released wiring changed outside the spares' nets and leaves")
+        print("FAIL  released wiring changed outside the new and listed nets")
         sys.exit(1)
-    print("PASS  only the spares' nets and the listed clock leaves changed")
+    print("PASS  only the new and the listed nets changed")
 
 
 if __name__ == "__main__":

@@ -17,8 +17,9 @@ HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
 # Each mode's constraints are the timer's, written with the views, so that
 # reference pins and port budgets are resolved to numbers. Like the views
 # they leave the input drivers out, which the integrating level gives.
-# Release 1.3 hands off the spared partition and the spared top, each with
-# its table of spare cells.
+# Release 1.4 hands off the spared partition and the fixed top, each with
+# its table of spare cells, in which the top's marks the spares that the fix
+# took.
 # $(1) level folder, $(2) design, $(3) hand-off target, $(4) sign-off
 # configuration, $(5) name of the level in the flow's make targets
 define level_handoff
@@ -35,14 +36,14 @@ handoff-$(3):
 endef
 
 $(eval $(call level_handoff,$(CHECK_PART),wfs_part,part,$(CHECK_PART_RUN),part-spare))
-$(eval $(call level_handoff,$(CHECK_TOP),wfs_top,top,$(CHECK_TOP_RUN),top-spare))
+$(eval $(call level_handoff,$(CHECK_TOP),wfs_top,top,$(CHECK_TOP_RUN),top-dropped))
 
 .PHONY: handoff-spares
 
 handoff-spares:
 	$(HANDOFF_MANIFEST) --out $(HANDOFF)/spares --title "spare cells of both levels" \
 	    wfs_part_spares.csv=$(CHECK_PART)/spare_cells.csv=spare-check=$(CHECK_PART)/spare_check.rpt \
-	    wfs_top_spares.csv=$(CHECK_TOP)/spare_cells.csv=spare-check=$(CHECK_TOP)/spare_check.rpt
+	    wfs_top_spares.csv=$(CHECK_TOP)/spare_cells.csv=fix-check=$(CHECK_TOP)/spare_check.rpt
 
 # ----------------------------------------------------------------------------
 # Power virus and IR drop

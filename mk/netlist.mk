@@ -14,6 +14,10 @@ BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 # the routed top carries the phase ECO.
 ECO_BENCH   := $(addprefix $(ECO_TREE)/,$(BENCH_FILES))
 ECO_CASES   := +cases=$(ECO_TREE)/tests/cases
+
+# The checked release's own bench and cases
+CHECK_BENCH  = $(addprefix $(CHECK_TREE)/,$(BENCH_FILES))
+CHECK_CASES  = +cases=$(CHECK_TREE)/tests/cases
 PART_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/sram_model.v
 TOP_MODELS  := $(wildcard tb/models/*.v)
 export SIM_TIMEOUT
@@ -173,21 +177,21 @@ MBIST_FAULT     ?= u_part2.u_coef_table
 MBIST_FAULT_BIT ?= 26
 MBIST_PERIOD    := +period_ns=0.941176
 
-mbist-netlist: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v build/eco/design.json
-	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(ECO_BENCH) $(TOP_NET))
-	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist.log +test=mbist $(MBIST_PERIOD) $(ECO_CASES)
+mbist-netlist: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v $(CHECK_DESIGN)
+	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(CHECK_BENCH) $(TOP_NET))
+	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist.log +test=mbist $(MBIST_PERIOD) $(CHECK_CASES)
 	$(call verdict,$(NETLIST_SIM)/top/mbist.log)
 	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist_fault.log +test=mbist_fault \
-	    +mem_fault=$(MBIST_FAULT) +fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PERIOD) $(ECO_CASES)
+	    +mem_fault=$(MBIST_FAULT) +fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PERIOD) $(CHECK_CASES)
 	$(call verdict,$(NETLIST_SIM)/top/mbist_fault.log)
 	grep 'stuck at 1' $(NETLIST_SIM)/top/mbist_fault.log
 	test $$(grep -c 'stuck at 1' $(NETLIST_SIM)/top/mbist_fault.log) -eq 1
 
 # The passing run, given a faulty macro, must fail on the fail map.
-mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v build/eco/design.json
-	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(ECO_BENCH) $(TOP_NET))
+mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v $(CHECK_DESIGN)
+	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(CHECK_BENCH) $(TOP_NET))
 	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist_bad.log +test=mbist \
-	    +mem_fault=$(MBIST_FAULT) $(MBIST_PERIOD) $(ECO_CASES)
+	    +mem_fault=$(MBIST_FAULT) $(MBIST_PERIOD) $(CHECK_CASES)
 	grep 'BENCH FAIL' $(NETLIST_SIM)/top/mbist_bad.log
 	! grep -q '^BENCH PASS$$' $(NETLIST_SIM)/top/mbist_bad.log
 	grep -q "MBIST fail map $$(printf '%09x' $$((1 << $(MBIST_FAULT_BIT))))" $(NETLIST_SIM)/top/mbist_bad.log
@@ -195,7 +199,7 @@ mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v bu
 # Each run takes the threads that it is given, so the checks run one at a time.
 .NOTPARALLEL: netlist-checks
 
-netlist-checks: check-levels build/eco/design.json
+netlist-checks: check-levels $(CHECK_DESIGN)
 netlist-checks: scan-part scan-top fourstate-part fourstate-top mbist-netlist
 netlist-checks: scan-part-bad scan-spare-bad fourstate-bad mbist-netlist-bad
 
@@ -241,17 +245,17 @@ $(VIRUS_FINAL)/part.v: $(CHECK_PART)/final.v scripts/netlist_copy.py
 .PHONY: virus-final virus-final-bad
 
 virus-final: private NUM_THREADS = $(VIRUS_THREADS)
-virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(CHECK_TOP)/final.spef $(CHECK_PART)/final.spef build/eco/design.json
+virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(CHECK_TOP)/final.spef $(CHECK_PART)/final.spef $(CHECK_DESIGN)
 	rm -f $(VIRUS_FINAL)/*.log $(VIRUS_FINAL)/*.saif $(VIRUS_FINAL)/power.rpt $(VIRUS_FINAL)/manifest.txt
-	$(call file_list,$(VIRUS_FINAL)/bench.f,$(ECO_BENCH) $(ECO_TREE)/tb/wfs_tb_virus.sv $(filter %.v,$^) $(TOP_MODELS))
+	$(call file_list,$(VIRUS_FINAL)/bench.f,$(CHECK_BENCH) $(CHECK_TREE)/tb/wfs_tb_virus.sv $(filter %.v,$^) $(TOP_MODELS))
 
-	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/workload.log +test=workload $(ECO_CASES)
+	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/workload.log +test=workload $(CHECK_CASES)
 	$(call verdict,$(VIRUS_FINAL)/workload.log)
 	$(call virus_figures,$(VIRUS_FINAL)/workload.log)
 	grep '^FIGURE virus_' $(VIRUS_FINAL)/workload.log
 
 	from=$(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns); \
-	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/window.log +test=workload +virus_window $(ECO_CASES) \
+	$(SIMULATE) wfs_tb $(VIRUS_FINAL)/bench.f $(VIRUS_FINAL)/window.log +test=workload +virus_window $(CHECK_CASES) \
 	    $(call SIM_ACTIVITY,$(VIRUS_FINAL)/activity_nets.saif,wfs_tb.dut,$$from)
 	! grep 'BENCH FAIL' $(VIRUS_FINAL)/window.log
 	grep '^virus: run ended with the power window at' $(VIRUS_FINAL)/window.log
@@ -260,7 +264,7 @@ virus-final: $(VIRUS_FINAL)/top.v $(VIRUS_FINAL)/part.v $(CHECK_TOP)/final.spef 
 	    $(CHECK_TOP)/final.v $(CHECK_PART)/final.v --scope wfs_tb/dut --top wfs_top --window-ns \
 	    $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) $(call virus_window_end,$(VIRUS_FINAL)/window.log)
 
-	cp $(ECO_TREE)/tests/cases/workload/stim.mem $(VIRUS_FINAL)/stim.mem
+	cp $(CHECK_TREE)/tests/cases/workload/stim.mem $(VIRUS_FINAL)/stim.mem
 	{ echo "virus vectors of wfs_top on its routed netlists, written by make virus-final"; \
 	  echo "test     workload, seed 1, clk period 0.941176 ns"; \
 	  echo "window   $(call log_figure,$(VIRUS_FINAL)/workload.log,virus_from_ns) ns to $(call virus_window_end,$(VIRUS_FINAL)/window.log) ns"; \

@@ -194,7 +194,7 @@ spare-nets-bad: check-levels flow/spare_nets.py
 	echo "spare-nets-bad: the copy with one more segment on _07762_ failed"
 
 # ----------------------------------------------------------------------------
-# Release 1.2 rebuilt unchanged
+# Releases 1.2 and 1.3 rebuilt unchanged
 # ----------------------------------------------------------------------------
 # SHA-256 of release 1.2's signed-off files, as its sign-off reports of R13
 # hold them. The spare stages start from these files, which make rebuilds
@@ -213,20 +213,42 @@ RELEASE_1_2_SHA256 := \
     da679b04d29f4935578e41db75cf19eaebedff2bc423808d6c5aba56291e07a3=build/wfs_top_eco/final.gds \
     9d7e3c6ba9caff816fbf232f44be2019ae7852b788fddd2b92d115be24615431=build/wfs_top_eco/synth.v
 
+# Release 1.3's signed-off files, as its sign-off reports of R14 hold them,
+# with the design description that its top was signed off against. Release
+# 1.4's fix starts from these.
+RELEASE_1_3_SHA256 := \
+    53a0b11a1489f3b1d7f03f93c0371ec943d3870304bc92bec01e269c074de2d3=build/wfs_part_spare/final.def \
+    a762e4b63be368d548fc3184643af790465ad0c95b8530dd1ce7ebb054f4aeed=build/wfs_part_spare/final.gds \
+    1b744a70fa4d7de47ea6e86897d08d327acb36a14dcfc0725769aaf8081250ef=build/wfs_part_spare/wfs_part.lef \
+    edef444e4f16b925340f795210b95572b53ea3de7f640fb8d698611c38640ce5=build/wfs_part_spare/wfs_part_slow.lib \
+    38fdbaff89fb8d559c677c4d7fc227604983b0861442a41e2c791d971069a6eb=build/wfs_part_spare/wfs_part_typical.lib \
+    b7b28ef5bbb71f57b159e07b9e913bcecc27aac4d833656e212fdb208a83b3ee=build/wfs_part_spare/wfs_part_fast.lib \
+    a5e462cbb509766a169be73d69a1f3daf9c53fb4b227b1fc7b07e5074ced8cdd=build/wfs_top_spare/final.def \
+    23c65e01abfa9c3981e964da7529d4c47908c16e493dbd97bf8ad0a21134cffe=build/wfs_top_spare/final.gds \
+    4bd8a7800488550ee4f7edc1fd17c407cae63d3c236f0742bbc3b7637c742fe4=build/eco/design.json
+
 .PHONY: release-unchanged release-unchanged-bad
 
-release-unchanged: part-final eco-final part-views
+release-unchanged: part-final eco-final part-views check-levels part-spare-views
 	for item in $(RELEASE_1_2_SHA256); do \
 	    echo "$${item%%=*}  $${item#*=}"; \
 	done > build/release_1_2.sha256
+	for item in $(RELEASE_1_3_SHA256); do \
+	    echo "$${item%%=*}  $${item#*=}"; \
+	done > build/release_1_3.sha256
 	sha256sum -c build/release_1_2.sha256
+	sha256sum -c build/release_1_3.sha256
 
 release-unchanged-bad: release-unchanged
 	sed '1s/^./0/;1s/^00/11/' build/release_1_2.sha256 > build/release_1_2_bad.sha256
+	sed '1s/^./0/;1s/^00/11/' build/release_1_3.sha256 > build/release_1_3_bad.sha256
 	! cmp -s build/release_1_2.sha256 build/release_1_2_bad.sha256
+	! cmp -s build/release_1_3.sha256 build/release_1_3_bad.sha256
 	! sha256sum -c build/release_1_2_bad.sha256 > build/release_1_2_bad.log 2>&1
+	! sha256sum -c build/release_1_3_bad.sha256 > build/release_1_3_bad.log 2>&1
 	grep -q 'build/wfs_part/final.def: FAILED' build/release_1_2_bad.log
-	echo "release-unchanged-bad: a changed hash failed"
+	grep -q 'build/wfs_part_spare/final.def: FAILED' build/release_1_3_bad.log
+	echo "release-unchanged-bad: a changed hash failed in each list"
 
 # ----------------------------------------------------------------------------
 # Spared partition in the merged top
@@ -237,9 +259,9 @@ release-unchanged-bad: release-unchanged
 .PHONY: spare-merged spare-merged-bad
 
 spare-merged: check-levels spare-check flow/spare_merged.py
-	$(LAYOUT_PYTHON) flow/spare_merged.py $(TOP_SPARE)/final.gds $(PART_SPARE)/final.gds $(PART)/final.gds \
-	    $(PART_SPARE)/spare_cells.csv | tee $(TOP_SPARE)/spare_merged.rpt
-	test $$(grep -c '^ *wfs_part u_part[0-3] ' $(TOP_SPARE)/final.v) -eq 4
+	$(LAYOUT_PYTHON) flow/spare_merged.py $(CHECK_TOP)/final.gds $(PART_SPARE)/final.gds $(PART)/final.gds \
+	    $(PART_SPARE)/spare_cells.csv | tee $(CHECK_TOP)/spare_merged.rpt
+	test $$(grep -c '^ *wfs_part u_part[0-3] ' $(CHECK_TOP)/final.v) -eq 4
 	test $$(grep -c '^ *[A-Za-z0-9_]* spare_g[0-9]*_[a-z0-9_]* ' $(PART_SPARE)/final.v) -eq \
 	    $$(($$(wc -l < $(PART_SPARE)/spare_cells.csv) - 1))
 	echo "spare-merged: the top's netlist places four partitions, whose netlist holds $$(($$(wc -l < $(PART_SPARE)/spare_cells.csv) - 1)) spare cells"

@@ -143,6 +143,12 @@ lock-spare: build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_part_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_part_spare
 	$(SIGNOFF) run signoff/wfs_top_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_top_spare
 
+# Release 1.4's fixed top, likewise
+.PHONY: lock-dropped
+
+lock-dropped: build/eco_dropped/design.json
+	$(SIGNOFF) run signoff/wfs_top_eco_dropped.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_top_dropped
+
 mutants-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
 
@@ -156,11 +162,11 @@ early-top: build/wfs_top/place.odb
 # Whole sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
 # Run with make -k, so that every check runs and each miss shows.
-# Release 1.3 is the spared partition and the spared top, and the project's
+# Release 1.4 is the spared partition and the fixed top, and the project's
 # own checks take them. The earlier releases' configurations run in
 # signoff-releases, which make signoff leaves out.
 .PHONY: signoff signoff-part signoff-top signoff-eco signoff-releases own-checks vt-mix-final targets-final
-.PHONY: signoff-part-spare signoff-top-spare check-levels
+.PHONY: signoff-part-spare signoff-top-spare signoff-top-dropped check-levels
 
 # SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_FLAGS ?=
@@ -174,7 +180,7 @@ signoff-top: top-final signoff-part
 signoff-eco: eco-final signoff-part build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_phase.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-releases: signoff-part signoff-top signoff-eco
+signoff-releases: signoff-part signoff-top signoff-eco signoff-top-spare
 
 signoff-part-spare: part-spare
 	$(SIGNOFF) run signoff/wfs_part_spare.toml -j 8 $(SIGNOFF_FLAGS)
@@ -182,11 +188,15 @@ signoff-part-spare: part-spare
 signoff-top-spare: top-spare signoff-part-spare build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_top_spare.toml -j 8 $(SIGNOFF_FLAGS)
 
-check-levels: part-spare top-spare
+signoff-top-dropped: fix-final signoff-part-spare build/eco_dropped/design.json
+	$(SIGNOFF) run signoff/wfs_top_eco_dropped.toml -j 8 $(SIGNOFF_FLAGS)
+
+check-levels: part-spare top-spare fix-final
 
 vt-mix-final: part-final eco-final check-levels
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
 	$(PYTHON) flow/vt_mix.py $(ECO)/final.v
+	$(PYTHON) flow/vt_mix.py $(TOP_SPARE)/final.v
 	$(PYTHON) flow/vt_mix.py $(CHECK_PART)/final.v
 	$(PYTHON) flow/vt_mix.py $(CHECK_TOP)/final.v
 
@@ -196,15 +206,16 @@ VT_STAGES_wfs_part := 7_global 9_repair 10_cts 11_groute 13_eco final
 VT_STAGES_wfs_top  := 7_global 9_repair 10_cts 11_groute 12_vt 13_eco final
 VT_STAGES_wfs_top_eco := 13_eco final
 VT_STAGES_spare       := 13_spare final
+VT_STAGES_fix         := 13_fix final
 
 .PHONY: vt-stages
 
 vt-stages: part-final top-final eco-final check-levels
-	for level in wfs_part wfs_top wfs_top_eco wfs_part_spare wfs_top_spare; do \
+	for level in wfs_part wfs_top wfs_top_eco wfs_part_spare wfs_top_spare wfs_top_eco_dropped; do \
 	    stages="$(VT_STAGES_wfs_part)"; \
 	    if [ $$level = wfs_top ]; then stages="$(VT_STAGES_wfs_top)"; fi; \
 	    if [ $$level = wfs_top_eco ]; then stages="$(VT_STAGES_wfs_top_eco)"; fi; \
-	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; *) stages="synth $$stages";; esac; \
+	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; *_dropped) stages="synth $(VT_STAGES_fix)";; *) stages="synth $$stages";; esac; \
 	    for stage in $$stages; do \
 	        file=build/$$level/$$stage.def; \
 	        if [ $$stage = synth ]; then file=build/$$level/synth.v; fi; \
@@ -261,7 +272,7 @@ vt-slack-bad:
 # controller's active flag moved to the die's south-west corner.
 targets-final: check-levels
 	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def --synth build/wfs_part/synth.v
-	$(PYTHON) scripts/check_targets.py top $(CHECK_TOP)/final.def --lef $(CHECK_PART)/wfs_part.lef --synth $(ECO)/synth.v \
+	$(PYTHON) scripts/check_targets.py top $(CHECK_TOP)/final.def --lef $(CHECK_PART)/wfs_part.lef --synth $(CHECK_TOP_SYNTH) \
 	    --routed $(CHECK_TOP)/final.v
 	sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    -e '/^ *- u_mbist\.bist_active/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
@@ -307,16 +318,18 @@ targets-spare-bad: check-levels
 	echo "targets-spare-bad: the good levels passed with their spares, and the three bad copies failed"
 
 own-checks: vt-mix-final targets-final targets-spare-bad netlist-checks flat-timing virus-final virus-final-bad \
-            spare-equiv-final spare-equiv-final-bad leakage vt-stages spare-check spare-check-bad \
-            spare-protect spare-protect-bad spare-paths spare-views spare-nets spare-nets-bad \
-            spare-merged spare-merged-bad release-unchanged release-unchanged-bad
+            spare-equiv-part spare-equiv-part-bad fix-equiv-final fix-equiv-final-bad leakage vt-stages \
+            spare-check spare-check-bad spare-protect spare-protect-bad spare-paths spare-views spare-nets \
+            spare-nets-bad spare-merged spare-merged-bad release-unchanged release-unchanged-bad \
+            fix-plan-bad fix-nets fix-nets-bad fix-timing fix-paths fix-clock fix-check fix-check-bad \
+            merge-sat merge-sat-old dropped-model-test
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
-flat-ir: signoff-top-spare
-flat-ir-before: signoff-top-spare
-flat-ir-bad: signoff-top-spare
+flat-ir: signoff-top-dropped
+flat-ir-before: signoff-top-dropped
+flat-ir-bad: signoff-top-dropped
 
-signoff: signoff-part-spare signoff-top-spare own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad top-spare-views
+signoff: signoff-part-spare signoff-top-dropped own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad fix-views
 
 # ----------------------------------------------------------------------------
 # RTL against release 1.0

@@ -138,8 +138,11 @@ def clock_root(net, design, pin_net, drivers):
     return None
 
 
-def group_faults(number, cells, design, macros, inputs, wiring, radius, clock):
-    """Reasons that a group is not complete, its centre and its spread when placed."""
+def group_faults(number, cells, design, macros, inputs, wiring, radius, clock, taken=frozenset()):
+    """Reasons that a group is not complete, its centre and its spread when placed.
+
+    A cell that a fix took is wired as the fix needs, so its own pins are
+    not judged."""
     components = design["components"]
     pin_net, drivers = wiring
     faults = []
@@ -181,7 +184,7 @@ def group_faults(number, cells, design, macros, inputs, wiring, radius, clock):
 
     # Inputs tied, outputs open
     for kind, name in cells.items():
-        if kind in TIES:
+        if kind in TIES or name in taken:
             continue
         master = KINDS[kind]
         wanted = tie_nets["hi" if kind in TIED_HIGH else "lo"]
@@ -236,14 +239,22 @@ def check(design, macros, inputs, args, figures):
     clocked = {}
     spreads = {}
     figures["groups"] = {}
+    spare_names = {name for cells in groups.values() for name in cells.values()}
+    unknown = sorted(args.taken - spare_names)
+    if unknown:
+        report(False, "taken", f"{len(unknown)} listed spares not in the layout, first {unknown[0]}")
+    taken_groups = {number for number, cells in groups.items() if set(cells.values()) & args.taken}
     for number, cells in groups.items():
-        faults, middle, spread = group_faults(number, cells, design, macros, inputs, wiring, args.radius, args.clock)
+        faults, middle, spread = group_faults(number, cells, design, macros, inputs, wiring, args.radius, args.clock,
+                                              args.taken)
         figures["groups"][f"g{number}"] = {"centre": middle and [round(v, 3) for v in middle],
                                            "flop": FLOP in cells, "spread_um": spread and round(spread, 3),
-                                           "complete": not faults, "faults": faults}
+                                           "complete": not faults and number not in taken_groups, "faults": faults}
+        if args.taken:
+            figures["groups"][f"g{number}"]["taken"] = sorted(set(cells.values()) & args.taken)
         if spread is not None:
             spreads[number] = spread
-        if not faults:
+        if not faults and number not in taken_groups:
             complete[number] = middle
             if FLOP in cells:
                 clocked[number] = middle
@@ -256,6 +267,8 @@ def check(design, macros, inputs, args, figures):
                     "groups_with_flop": with_flop, "groups_without_flop": len(groups) - with_flop,
                     "groups_complete_with_flop": len(clocked), "kinds": kinds,
                     "spare_area_um2": round(area, 3), "logic_cells": len(logic), "registers": len(registers)})
+    if args.taken:
+        figures.update({"spares_taken": sorted(args.taken), "groups_taken": len(taken_groups)})
     if spreads:
         widest = max(spreads, key=spreads.get)
         figures.update({"greatest_spread_um": round(spreads[widest], 3), "greatest_spread_group": f"g{widest}"})
@@ -292,6 +305,9 @@ def check(design, macros, inputs, args, figures):
     for kind, count in kinds.items():
         print(f"  {kind:<8}{KINDS[kind]:<24}{count:>6}")
     print(f"  {'groups found, complete':<32}{len(groups)}, {len(complete)}")
+    if args.taken:
+        print(f"  {'spares taken by a fix':<32}{len(args.taken)} in {len(taken_groups)} groups, "
+              f"{' '.join(sorted(args.taken))}")
     print(f"  {'with, without a flip-flop':<32}{with_flop}, {len(groups) - with_flop}")
     if spreads:
         print(f"  {'greatest spread':<32}{spreads[widest]:.2f} um, g{widest}, limit {args.radius:g} um")
@@ -352,16 +368,18 @@ def flop_report(args, text, figures, greatest=None):
 # ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
-def write_table(path, groups, design):
+def write_table(path, groups, design, taken):
+    """One row a spare cell; with spares taken by a fix, a column marks them."""
     with open(path, "w", newline="") as handle:
         table = csv.writer(handle)
-        table.writerow(["name", "cell", "x_um", "y_um", "orientation"])
+        table.writerow(["name", "cell", "x_um", "y_um", "orientation"] + (["taken"] if taken else []))
         for cells in groups.values():
             for name in sorted(cells.values()):
                 component = design["components"][name]
                 x, y = component["xy"] or (None, None)
                 table.writerow([name, component["master"], "" if x is None else f"{x:.3f}",
-                                "" if y is None else f"{y:.3f}", component["orient"] or ""])
+                                "" if y is None else f"{y:.3f}", component["orient"] or ""]
+                               + (["yes" if name in taken else "no"] if taken else []))
 
 
 def drop_groups(args, design, macros):
@@ -412,6 +430,7 @@ def main():
     parser.add_argument("--json")
     parser.add_argument("--drop-groups-in", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--write-def")
+    parser.add_argument("--taken", dest="taken_file", help="CSV of the spares that a fix took, by name")
     args = parser.parse_args()
     if bool(args.drop_groups_in) != bool(args.write_def):
         parser.error("--drop-groups-in and --write-def go together")
@@ -422,6 +441,12 @@ def main():
                "max_flop_distance_um": args.max_flop_distance, "min_groups": args.min_groups,
                "radius_um": args.radius}
     try:
+        args.taken = set()
+        if args.taken_file:
+            with open(args.taken_file, newline="") as handle:
+                args.taken = {row["name"] for row in csv.DictReader(handle)}
+            if not args.taken:
+                raise ValueError(f"no spare listed in {args.taken_file}")
         macros = lef_macros(lefs)
         inputs = lef_inputs(lefs, set(KINDS.values()))
         for master in KINDS.values():
@@ -434,7 +459,7 @@ def main():
             return drop_groups(args, design, macros)
         groups = check(design, macros, inputs, args, figures)
         if args.table:
-            write_table(args.table, groups, design)
+            write_table(args.table, groups, design, args.taken)
     except (OSError, AttributeError, KeyError, TypeError, ValueError) as error:
         report(False, "read", f"{type(error).__name__}: {error}")
 
