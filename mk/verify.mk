@@ -318,7 +318,8 @@ targets-spare-bad: check-levels
 	echo "targets-spare-bad: the good levels passed with their spares, and the three bad copies failed"
 
 own-checks: vt-mix-final targets-final targets-spare-bad netlist-checks flat-timing virus-final virus-final-bad \
-            spare-equiv-part spare-equiv-part-bad fix-equiv-final fix-equiv-final-bad leakage vt-stages \
+            spare-equiv-part spare-equiv-part-bad fix-equiv-final fix-equiv-final-bad fix-equiv-new-logic \
+            leakage vt-stages \
             spare-check spare-check-bad spare-protect spare-protect-bad spare-paths spare-views spare-nets \
             spare-nets-bad spare-merged spare-merged-bad release-unchanged release-unchanged-bad \
             fix-plan-bad fix-nets fix-nets-bad fix-timing fix-paths fix-clock fix-check fix-check-bad \
