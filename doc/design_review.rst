@@ -15,8 +15,9 @@ R9 come from that review, findings S1 to S4 from the same kind of review of
 later changes to the architecture, and findings O1 to O4 from the review of
 the outline derived at RTL freeze (specification, section 8.3). Findings H1 to
 H4 come from a reading of release 1.0's hand-off as a chip's integrator would
-read it, and findings P1 to P5 from the review of the spare-cell plan
-(specification, section 16). Every fix is part of the Chengdu-WFS
+read it, findings P1 to P5 from the review of the spare-cell plan
+(specification, section 16), and findings M1 to M5 from the review of the
+metal-only fix of release 1.4 (specification, section 15.3). Every fix is part of the Chengdu-WFS
 specification and interface.
 
 The tests named are runs of the self-checking testbench, whose case files the
@@ -211,3 +212,42 @@ and the test or run that covers it.
 |      |                                    |          | means that release 1.3 is not    | (R14)                    |
 |      |                                    |          | signed off.                      |                          |
 +------+------------------------------------+----------+----------------------------------+--------------------------+
+| M1   | The saturation shows only at the   | High     | A short bench of the patched     | ``make merge-sat`` and   |
+|      | 256th dropped frame, more than 2.8 |          | output merge pulses the frame    | ``make merge-sat-old``   |
+|      | million cycles at the top, which   |          | start with drv_ready low and     | in CI, ``equiv`` and     |
+|      | no run of the sign-off bench can   |          | checks 254, 255, 256 and 300     | ``rtl`` of               |
+|      | hold, and the bench and the        |          | drops, reset, the held state and | ``wfs_top_eco_dropped``  |
+|      | model's self-test expected the     |          | a beat held across a frame       | (R15)                    |
+|      | wrap.                              |          | start. The top bench and the     |                          |
+|      |                                    |          | model expect a saturating count. |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| M2   | Copying each changed register's    | High     | One cut of the routed netlist by | ``make fix-plan-bad``,   |
+|      | new cone from the netlists would   |          | its own names: the increment     | the stage's list of      |
+|      | need about eight XOR gates and kit |          | enable's bank_active input takes | taken spares, the target |
+|      | cells that no group holds, and     |          | the enable gated by "count is    | check and                |
+|      | would leave released gates without |          | not 255" from one spare AO22,    | ``cells_removed`` 0      |
+|      | loads.                             |          | counted by kind before the       | (R15)                    |
+|      |                                    |          | choice. The plan checks the      |                          |
+|      |                                    |          | registers' next state over every |                          |
+|      |                                    |          | count.                           |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| M3   | Tie nets are dont_touch and block  | Medium   | The stage clears dont_touch on   | The router's DRC check,  |
+|      | the edit, and a tie net kept as    |          | the spare and its tie net, and   | sign-off's ``drc`` and   |
+|      | routed lands its wire on the       |          | destroys and routes again every  | ``lvs``, ``make fix-     |
+|      | AO22's inputs that now carry       |          | changed net, the tie net to its  | nets`` with its bad case |
+|      | signals.                           |          | remaining loads included.        | (R15)                    |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| M4   | The spare check fails any group    | Low      | The stage lists the spares that  | ``make fix-check`` and   |
+|      | whose cell drives a net or has an  |          | it takes, and the check accepts  | ``make fix-check-bad``   |
+|      | input off its tie net, which a     |          | those by name and measures       | (R15)                    |
+|      | taken spare does.                  |          | distance over the complete       |                          |
+|      |                                    |          | groups that remain.              |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| M5   | A second patch in release 1.2's    | Low      | Release 1.4 has its own tree     | ``make release-          |
+|      | tree would change the inputs that  |          | holding both patches, with its   | unchanged`` with release |
+|      | release 1.3 signs off against.     |          | own design description,          | 1.2's and 1.3's hashes,  |
+|      |                                    |          | synthesis folder and layout      | and the sign-off of      |
+|      |                                    |          | folder.                          | ``wfs_top_spare`` again  |
+|      |                                    |          |                                  | (R15)                    |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+

@@ -368,10 +368,12 @@ folder of its own, whose start is the released layout. The steps are:
 2. Clear dont_touch on each spare that the fix takes and on its tie nets.
    Disconnect the inputs that a signal replaces from the tie nets, and
    connect the fix's signals. Inputs that the fix leaves unused stay tied.
-3. Destroy the wires of the released nets whose pins change, and route only
-   the changed nets with every other net held, as the spare stage does.
-   Wires stay on M2 to M4 where they can, and the grid's straps stay as
-   they are.
+3. Destroy the wires of every net whose pins change, each tie net of a taken
+   spare included, and route only those nets to their pins as they now
+   stand, with every other net held, as the spare stage does. A tie net kept
+   as routed would still land its wire on an input that now carries a
+   signal, which is a short. Wires stay on M2 to M4 where they can, and the
+   grid's straps stay as they are.
 4. Leave every cell, its place and the fill as they are. Do not run the
    legalizer, repair or the sweep of unloaded cells on the spares. A spare
    flip-flop keeps the clock leaf that it has.

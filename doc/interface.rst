@@ -259,7 +259,8 @@ Bits           Field
 [247:238]      Frame number F of the rendered frame
 [237:222]      Clamped pairs of frame F over all partitions, saturating at
                65,535
-[221:214]      Dropped output frames since reset, wrapping at 256
+[221:214]      Dropped output frames since reset, saturating at 255
+               (releases 1.1 to 1.3 wrap at 256)
 [213:206]      Late samples of the beats accepted in frame F, saturating at
                255
 [205:198]      Decode errors in frame F, saturating at 255
@@ -314,6 +315,11 @@ beat. Each frame whose bank is not sent whole increments the count once, also
 when ``drv_ready`` stays low over several frame starts. A bank whose last beat
 is the one held is sent whole. The header of each beat carries the count as it
 stands when the beat is formed, so the held beat keeps its old value.
+
+The count saturates at 255: a frame start that drops a bank increments it
+unless it is 255, and only a reset of ``clk`` clears it. The amplifier links
+read the count as an alarm count, and a count that wrapped would make 256
+dropped frames read as none. Releases 1.1 to 1.3 wrap at 256.
 
 After a stop the merge finishes the last bank. A bank still unfinished when a
 new run starts is treated at the first frame start of the run as at any frame
@@ -392,7 +398,8 @@ Count                    Bits    Counts
 =======================  ======  ==================================================
 Clamped pairs            16      Pairs of frame F with the delay out of range and a
                                  nonzero effective gain (at most 32,768)
-Dropped output frames    8       Frames not sent whole since reset, wrapping
+Dropped output frames    8       Frames not sent whole since reset, saturating
+                                 at 255 (section 4.2)
 Late samples             8       Samples of beats accepted in frame F that were not
                                  written (section 7.10), saturating
 Decode errors            8       Packets of types 5 to 15 and control packets with

@@ -1300,6 +1300,51 @@ Nets routed again               up to 200  The new cells' nets, the clock
 The ECO's own sign-off configuration holds these as goals: at most 80 cells
 added, 10 removed, none moved or resized, and 200 nets routed again.
 
+15.3 Release 1.4 metal-only fix
+-------------------------------
+
+Release 1.4 makes the dropped-frame count of the driver beat header saturate
+at 255 (interface, section 4.2). The fix is made in metal and vias alone on
+release 1.3's routed top, with the spare cells of section 16, so the
+partition and every cell, its place and the fill stay as released. The RTL,
+model and testbench change is a second patch (``eco/dropped.patch``), applied
+after the phase patch in a tree of its own, so that release 1.2's tree and
+the configurations of release 1.3 read what they read before.
+
+The count's eight registers load the incremented count when the merge's
+bank is active at a frame start. In the routed netlist that enable is formed
+twice, by the AND gates ``_34649_`` and ``_34651_``, from the inverted
+output of the ``bank_active`` register (net ``_14214_``). The cut is those
+two gates' ``bank_active`` input, which takes instead the enable gated by
+"count is not 255":
+
+``fix_dropped_enable = AO22(_14214_, _20262_, _14214_, _03362_)``
+
+Net ``_20262_`` is the released OR of the QN outputs of bits 0 to 6, which is
+high unless those bits are all set, and ``_03362_`` is the QN output of bit 7.
+No other input of the registers changes, and no released cell loses its
+loads. The plan of the fix checks each name against the routed netlist and
+compares the registers' next state before and after the edit for every count
+and every value of the cone's other inputs. Within 35 um of the registers
+lie five complete groups, which hold five untaken cells of each logic kind
+and four spare flip-flops. The fix takes the AO22 of group g074, 4.7 um from
+the registers. The estimate is given in the table below, and the fix's
+sign-off configuration holds it as goals.
+
+=============================  =========  ======================================
+Item                           Estimate   Basis
+=============================  =========  ======================================
+Spare cells taken              1          One AO22 (group g074)
+Cells added, removed, moved    0          Metal-only fix
+or resized
+Nets routed again              5          The new enable net, ``_14214_``,
+                                          ``_20262_``, ``_03362_`` and the
+                                          group's tie-low net
+Layers that change             M1 to M5   New wires on M2 to M4; ``_14214_``
+                               and V1 to  loses a short M5 jog with its V4 vias
+                               V4
+=============================  =========  ======================================
+
 16 Spare cells
 ==============
 
@@ -1458,11 +1503,14 @@ Layers that change          M1 to M4 and their  M1 to M4 and their
 ---------------------
 
 A fix on release 1.3 connects spare cells by new wires and vias. It clears
-dont_touch on the spares that it takes, disconnects their inputs from the
-tie nets where a signal replaces the constant, and routes the changed nets.
-Cells, their places and the fill stay as released, so the fix's sign-off
-configuration freezes ``base_layers`` as well as the placement. A fix
-changes wires and vias from V1 up to the level's top signal layer (M6 in the
-partition, M7 at the top), and keeps the grid's straps. The spare tie cells
-serve as constants for a fix, and a tie net that a fix leaves without loads
-stays routed.
+dont_touch on the spares that it takes and on their tie nets, disconnects
+their inputs from the tie nets where a signal replaces the constant, and
+connects the fix's nets. Every changed net loses its wiring and is routed
+again to its pins as they now stand, each tie net whose pins changed
+included, so that no tie wire stays on an input that now carries a signal.
+A tie net keeps its remaining loads, and the spare tie cells serve as
+constants for a fix. Cells, their places and the fill stay as released, so
+the fix's sign-off configuration freezes ``base_layers`` as well as the
+placement. A fix changes wires and vias from V1 up to the level's top signal
+layer at most (M6 in the partition, M7 at the top), and keeps the grid's
+straps. Release 1.4's fix is routed on M2 to M4 (section 15.3).
