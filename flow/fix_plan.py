@@ -4,8 +4,8 @@
 # ============================================================================
 """Plans the metal-only fix of the dropped-frame count on the routed top.
 
-    fix_plan.py FIX.json NETLIST DEF --liberty LIB... --plan PLAN.tcl
-                --report REPORT --taken TAKEN.csv [--reach UM]
+    fix_plan.py FIX.json NETLIST DEF --plan PLAN.tcl --report REPORT
+                --taken TAKEN.csv [--reach UM]
 
 The cut is named in FIX.json by the routed netlist's own names. The count's
 increment enable reaches the registers' next-state logic through the named
@@ -18,13 +18,15 @@ the cone's other inputs.
 
 import argparse
 import csv
-import gzip
 import itertools
 import json
 import math
+import os
 import re
 import sys
 from collections import defaultdict
+
+from eco_patch import Netlist, cell_functions
 
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 
@@ -38,21 +40,16 @@ def fail(message):
 # Netlist, places and cell functions
 # ----------------------------------------------------------------------------
 def read_netlist(path):
-    text = open(path).read()
-    instances = {}
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
-        cell, name, body = match.groups()
-        if cell in ("module", "input", "output", "wire", "inout", "assign"):
-            continue
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
-        instances[name.lstrip("\\")] = [cell, pins]
-    return instances
+    """Each cell's RVT master and pins, by name."""
+    return {name: [master, dict(pins)] for name, (master, pins) in Netlist(path).cells.items()}
 
 
 def connectivity(instances):
     drivers, loads = {}, defaultdict(list)
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
+            if isinstance(net, list) or not net:
+                continue
             if pin in OUTPUTS:
                 drivers[net] = (name, pin)
             else:
@@ -72,27 +69,11 @@ def read_places(path):
     return places, spares
 
 
-def read_functions(paths):
-    functions = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        cell = None
-        with opener(path, "rt") as lib:
-            for line in lib:
-                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-                if found:
-                    cell = found.group(1)
-                    continue
-                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-                if found:
-                    pin = found.group(1)
-                    continue
-                found = re.match(r"\s*function\s*:\s*\"(.*)\"\s*;", line)
-                if found and cell:
-                    expression = found.group(1).replace("!", " not ").replace("*", " and ").replace("+", " or ")
-                    expression = expression.replace("^", " != ")
-                    functions.setdefault(cell, {})[pin] = compile(expression.strip(), cell, "eval")
-    return functions
+def read_functions(platform):
+    """Output functions of the kit's cells, compiled once. The low bit of
+    the bitwise expression is the cell's output."""
+    return {cell: {pin: compile(expression, cell, "eval") for pin, expression in pins.items()}
+            for cell, pins in cell_functions(platform).items()}
 
 
 # ----------------------------------------------------------------------------
@@ -117,7 +98,7 @@ class Cone:
         cell, pins = self.instances[name]
         function = self.functions[cell][pin]
         inputs = {p: self.value(n, leaves, memo) for p, n in pins.items() if p not in OUTPUTS}
-        memo[net] = bool(eval(function, {}, inputs))
+        memo[net] = bool(eval(function, {}, {p: int(v) for p, v in inputs.items()}) & 1)
         return memo[net]
 
     def next_state(self, count, leaves):
@@ -172,7 +153,6 @@ def main():
     parser.add_argument("fix")
     parser.add_argument("netlist")
     parser.add_argument("def_file")
-    parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--taken", required=True)
@@ -183,7 +163,7 @@ def main():
     instances = read_netlist(args.netlist)
     drivers, loads = connectivity(instances)
     places, spares = read_places(args.def_file)
-    functions = read_functions(args.liberty)
+    functions = read_functions(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     lines = []
 
     # Registers of the count

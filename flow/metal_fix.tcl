@@ -13,14 +13,9 @@ set db    [ord::get_db]
 # Start
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/cell_figures.tcl
+source $::env(FLOW_DIR)/route_only.tcl
 set start_cells [cell_places $block]
-set start_wires {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        dict set start_wires [$net getName] [list [$wire count] [$wire length]]
-    }
-}
+set start_wires [net_wires $block]
 puts "fix: [dict size $start_cells] cells and [dict size $start_wires] routed nets at the start"
 
 # ----------------------------------------------------------------------------
@@ -80,8 +75,6 @@ proc fix_connect {name pin net_name} {
 
 # Each changed net loses its wiring and is routed again to its pins as they
 # now stand, so that no old wire lands on a pin that changed nets.
-source $::env(FLOW_DIR)/route_only.tcl
-
 proc fix_route {args} {
     set nets [lmap name $args {find_net $name}]
     foreach net $nets {
@@ -109,13 +102,8 @@ set figures [cell_figures $start_cells $block fix]
 
 set routed_names [lmap net $routed {$net getName}]
 set other {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    set wire [$net getWire]
-    if {![dict exists $start_wires $name] || $name in $routed_names} {
-        continue
-    }
-    if {$wire eq "NULL" || [dict get $start_wires $name] ne [list [$wire count] [$wire length]]} {
+foreach name [changed_wires $start_wires $block] {
+    if {$name ni $routed_names} {
         lappend other $name
     }
 }

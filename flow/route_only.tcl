@@ -2,6 +2,34 @@
 # route_only.tcl : routing of a few nets on a routed level
 # ============================================================================
 
+# Each routed net's segment count and length, by name
+proc net_wires {block} {
+    set wires {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set wires [$net getName] [list [$wire count] [$wire length]]
+        }
+    }
+    return $wires
+}
+
+# Nets of the start whose wiring now differs or is gone
+proc changed_wires {start block} {
+    set changed {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict get $start $name] ne [list [$wire count] [$wire length]]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
 # The router moves neighbouring wires too, even those of special nets, so
 # each other net is taken out of its reach for the run: its wire is
 # detached and put back afterwards, and where it lies near the nets to be

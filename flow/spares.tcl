@@ -13,14 +13,9 @@ set db    [ord::get_db]
 # Start
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/cell_figures.tcl
+source $::env(FLOW_DIR)/route_only.tcl
 set start_cells [cell_places $block]
-set start_wires {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        dict set start_wires [$net getName] [list [$wire count] [$wire length]]
-    }
-}
+set start_wires [net_wires $block]
 puts "spares: [dict size $start_cells] cells and [dict size $start_wires] routed nets at the start"
 
 remove_fillers
@@ -80,8 +75,6 @@ set placement_log [check_placement -verbose]
 # ----------------------------------------------------------------------------
 # Routing of the spares' nets
 # ----------------------------------------------------------------------------
-source $::env(FLOW_DIR)/route_only.tcl
-
 # Tie nets stay on M2 and M3. A clock leaf that gained a flip-flop is routed
 # again whole, on the layers that it used before.
 route_only $spare_nets M2-M3 tie_nets 13_spare_failed
@@ -110,19 +103,8 @@ foreach net $spare_nets {
 # ----------------------------------------------------------------------------
 set figures [cell_figures $start_cells $block spares]
 
-set changed {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    set wire [$net getWire]
-    if {![dict exists $start_wires $name] || $wire eq "NULL"} {
-        continue
-    }
-    if {[dict get $start_wires $name] ne [list [$wire count] [$wire length]]} {
-        lappend changed $name
-    }
-}
 set other {}
-foreach name $changed {
+foreach name [changed_wires $start_wires $block] {
     if {![string match spare_* $name] && ![dict exists $leaves $name]} {
         lappend other $name
     }

@@ -50,18 +50,16 @@ fix-synth: $(FIX)/synth.v
 # The plan names the cut by the routed netlist's own names, takes the spare
 # nearest the pins that it joins, and compares the count's next state before
 # and after the edit over every count and every other input of its cone.
-FIX_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120 \
-                  SIMPLE_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
-FIX_PLAN    = $(PYTHON) flow/fix_plan.py
+FIX_PLAN    = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/fix_plan.py
 FIX_REACH  := $(SPARE_LIMIT_TOP)
 
 $(FIX)/start.odb: $(TOP_SPARE)/final.odb
 	mkdir -p $(@D)/logs
 	cp $< $@
 
-$(FIX)/fix_plan.tcl: eco/dropped_fix.json flow/fix_plan.py $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def
+$(FIX)/fix_plan.tcl: eco/dropped_fix.json flow/fix_plan.py flow/eco_patch.py $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def
 	mkdir -p $(@D)
-	$(FIX_PLAN) eco/dropped_fix.json $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def --liberty $(FIX_LIBERTY) \
+	$(FIX_PLAN) eco/dropped_fix.json $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def \
 	    --reach $(FIX_REACH) --plan $@ --report $(FIX)/fix_plan.rpt --taken $(FIX)/spares_taken.csv
 
 $(FIX)/13_fix.stamp: FORCE $(FIX)/start.odb $(FIX)/fix_plan.tcl $(PART_SPARE_VIEWS)
@@ -100,7 +98,15 @@ $(FIX_VIEWS) &: $(FIX)/views.stamp
 
 $(eval $(call worst_paths,$(FIX),FIX_ENV))
 
-.PHONY: fix-plan fix-final fix-views top-dropped-final top-dropped-views
+# The fix's cells and wires close up: taken spare red, count registers
+# orange, spare groups green, memories tan, wires by layer
+$(FIX)/fix.png: $(FIX)/final.def $(FIX)/fix_plan.tcl flow/fix_picture.py flow/eco_picture.py flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PYTHON) flow/fix_picture.py $< $(FIX)/fix.rpt $(FIX)/spares_taken.csv $@ \
+	    --registers 'u_merge\.dropped\[\d\]\$$_SDFFE_PP0P_' \
+	    --lef $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_SPARE)/wfs_part.lef
+
+.PHONY: fix-plan fix-final fix-views fix-picture top-dropped-final top-dropped-views
+fix-picture: $(FIX)/fix.png
 fix-plan:  $(FIX)/fix_plan.tcl
 fix-final: $(FIX)/final.odb $(FIX)/final.gds $(FIX)/clock_final.rpt
 fix-views: $(FIX_VIEWS)
@@ -114,11 +120,11 @@ top-dropped-views: fix-views
 # count's top bit, which would hold the count at 127.
 .PHONY: fix-plan-bad fix-nets fix-nets-bad fix-timing fix-paths fix-clock
 
-fix-plan-bad: $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def flow/fix_plan.py
+fix-plan-bad: $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def flow/fix_plan.py flow/eco_patch.py
 	mkdir -p $(FIX)/plan_bad
 	sed 's/"B2": "top_bit_clear"/"B2": "low_bits_clear"/' eco/dropped_fix.json > $(FIX)/plan_bad/fix.json
 	! cmp -s eco/dropped_fix.json $(FIX)/plan_bad/fix.json
-	! $(FIX_PLAN) $(FIX)/plan_bad/fix.json $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def --liberty $(FIX_LIBERTY) \
+	! $(FIX_PLAN) $(FIX)/plan_bad/fix.json $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def \
 	    --reach $(FIX_REACH) --plan $(FIX)/plan_bad/plan.tcl --report $(FIX)/plan_bad/plan.rpt \
 	    --taken $(FIX)/plan_bad/taken.csv > $(FIX)/plan_bad/plan.log
 	cat $(FIX)/plan_bad/plan.log
