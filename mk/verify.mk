@@ -330,7 +330,7 @@ flat-ir: signoff-top-dropped
 flat-ir-before: signoff-top-dropped
 flat-ir-bad: signoff-top-dropped
 
-signoff: signoff-part-spare signoff-top-dropped own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad fix-views
+signoff: signoff-part-spare signoff-top-dropped own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad fix-views fix-picture
 
 # ----------------------------------------------------------------------------
 # RTL against release 1.0
