@@ -117,16 +117,16 @@ FIX_EQUIV_ENV     = $(TOP_FINAL_EQUIV_ENV) EQUIV_STAGES=$(abspath $(FIX_EQUIV_LE
 
 .PHONY: fix-equiv-final fix-equiv-final-bad fix-equiv-new-logic
 
-fix-equiv-final: $(FIX_EQUIV_LEVEL)/final.odb
+fix-equiv-final: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 	$(FIX_ENV) $(FIX_EQUIV_ENV) tools/equivalence.sh $(FIX_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(FIX_EQUIV_LEVEL)/logs/equiv_final.log
 
-fix-equiv-final-bad: $(FIX_EQUIV_LEVEL)/final.odb
+fix-equiv-final-bad: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 	status=0; \
 	$(FIX_ENV) $(FIX_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(FIX_EQUIV_LEVEL)/equiv/final_mutant > $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
 	tail -n 2 $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
 	test $$status -eq 1
 
-fix-equiv-new-logic: $(FIX_EQUIV_LEVEL)/final.odb
+fix-equiv-new-logic: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 	test -n "$(FIX_EQUIV_MUTANT)"
 	status=0; \
 	$(FIX_ENV) $(FIX_EQUIV_ENV) EQUIV_MUTANT=$(FIX_EQUIV_MUTANT) tools/equivalence.sh --mutate $(FIX_EQUIV_LEVEL)/equiv/new_logic > $(FIX_EQUIV_LEVEL)/logs/equiv_new_logic.log 2>&1 || status=$$?; \
