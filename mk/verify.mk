@@ -188,10 +188,12 @@ signoff-part-spare: part-spare
 signoff-top-spare: top-spare signoff-part-spare build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_top_spare.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top-dropped: fix-final signoff-part-spare build/eco_dropped/design.json
+signoff-top-dropped: fix-final fix-synth signoff-part-spare build/eco_dropped/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_dropped.toml -j 8 $(SIGNOFF_FLAGS)
 
-check-levels: part-spare top-spare fix-final
+# The fix starts from the spared top, so its synthesis, which sign-off and
+# the checks compare with, is a target of its own.
+check-levels: part-spare top-spare fix-final fix-synth
 
 vt-mix-final: part-final eco-final check-levels
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
