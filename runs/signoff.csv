@@ -54,6 +54,25 @@ wfs_top,setup_slack_ns,0.014184
 wfs_top,synth_cells,33125
 wfs_top,timed_endpoints,60878
 wfs_top,wire_length_um,1.39477e+06
+wfs_top_eco_dropped,bench_frame_cycles,11068
+wfs_top_eco_dropped,bench_latency_frames,2
+wfs_top_eco_dropped,bench_virus_from_ns,12152.9
+wfs_top_eco_dropped,bench_virus_sample_high_min,7.87891e+06
+wfs_top_eco_dropped,bench_virus_sample_low_max,-7.88674e+06
+wfs_top_eco_dropped,bench_virus_to_ns,64236.7
+wfs_top_eco_dropped,cell_area_um2,9934.93
+wfs_top_eco_dropped,core_area_um2,150797
+wfs_top_eco_dropped,die_area_um2,154379
+wfs_top_eco_dropped,excepted_endpoints,616
+wfs_top_eco_dropped,exceptions,10
+wfs_top_eco_dropped,hold_slack_ns,0.012302
+wfs_top_eco_dropped,max_delays_ns,10.9412
+wfs_top_eco_dropped,period_ns,0.941176
+wfs_top_eco_dropped,power_mw,256.288
+wfs_top_eco_dropped,setup_slack_ns,0.014168
+wfs_top_eco_dropped,synth_cells,33295
+wfs_top_eco_dropped,timed_endpoints,60938
+wfs_top_eco_dropped,wire_length_um,1.39863e+06
 wfs_top_eco_phase,bench_frame_cycles,11068
 wfs_top_eco_phase,bench_latency_frames,2
 wfs_top_eco_phase,bench_virus_from_ns,12152.9
