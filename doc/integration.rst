@@ -183,10 +183,11 @@ FF      Kit's fast           Hold sign-off, fast view, flat timing
 ``make handoff`` writes the files below for each level, in
 ``build/handoff/wfs_part/`` and ``build/handoff/wfs_top/``, from the routed
 layout. ``<design>`` stands for ``wfs_part`` or ``wfs_top``. From release
-1.3 the files are those of the spared partition and the spared top
-(section 3.7), and ``build/handoff/spares/`` holds each level's table of
+1.4 the files are those of the spared partition and the fixed top (sections
+3.7 and 3.9), and ``build/handoff/spares/`` holds each level's table of
 spare cells (``wfs_part_spares.csv``, ``wfs_top_spares.csv``: name, cell and
-place in um).
+place in um). The top's table has a column ``taken``, which marks the spare
+that release 1.4's fix took.
 
 ===============================  ================================================================
 File                             Content
@@ -229,8 +230,8 @@ File                                Content
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories of release 1.3 were written from the layouts of
-R14.
+The hand-off directories of release 1.4 were written from the layouts of
+R15.
 
 3.3 Liberty views
 -----------------
@@ -260,26 +261,27 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-The spared partition and the spared top gave SIGNOFF PASS in their whole
-sign-off of R14 on commit 1db7d63 (release 1.3), run by ``make signoff`` in
-a clean clone in that order. Their main figures, which release 1.3 hands
-off, are listed below.
+The spared partition and the fixed top gave SIGNOFF PASS in their whole
+sign-off of R15 on commit f8afe19 (release 1.4), run by ``make signoff`` in
+a clean clone in that order. Their main figures, which release 1.4 hands
+off, are listed below. They equal release 1.3's of R14, but for 24 um of
+wire and 19 vias more at the top.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R14
-Hold slack, FF, extracted                  +3.0 ps          +12.3 ps         0       R14
-Flat setup slack, SS                                        +5.9 ps          0       R14
-Flat hold slack, FF                                         +9.1 ps          0       R14
-Port register skew from the mean, SS       9.1 ps           21.0 ps          47.1    R14
-Clock skew, SS, flow's report              12.8 ps          51.7 ps                  R14
-Clock-pin slew, TT                         36.6 ps          40.0 ps          60      R14
-Timed endpoints                            26,388           60,938                   R14
-Mutants caught                             27 of 30         26 of 30         85%     R14
-SLVT share of the routed netlist           10.5%            3.6%             32%     R14
-Leakage, SS                                0.738 mW         2.770 mW                 R14
-Leakage, TT                                0.546 mW         2.259 mW                 R14
+Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R15
+Hold slack, FF, extracted                  +3.0 ps          +12.3 ps         0       R15
+Flat setup slack, SS                                        +5.9 ps          0       R15
+Flat hold slack, FF                                         +9.1 ps          0       R15
+Port register skew from the mean, SS       9.1 ps           21.0 ps          47.1    R15
+Clock skew, SS, flow's report              12.8 ps          51.7 ps                  R15
+Clock-pin slew, TT                         36.6 ps          40.0 ps          60      R15
+Timed endpoints                            26,388           60,938                   R15
+Mutants caught                             27 of 30         26 of 30         85%     R15
+SLVT share of the routed netlist           10.5%            3.6%             32%     R15
+Leakage, SS                                0.738 mW         2.770 mW                 R15
+Leakage, TT                                0.546 mW         2.259 mW                 R15
 =========================================  ===============  ===============  ======  ==========
 
 The top's flow gave +5.8 ps of setup slack at SS and +15.4 ps of hold slack
@@ -385,6 +387,53 @@ A fix that needs a register takes a spare flip-flop on a clock leaf of the
 register's own domain. A flip-flop that joins a function must also join a
 scan chain, which a metal-only fix can do by rewiring one chain link, so the
 scan-chain check's table changes with it.
+
+Release 1.4's fix of the dropped-frame count is the first made this way
+(specification, section 15.3, and R15). It took one AO22 of the group 4.7 um
+from the count's registers and changed five nets, routed again on M2 to M4
+with no router violation. No cell was added, moved, resized or removed, and
+every other net kept its pins and wiring, the clock leaves included, so the
+clock figures at every corner equal release 1.3's. The following points came
+out of it:
+
+- The routed netlist's names, not the synthesis's, decide the cut. Here the
+  count's increment enable exists only inside two AND gates, so the cut is
+  their ``bank_active`` input, and the fix reuses the released OR of bits 0
+  to 6.
+- A released net whose pins change may hold a jog above the fix's layers
+  (here an M5 jog with its V4 vias), which sets the lowest layer that the
+  fix's configuration can freeze.
+- The project's own equivalence check proves the fixed top but gives no
+  answer for a mutant in the fix's own gate, whose effect reaches a port
+  only after a frame start. Sign-off's register-by-register ``equiv`` and
+  ``rtl`` checks and the plan's next-state comparison cover the cone.
+
+3.9 Release 1.4 dropped-count fix
+---------------------------------
+
+Release 1.4 is release 1.3 with the dropped-frame count of the driver beat
+header saturating at 255 (interface, section 4.2), made in metal and vias
+alone on the top (Chengdu-WFS renderer specification, section 15.3). The
+partition is release 1.3's spared partition. Every cell of the top, its
+place and the fill, the ports, pins, outline, clock tree and every layer
+from V5 up are release 1.3's, as ``signoff/wfs_top_eco_dropped.toml``
+checks. The change is listed below (run R15).
+
+=========================  =================================================
+Item                       Change
+=========================  =================================================
+Spare taken                ``spare_g074_ao22`` (AO22x1), 4.66 um from the
+                           count's registers
+New net                    ``fix_dropped_enable``, into ``_34649_/A`` and
+                           ``_34651_/A``
+Nets routed again          5, on M2 to M4
+Cells added, removed,      0
+moved or resized
+Slack through the AO22     +334.9 ps setup at SS, +88.4 ps hold at FF
+=========================  =================================================
+
+A block that reads the count must expect it to stop at 255 until a reset
+of ``clk``.
 
 4 Clock latency
 ===============

@@ -340,6 +340,30 @@ that decided something follows the table.
      - 1,451 cells added, 0 moved, 289 nets routed; IR 1.68%, 256.3 mW,
        release 1.3
      - 1db7d63
+   * - R15
+     - wfs_part_spare
+     - release 1.3's spared partition unchanged, whole sign-off in a clean
+       clone, recorded, SIGNOFF PASS; release run SIGNOFF PASS
+     - +38.9
+     - 0
+     - +3.0 (FF)
+     - unchanged
+     - 0
+     - IR 0.38%, 33.16 mW, release 1.4
+     - f8afe19
+   * - R15
+     - wfs_top_eco_dropped
+     - dropped-count fix in metal on release 1.3's spared top, with four
+       spared partitions, whole sign-off in a clean clone, recorded, SIGNOFF
+       PASS; release run SIGNOFF PASS
+     - +14.2
+     - 0
+     - +12.3 (FF)
+     - fix's nets only, 0 router violations
+     - 0
+     - 1 spare taken, 0 cells added, moved, resized or removed, 5 nets
+       routed; IR 1.68%, 256.3 mW, release 1.4
+     - f8afe19
 
 1 Records
 =========
@@ -372,3 +396,6 @@ The records are listed below.
 - ``r14_release_1_3.rst``: R14, spare cells in both levels' fill, their
   stage and checks, and the whole sign-off of the spared partition and the
   spared top for release 1.3
+- ``r15_release_1_4.rst``: R15, the dropped-frame count saturating at 255 as
+  a metal-only fix on release 1.3's top, its plan, stage and checks, and the
+  whole sign-off of the spared partition and the fixed top for release 1.4
