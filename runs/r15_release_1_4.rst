@@ -294,4 +294,8 @@ Not run
   register-by-register equivalence.
 - The own equivalence check gave no answer for the mutant in the fix's gate
   (undecided).
-- The fix's timing view at TT was not read; setup at SS and hold at FF were.
+- The flow's timing through the fix was read for setup at SS and hold at FF
+  only; sign-off's timing covers every corner.
+- The flow's one-corner SS session reads -0.6 ps on the decoder's
+  ``error_seen`` input path, on release 1.3's top as on the fixed top; this
+  is the flow's port budget, and sign-off reads +14.2 ps.
