@@ -28,7 +28,8 @@ Port             Dir    Width  Clock        Description
 ``tms``          in     1      ``tck`` r    TAP mode select
 ``tdi``          in     1      ``tck`` r    TAP data in
 ``tdo``          out    1      ``tck`` f    TAP data out, low outside Shift-IR and Shift-DR
-``trst_n``       in     1      async        TAP reset, active low, at least one ``tck`` period
+``trst_n``       in     1      async        TAP reset, active low, at least one ``tck``
+                                            period, asserted at power-up
 ``scan_en``      in     1      ``clk``      Scan shift enable and clock-gate test enable
 ``test_mode``    in     1      static       Bypasses the reset synchroniser
 ``scan_in``      in     20     ``clk``      Scan chain inputs
@@ -307,14 +308,17 @@ The first frame after a start sends nothing, and its sums leave in the second
 frame. While ``drv_valid`` is high and ``drv_ready`` low, ``drv_valid`` never
 falls and ``drv_data`` never changes.
 
-A bank is normally sent whole long before the next frame starts. If a beat is
-offered and not yet taken at a frame start, it stays on offer unchanged until
-``drv_ready`` takes it. The rest of its bank is then dropped, the dropped-frame
-count increments, and the newest bank starts with beat 0, marked as the first
-beat. Each frame whose bank is not sent whole increments the count once, also
-when ``drv_ready`` stays low over several frame starts. A bank whose last beat
-is the one held is sent whole. The header of each beat carries the count as it
-stands when the beat is formed, so the held beat keeps its old value.
+With ``drv_ready`` high a bank is sent whole by cycle 900 of the frame, long
+before the next frame starts. If a beat is offered and not yet taken at a
+frame start, it stays on offer unchanged until ``drv_ready`` takes it. The
+merge decides in cycle 0 of the frame: the beat on offer then is held, and no
+later beat of its bank is offered. The rest of its bank is dropped, the
+dropped-frame count increments, and the newest bank starts with beat 0, marked
+as the first beat. Each frame whose bank is not sent whole increments the
+count once, also when ``drv_ready`` stays low over several frame starts. A
+bank whose last beat is the one held is sent whole. The bank of a stopped
+frame is not counted. The header of each beat carries the count as it stands
+when the beat is formed, so the held beat keeps its old value.
 
 The count saturates at 255: a frame start that drops a bank increments it
 unless it is 255, and only a reset of ``clk`` clears it. The amplifier links
@@ -431,7 +435,7 @@ All others  BYPASS       Bypass                  1, captures 0
 
 Data registers shift from ``tdi`` toward ``tdo``, bit 0 first. ``tdo``
 changes on the falling edge of ``tck`` and is low outside Shift-IR and
-Shift-DR.
+Shift-DR. ``trst_n`` takes ``tdo`` low at once.
 
 6.2 IDCODE
 ----------
@@ -462,22 +466,31 @@ Bits       Capture
 [0]        Done, the last run has finished
 =========  ====================================================================
 
-Update-DR with bit 0 set starts a run, unless one is in progress. The other
-bits are ignored on update. From that Update-DR until the controller takes the
-start, the register reads busy and not done, so a capture never shows the
-result of the run before. A run takes about 2,600 ``clk`` cycles, and starting
-one clears the previous result. The fail map counts the macros as below.
+Update-DR with bit 0 set starts a run, unless one is in progress. The start
+crosses to ``clk`` at the next rising edge of ``tck`` after the one that leaves
+Update-DR, so ``tck`` must give that edge (one cycle in Run-Test/Idle) before
+it stops. The other bits are ignored on update. From that Update-DR until
+the controller takes the start, the register reads busy and not done, so a
+capture never shows the result of the run before. A run takes about 2,600
+``clk`` cycles, and starting one clears the previous result. Busy falls one
+``clk`` cycle after done rises, so one capture can show both; done then holds
+the whole result.
 
-================  ================  ===========================================
-Macro m           Bits              Macro
-================  ================  ===========================================
-0 to 15           [17:2]            Delay line, macro 2 x group + parity
-16                [18]              Object state
-17 + 4p           [19 + 4p]         Partition p driver table
-18 + 4p           [20 + 4p]         Partition p coefficient table
-19 + 4p           [21 + 4p]         Partition p accumulator bank 0
-20 + 4p           [22 + 4p]         Partition p accumulator bank 1
-================  ================  ===========================================
+The fail map counts the macros as below, with the instance text that the
+simulation models' fault plusargs match (Chengdu-WFS specification, section
+12.2).
+
+=========  ==========  ======================================  ==========================================
+Macro m    Bits        Macro                                   Instance
+=========  ==========  ======================================  ==========================================
+0 to 15    [17:2]      Delay line, macro 2 x group + parity    ``u_field.g_group[g].u_group.u_ram_even``,
+                                                               or ``u_ram_odd`` for parity 1
+16         [18]        Object state                            ``u_obj_state.u_ram``
+17 + 4p    [19 + 4p]   Partition p driver table                ``u_part<p>.u_driver_table``
+18 + 4p    [20 + 4p]   Partition p coefficient table           ``u_part<p>.u_coef_table``
+19 + 4p    [21 + 4p]   Partition p accumulator bank 0          ``u_part<p>.accumulator[0].u_bank``
+20 + 4p    [22 + 4p]   Partition p accumulator bank 1          ``u_part<p>.accumulator[1].u_bank``
+=========  ==========  ======================================  ==========================================
 
 7 Ordering and collisions
 =========================
@@ -499,7 +512,7 @@ any type waits while it is low.
   8,383) or in the end window (the last 64 cycles of the frame).
 - The audio write buffer holds 8 beats, or the table-write queue 8 entries.
 - Two state updates are waiting for the object state macro while a read of
-  the slot parameters is due. This lasts a few cycles at most.
+  the slot parameters is due. ``obj_ready`` is then low for one cycle.
 
 7.2 Object state updates
 ------------------------
@@ -560,7 +573,8 @@ anything else, and the rest of its bank is dropped (section 4.2).
 7.8 MBIST against the function
 ------------------------------
 
-A run starts at once whatever the function is doing. ``obj_ready`` and
+A run starts as soon as the start crosses to ``clk`` (section 6.3), whatever
+the function is doing. ``obj_ready`` and
 ``drv_valid`` fall, the timebase stops, and the function stays held after the
 run until the next ``rst_n``. A driver beat on offer is withdrawn without
 being taken, which a receiver must accept in a memory test. The run overwrites
@@ -586,7 +600,10 @@ Start while ``rst_n`` is asserted      The controller follows the request
                                        request that reaches the controller's
                                        synchroniser in the last two cycles
                                        of the reset may be taken after the
-                                       release instead.
+                                       release instead. A request that
+                                       reaches the synchroniser in the first
+                                       two cycles after the release may be
+                                       lost in the same way.
 ``trst_n`` during a run                The run continues. Its result can be
                                        read after MBIST is selected again.
 ``trst_n`` while a start is pending    The start is withdrawn, unless the

@@ -545,9 +545,10 @@ its bulk delay follows one frame later.
 
 The sums of frame F leave on the driver stream during frame F + 1 as 128
 beats of eight drivers, with a header on every beat (Chengdu-WFS interface,
-section 4). The merge needs 128 transfers a frame, so with ``drv_ready`` high
-it finishes a bank in a small part of the frame. The first frame after a start
-sends nothing, and its sums leave in the second frame. If the receiver holds
+section 4). The merge needs 128 transfers a frame and offers a beat every 7
+cycles, so with ``drv_ready`` high a bank is sent by cycle 900 of the frame.
+The first frame after a start sends nothing, and its sums leave in the second
+frame. If the receiver holds
 ``drv_ready`` low across a frame start, the rest of the old bank is dropped and
 counted, as the interface specifies, because slot 0 of the new frame is about
 to overwrite that bank in the partitions.
@@ -743,7 +744,10 @@ signals up to M7. M8 and M9 carry power alone.
 M8 and M9 are fed from VDD and VSS bumps that alternate at a 50 um pitch over
 the whole block. The bump grid is centred on the die and holds as many bumps
 as the pitch fits within it, edge to edge (12 x 6 on the die of section 8.3,
-36 of each net), and each bump lands on the nearest M9 strap of its net. A
+36 of each net), and each bump lands on the nearest M9 strap of its net. Chip
+integration must keep a bump column within 7 um of the block's east and west
+edges and a bump row within 14 um of its south and north edges (Chengdu-WFS
+integration notes, section 7.2). A
 grid half a pitch inside the die left the partitions' outer columns, where
 their accumulator banks draw the most current, 26 um from the nearest bump,
 and the flat drop there was over its limit (run R9). The grid's straps are
@@ -864,7 +868,9 @@ are not cleared, because the host loads them, and every object starts muted.
 
 ``trst_n`` resets the TAP alone, asynchronously, to Test-Logic-Reset with
 IDCODE in the instruction register. The ``clk`` domain is not affected, and an
-MBIST run in progress continues.
+MBIST run in progress continues. ``trst_n`` must be asserted at power-up. The
+TAP has no power-on reset, and a start request that wakes set would start an
+MBIST run at the first ``tck`` edge, even while ``tms`` is held high.
 
 11.3 Minimum lengths
 --------------------
@@ -942,8 +948,10 @@ Plusarg                                                   Fault
 ``+mem_word=LIST +word_address=N +word_bit=B``            Bit B of word N stuck at 1 on reads
 ========================================================  ==========================================
 
-The state macro holds object o's current state in word o and its pending
-update in word 32 + o.
+B must be less than the width of every macro in the list. Each macro's
+instance text is given with the fail map (Chengdu-WFS interface, section
+6.3). The state macro holds object o's current state in word o and its
+pending update in word 32 + o.
 
 12.3 Operating modes
 --------------------
