@@ -537,6 +537,10 @@ Two writes to one entry take effect in the order of acceptance, so the last
 one wins, and this holds between a broadcast and a single-partition
 coefficient write too. While the renderer is stopped each write is applied at
 once, one a cycle, and writes still queued when it stops are applied then.
+Writes still queued when ``rst_n`` is asserted are lost. While the renderer
+is stopped no accepted write is lost: the last write accepted before
+``rst_n`` falls reaches its table at the fourth ``clk`` edge after the fall,
+the edge at which the reset clears the partitions (with ``test_mode`` low).
 
 7.4 A beat and its object's update
 ----------------------------------
