@@ -136,3 +136,21 @@ fix-equiv-new-logic: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 	    2) echo "undecided: no answer for the mutant in $(FIX_EQUIV_MUTANT) (exit 2), not a pass" ;; \
 	    *) echo "FAIL  the run on the mutant in $(FIX_EQUIV_MUTANT) ended with exit $$status"; exit 1 ;; \
 	esac | tee $(FIX_EQUIV_LEVEL)/equiv_new_logic.rpt
+
+# Release 1.5's changed top against the tree with all three patches, with
+# the top's mutant, which the check must find (exit 1). The change adds no
+# gate of its own: its rewired gates pass one input twice, so the plan's
+# cone comparison and its bad case stand for a mutant there.
+STATUS_EQUIV_LEVEL := build/wfs_top_eco_status
+STATUS_EQUIV_ENV    = $(TOP_FINAL_EQUIV_ENV) EQUIV_STAGES=$(abspath $(STATUS_EQUIV_LEVEL))/stages
+
+.PHONY: status-equiv-final status-equiv-final-bad
+
+status-equiv-final: $(STATUS_EQUIV_LEVEL)/final.odb $(STATUS_EQUIV_LEVEL)/synth.v
+	$(STATUS_ENV) $(STATUS_EQUIV_ENV) tools/equivalence.sh $(STATUS_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(STATUS_EQUIV_LEVEL)/logs/equiv_final.log
+
+status-equiv-final-bad: $(STATUS_EQUIV_LEVEL)/final.odb $(STATUS_EQUIV_LEVEL)/synth.v
+	status=0; \
+	$(STATUS_ENV) $(STATUS_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(STATUS_EQUIV_LEVEL)/equiv/final_mutant > $(STATUS_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
+	tail -n 2 $(STATUS_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
+	test $$status -eq 1
