@@ -27,18 +27,21 @@ ECO      := build/wfs_top_eco
 ECO_TREE := build/eco/tree
 
 # Release 1.3 adds spare cells to both levels in folders of their own
-# (mk/spare.mk), and release 1.4 fixes the top in metal on release 1.3's
-# (mk/eco_dropped.mk). The project's own checks and the hand-off take the
-# spared partition and the fixed top.
-CHECK_PART      := build/wfs_part_spare
-CHECK_TOP       := build/wfs_top_eco_dropped
-CHECK_PART_ENV   = $(PART_SPARE_ENV)
-CHECK_TOP_ENV    = $(FIX_ENV)
-CHECK_PART_RUN  := wfs_part_spare
-CHECK_TOP_RUN   := wfs_top_eco_dropped
-CHECK_TOP_SYNTH := build/wfs_top_eco_dropped/synth.v
-CHECK_TREE      := build/eco_dropped/tree
-CHECK_DESIGN    := build/eco_dropped/design.json
+# (mk/spare.mk), release 1.4 fixes the top in metal on release 1.3's
+# (mk/eco_dropped.mk), and release 1.5 changes release 1.4's top and both
+# levels' constraints (mk/eco_status.mk). The project's own checks and the
+# hand-off take the spared partition, with its views under the patched
+# constraints, and the changed top.
+CHECK_PART       := build/wfs_part_spare
+CHECK_PART_VIEWS := build/wfs_part_status
+CHECK_TOP        := build/wfs_top_eco_status
+CHECK_PART_ENV    = $(STATUS_PART_ENV)
+CHECK_TOP_ENV     = $(STATUS_ENV)
+CHECK_PART_RUN   := wfs_part_spare
+CHECK_TOP_RUN    := wfs_top_eco_status
+CHECK_TOP_SYNTH  := build/wfs_top_eco_status/synth.v
+CHECK_TREE       := build/eco_status/tree
+CHECK_DESIGN     := build/eco_status/design.json
 
 PART_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/wfs_part.json"))["files"]))')
 TOP_RTL  ?= rtl/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(wildcard rtl/*.sv))
@@ -264,6 +267,8 @@ include mk/eco_bench.mk
 include mk/spare.mk
 include mk/eco_dropped.mk
 include mk/merge_bench.mk
+include mk/eco_status.mk
+include mk/status_bench.mk
 
 .PHONY: ci
 
@@ -277,4 +282,4 @@ include mk/merge_bench.mk
 # the fixed top's configurations, whose layouts CI does not build, and for
 # the dropped-count fix the patched model's self-test and the merge's bench
 # with its failing run on release 1.3's merge.
-ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad eco-model-test eco-model-bad bench-eco eco-bench-old eco-bench-bad lock-spare lock-dropped dropped-model-test merge-sat merge-sat-old
+ci: model unit bench-top bench-part virus virus-bad mutants-top part-global part-equiv early-part early-top top-equiv top-equiv-bad targets-part targets-bad eco-model-test eco-model-bad bench-eco eco-bench-old eco-bench-bad lock-spare lock-dropped lock-status dropped-model-test merge-sat merge-sat-old status-bench status-bench-old status-bench-mut

@@ -17,8 +17,9 @@ the outline derived at RTL freeze (specification, section 8.3). Findings H1 to
 H4 come from a reading of release 1.0's hand-off as a chip's integrator would
 read it, findings P1 to P5 from the review of the spare-cell plan
 (specification, section 16), and findings M1 to M5 from the review of the
-metal-only fix of release 1.4 (specification, section 15.3). Every fix is part of the Chengdu-WFS
-specification and interface.
+metal-only fix of release 1.4 (specification, section 15.3), and findings
+T1 to T4 from the review of release 1.5's change (specification, section
+15.4). Every fix is part of the Chengdu-WFS specification and interface.
 
 The tests named are runs of the self-checking testbench, whose case files the
 reference model generates, and an assertion in the RTL. The table records what
@@ -250,4 +251,32 @@ and the test or run that covers it.
 |      |                                    |          | folder.                          | ``wfs_top_spare`` again  |
 |      |                                    |          |                                  | (R15)                    |
 +------+------------------------------------+----------+----------------------------------+--------------------------+
-
+| T1   | Removing the map's reset alone     | High     | Fail becomes held data like the  | ``make status-bench``    |
+|      | makes every capture in simulation  |          | map, read under the synchronised | with                     |
+|      | read the result or zero, but       |          | done, and its synchroniser       | ``status-bench-old`` and |
+|      | leaves fail in its own             |          | stages are removed. The reset    | ``status-bench-mut`` in  |
+|      | synchroniser beside done, so the   |          | clears done and busy alone.      | CI, ``crossings``,       |
+|      | two can resolve apart on silicon.  |          |                                  | ``equiv`` and ``rtl`` of |
+|      |                                    |          |                                  | ``wfs_top_eco_status``   |
+|      |                                    |          |                                  | (R16)                    |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| T2   | The map's and fail's reset reaches | High     | The change moves the reset input | ``make                   |
+|      | them through two gates shared with |          | of the two shared gates to the   | status-plan-bad``,       |
+|      | the load select, so an edit of one |          | load select, and the plan        | ``make status-timing``   |
+|      | register's cone would miss the     |          | compares all 34 registers' next  | (R16)                    |
+|      | other 33.                          |          | state before and after.          |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| T3   | Fail's synchroniser stages are     | Medium   | The stage removes the four cells | ``frozen`` of            |
+|      | ``tck`` sinks, and their removal   |          | that lose their loads, fills     | ``wfs_top_eco_status``,  |
+|      | changes a clock leaf and the base  |          | their sites and routes the       | ``make status-nets``     |
+|      | layers.                            |          | ``tck`` leaf again; the          | with its bad case (R16)  |
+|      |                                    |          | configuration lists the removed  |                          |
+|      |                                    |          | registers as exceptions with     |                          |
+|      |                                    |          | their reason.                    |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+
+| T4   | The partition's Liberty views hold | Medium   | Each level times its own         | ``slack`` of both        |
+|      | func alone, so the top's timing of |          | ``scan_en`` paths in shift, and  | sign-offs, ``make        |
+|      | ``scan_en`` in shift stops at the  |          | the flat timing of the top with  | scan-en-timing``, ``make |
+|      | partitions' pins and cannot see    |          | its partitions times them across | flat-timing`` (R16)      |
+|      | their budget.                      |          | the boundary.                    |                          |
++------+------------------------------------+----------+----------------------------------+--------------------------+

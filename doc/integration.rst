@@ -160,11 +160,13 @@ Both levels are constrained in the three modes below.
 Mode        ``clk``         ``tck``    ``scan_en``   ``test_mode``
 ==========  ==============  =========  ============  ===============
 ``func``    941.176 ps      40 ns      0             0
-``shift``   10 ns           40 ns      1             1
+``shift``   10 ns           40 ns      timed         1
 ``mbist``   941.176 ps      40 ns      0             0
 ==========  ==============  =========  ============  ===============
 
-``scan_en`` and ``test_mode`` are held by case analysis in each mode. The
+``test_mode`` is held by case analysis in each mode, and ``scan_en`` in
+``func`` and ``mbist``. In ``shift`` ``scan_en`` switches between shift and
+capture, and it is timed from its pin with the chains (section 5.2). The
 corners are used as listed below. The run records state no voltage or
 temperature for TT and FF, which are the kit's typical and fast libraries.
 
@@ -435,6 +437,39 @@ Slack through the AO22     +334.9 ps setup at SS, +88.4 ps hold at FF
 A block that reads the count must expect it to stop at 255 until a reset
 of ``clk``.
 
+3.10 Release 1.5 MBIST result and scan_en
+-----------------------------------------
+
+Release 1.5 is release 1.4 with the MBIST result held across ``rst_n`` and
+read under done alone (interface, section 6.3), and with ``scan_en`` timed
+in ``shift`` at both levels (Chengdu-WFS renderer specification, section
+15.4). The partition's layout is release 1.3's spared partition, and its
+views are written again under the patched constraints. The Liberty views
+and the abstract equal release 1.3's byte for byte (``make
+part-status-views``), and only the mode files change. Every other cell of
+the top and its place, the ports, pins, outline, clock tree and every layer
+from V5 up are release 1.4's, as ``signoff/wfs_top_eco_status.toml``
+checks. The change is listed below (run R16).
+
+=========================  =================================================
+Item                       Change
+=========================  =================================================
+Pins moved                 ``_35311_/B`` and ``_35312_/B`` from the reset
+                           to the load select ``_20755_``,
+                           ``remap49115/C`` to the fail flag's buffer
+                           output ``net46097``
+Cells removed              ``u_tap.u_status_sync.stage1[0]``,
+                           ``u_tap.u_status_sync.q[0]``, ``_34967_``,
+                           ``remap49114``, their sites filled
+Nets routed again          5, on M2 to M4
+Cells added, moved or      0
+resized
+=========================  =================================================
+
+A tester that applies ``rst_n`` while it reads the MBIST register gets the
+whole result or zero. The tester must change ``scan_en`` within 2.5 ns after
+a rising edge of ``clk`` (section 5.2).
+
 4 Clock latency
 ===============
 
@@ -500,7 +535,7 @@ Ports                          Dir    Clock   Modes           Outside     Inside
 ``obj_ready``                  out    clk     all             375 ps      538 ps
 ``drv_valid``, ``drv_data``    out    clk     all             425 ps      488 ps
 ``drv_ready``                  in     clk     all             425 ps      488 ps
-``scan_in``                    in     clk     shift           2.5 ns      7.5 ns
+``scan_in``, ``scan_en``       in     clk     shift           2.5 ns      7.5 ns
 ``scan_out``                   out    clk     shift           2.5 ns      7.5 ns
 ``scan_in``, ``scan_out``      both   clk     func, mbist     235.3 ps
 ``tms``, ``tdi``               in     tck     all             10 ns       30 ns
@@ -508,6 +543,9 @@ Ports                          Dir    Clock   Modes           Outside     Inside
 =============================  =====  ======  ==============  ==========  ==========
 
 The streams keep their budgets in ``shift``, where ``clk`` runs at 10 ns.
+The tester must change ``scan_en`` within 2.5 ns after a rising edge of
+``clk`` at the pins, as it does ``scan_in``. The next rising edge then shifts
+or captures with the new value.
 Every stream output comes from a register, gated only by the reset for
 ``obj_ready`` and ``drv_valid``. The scan and TAP pads take a quarter of their
 clock period on each side, and ``tdo`` has half a ``tck`` period because it is
@@ -527,8 +565,9 @@ Path                             Bound                                Reason
                                  input delay on the ideal edge        through the synchroniser
 ``trst_n`` to ``tck`` registers  10 ns, from a zero input delay       Released while ``tms`` is high
 ``tck`` to ``clk``               941.176 ps                           MBIST start synchroniser
-``clk`` to ``tck``               941.176 ps                           Done, fail and busy
-                                                                      synchronisers, fail map
+``clk`` to ``tck``               941.176 ps                           Done and busy
+                                                                      synchronisers, fail and
+                                                                      fail map under done
 ===============================  ===================================  ================================
 
 5.4 Partition ports
@@ -848,7 +887,8 @@ the reset behind the synchroniser is synchronous. ``obj_ready`` and
 ``drv_valid`` are forced low from the assertion of ``rst_n``. The reset
 reaches every ``clk`` register of both levels within four ``clk`` edges after
 ``rst_n`` falls. The TAP is not affected, and an MBIST run in progress is
-abandoned.
+abandoned. The reset clears MBIST done and busy and leaves the fail flag and
+map, which the register shows only with done.
 
 After the release the block clears the object state and all 16 delay-line
 macros, one address of every macro a cycle for 256 cycles. ``obj_ready``

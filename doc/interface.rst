@@ -474,7 +474,9 @@ the controller takes the start, the register reads busy and not done, so a
 capture never shows the result of the run before. A run takes about 2,600
 ``clk`` cycles, and starting one clears the previous result. Busy falls one
 ``clk`` cycle after done rises, so one capture can show both; done then holds
-the whole result.
+the whole result. A reset of ``clk`` clears done and busy and leaves fail and
+the map, which the register shows only with done, so a capture while ``rst_n``
+acts reads either the whole result or zero.
 
 The fail map counts the macros as below, with the instance text that the
 simulation models' fault plusargs match (Chengdu-WFS specification, section
@@ -597,6 +599,10 @@ Case                                   Outcome
 ``rst_n`` during a run                 The run is abandoned, and the register
                                        then captures busy, done and fail as
                                        zero.
+``rst_n`` after a run                  A capture reads the whole result until
+                                       the cleared done reaches ``tck``, two
+                                       ``tck`` edges at most, and zero after
+                                       it, never part of the result.
 Start while ``rst_n`` is asserted      The controller follows the request
                                        through its reset without taking it,
                                        so no run starts, and the register

@@ -853,7 +853,9 @@ gates open, except the crossing synchronisers and the registers that follow
 them (section 11.3). ``obj_ready`` and ``drv_valid`` are forced low from the assertion
 of ``rst_n``, so neither stream completes a transfer while the logic behind it
 is in reset, and ``drv_ready`` and ``obj_data`` are ignored. The TAP is not
-affected. An MBIST run in progress is abandoned and its results cleared.
+affected. An MBIST run in progress is abandoned. The reset clears the MBIST
+controller's done and busy, so the result reads as zero, and leaves its fail
+flag and fail map (section 12.2).
 
 When the reset releases, the initialisation clears the object state macro, the
 pending flags and all 16 delay-line macros, one address of every macro a cycle
@@ -893,9 +895,10 @@ Edge     Event
 
 Gated registers are cleared at the same edge as the others, because each
 gate's enable holds the reset and the gate passes the next edge. The crossing
-synchronisers have no reset. The registers behind them follow the synchroniser
-output through the reset, so a request that settled before the release is not
-taken as new after it. The minimum lengths are listed below.
+synchronisers have no reset, nor have the MBIST fail flag and fail map. The
+registers behind them follow the synchroniser output through the reset, so a
+request that settled before the release is not taken as new after it. The
+minimum lengths are listed below.
 
 ==========  ==================  ===============================================
 Reset       Minimum length      Reason
@@ -928,8 +931,10 @@ parallel at ``clk`` speed, each macro through its wrapper's BIST port. The
 partitions' engines test their four macros on the controller's start and
 report done and a fail bit for each macro. A run is started and read through
 the TAP (Chengdu-WFS interface, section 6). The start crosses from ``tck`` to
-``clk``, and done, fail and busy cross back, through synchroniser wrappers, and
-done qualifies the fail map. From the start of a run until the next ``rst_n``
+``clk``, and done and busy cross back, through synchroniser wrappers. Done
+qualifies the fail flag and the fail map, which the controller sets a cycle
+before done and changes only as a run ends, while the TAP sees done low. The
+reset clears done and busy alone, so a capture never shows part of a result. From the start of a run until the next ``rst_n``
 the function is held, with ``obj_ready`` and ``drv_valid`` low and the
 timebase stopped. A run overwrites every macro, tables included.
 
@@ -962,13 +967,14 @@ The block is constrained and timed in the three modes below, at both levels.
 Mode        ``clk``             ``tck``          ``scan_en``   ``test_mode``
 ==========  ==================  ===============  ============  =======================
 ``func``    1.0625 GHz          25 MHz           0             0
-``shift``   100 MHz             25 MHz           1             1
+``shift``   100 MHz             25 MHz           switches      1
 ``mbist``   1.0625 GHz          25 MHz           0             0
 ==========  ==================  ===============  ============  =======================
 
 In ``mbist`` the TAP drives the MBIST controller and the function is held. In
-``shift`` the clock gates are open through their test enable and the reset
-synchroniser is bypassed.
+``shift`` the reset synchroniser is bypassed, and ``scan_en`` switches between
+shift, with the clock gates open through their test enable, and capture. Its
+paths to every scan enable and clock-gate test enable are timed there.
 
 13 Timing budgets
 =================
@@ -1010,7 +1016,7 @@ Ports                          Direction    Outside      Inside
 ``drv_ready``                  Input        425 ps       488 ps
 ``tms``, ``tdi``               Input        10 ns        30 ns
 ``tdo``                        Output       10 ns        10 ns
-``scan_in``                    Input        2.5 ns       7.5 ns
+``scan_in``, ``scan_en``       Input        2.5 ns       7.5 ns
 ``scan_out``                   Output       2.5 ns       7.5 ns
 =============================  ===========  ===========  ===========
 
@@ -1019,9 +1025,9 @@ the uncertainty, rounded. The TAP and scan pads take a quarter of their clock
 period on each side. Every stream output comes from a register, gated only by
 the reset for ``obj_ready`` and ``drv_valid`` (section 11.1), and every stream
 input reaches its registers through a few gates. ``tdo`` is launched on the
-falling edge of ``tck``, so it has half a period. ``scan_in`` and
-``scan_out`` are timed in ``shift`` only, and ``scan_en`` and ``test_mode``
-are constant in each mode.
+falling edge of ``tck``, so it has half a period. ``scan_in``, ``scan_en``
+and ``scan_out`` are timed in ``shift`` only. ``scan_en`` is held at 0 in
+``func`` and ``mbist``, and ``test_mode`` is constant in each mode.
 
 13.3 Partition ports
 --------------------
@@ -1042,7 +1048,8 @@ Top, register and wire to the pin     470.6 ps, the input and output delay in
 Partition, between pin and register   442.6 ps after uncertainty
 ====================================  =========================================
 
-The partition's scan pins are split in half in ``shift`` as well.
+The partition's scan pins, ``scan_en`` among them, are split in half in
+``shift`` as well.
 
 13.4 Logic per stage
 --------------------
@@ -1352,6 +1359,59 @@ Layers that change             M1 to M5   New wires on M2 to M4; ``_14214_``
                                and V1 to  loses a short M5 jog with its V4 vias
                                V4
 =============================  =========  ======================================
+
+15.4 Release 1.5 MBIST result and scan_en timing
+-----------------------------------------------
+
+Release 1.5 makes a capture of the MBIST register across ``rst_n`` read
+either the whole result or zero (interface, section 6.3), and times
+``scan_en`` in ``shift`` at both levels (section 12.3). The change is made
+on release 1.4's routed top, and the partition's layout does not change. A
+third patch (``eco/status.patch``) holds the RTL change and both levels'
+constraints, and is applied after the other two in a tree of its own.
+
+In release 1.4 the reset cleared done, fail and the fail map in one cycle.
+The TAP took fail through its own synchroniser beside done and sampled the
+map under the synchronised done, so for up to two ``tck`` edges a done that
+was already cleared qualified a map that was already zero, and done and fail
+could resolve apart. In release 1.5 the reset clears done and busy alone.
+Fail and the map change only as a run ends, a cycle before done rises, and
+the TAP reads both under the synchronised done. Their crossing is qualified
+by done, and only busy and done pass through synchronisers.
+
+In the routed netlist the 33 map registers and the fail register take their
+next state from two shared gates, the OR2 ``_35311_`` and the NAND2
+``_35312_``, each of which combines the load select (net ``_20755_``) with the
+top's reset. The change moves each gate's reset input to the load select,
+so the gates pass the select alone. The TAP's capture gate ``remap49115``
+takes the fail flag from the buffer that fed the first synchroniser stage,
+and the two stages of fail's synchroniser with their two inverters lose
+their loads and are removed. The plan of the change
+(``flow/status_plan.py``) checks each name against the routed netlist,
+traces both reset inputs to the reset register, and compares the 34
+registers' next state before and after the edit over every value of their
+cones' inputs. The estimate is given in the table below, and the change's
+sign-off configuration holds it as goals.
+
+=============================  =========  ======================================
+Item                           Estimate   Basis
+=============================  =========  ======================================
+Pins moved                     3          Two reset inputs and the capture
+                                          gate's fail input
+Cells removed                  4          Fail's two synchroniser stages and
+                                          their two inverters
+Cells added, moved or resized  0          Fill takes the removed cells' sites
+Nets routed again              5          The load select, the two reset
+                                          leaves, the fail flag's buffer output
+                                          and the ``tck`` leaf of the removed
+                                          stages
+=============================  =========  ======================================
+
+The constraints no longer hold ``scan_en`` by case analysis in ``shift``. It
+takes the tester's quarter period as an input delay, as ``scan_in`` does,
+at the top, and half the period at the partition's pins, as the partition's
+other scan pins do. Its paths to every scan enable and clock-gate test enable
+are then timed at 100 MHz. ``test_mode`` stays held in each mode.
 
 16 Spare cells
 ==============

@@ -10,20 +10,20 @@ source $::env(FLOW_DIR)/setup.tcl
 read_spef $level_dir/final.spef
 
 # One corner a run: setup at SS, hold at FF, in every mode. A row gives the
-# worst slack of the mode and the worst through each cell that the fix took.
-# Without a list of taken spares, as for the released layout, only the
-# first kind of row is written.
+# worst slack of the mode and the worst through each cell that the change
+# took or rewired. Without a list of cells, as for the released layout, only
+# the first kind of row is written.
 set check [dict get {SS setup FF hold} $::env(CORNER)]
 set delay [dict get {setup max hold min} $check]
 set cells {}
 if {$::env(FIX_TAKEN) ne ""} {
     foreach line [split [read [open $::env(FIX_TAKEN)]] "\n"] {
-        if {[regexp {^(spare_\w+),} $line -> name]} {
+        if {[regexp {^([^,]+),} $line -> name] && $name ne "name"} {
             lappend cells $name
         }
     }
     if {![llength $cells]} {
-        error "fix timing: no taken spare in $::env(FIX_TAKEN)"
+        error "fix timing: no cell in $::env(FIX_TAKEN)"
     }
 }
 

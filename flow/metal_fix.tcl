@@ -73,6 +73,32 @@ proc fix_connect {name pin net_name} {
     $iterm connect $net
 }
 
+# A cell that the change leaves without loads is removed, and so is each
+# of its nets that keeps no pin.
+set removed {}
+set dropped {}
+
+proc fix_remove {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "fix: no cell $name"
+    }
+    set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+    puts "fix: removed [[$inst getMaster] getName] $name"
+    odb::dbInst_destroy $inst
+    lappend ::removed $name
+    foreach net $nets {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            puts "fix: net [$net getName] removed with it"
+            lappend ::dropped [$net getName]
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 # Each changed net loses its wiring and is routed again to its pins as they
 # now stand, so that no old wire lands on a pin that changed nets.
 proc fix_route {args} {
@@ -87,6 +113,11 @@ proc fix_route {args} {
 }
 
 source $level_dir/fix_plan.tcl
+
+# The rows are filled again where removed cells stood.
+if {[llength $removed]} {
+    fill_rows
+}
 
 foreach inst $taken {
     $inst setDoNotTouch 1
@@ -119,6 +150,12 @@ puts $report "routed          [join $routed_names { }]"
 foreach inst $taken {
     puts $report "taken           [$inst getName] [[$inst getMaster] getName]"
 }
+foreach name $removed {
+    puts $report "removed         $name"
+}
+if {[llength $dropped]} {
+    puts $report "dropped         [join $dropped { }]"
+}
 close $report
 puts "fix: [join [lmap {key value} $figures {format {%s %d} $key $value}] {, }]"
 
@@ -126,8 +163,10 @@ if {[llength $other]} {
     write_db $level_dir/13_fix_failed.odb
     error "fix: released nets changed: [join $other { }]"
 }
-if {[dict get $figures added] || [dict get $figures moved] || [dict get $figures removed] || [dict get $figures resized]} {
-    error "fix: cells added, moved, removed or resized"
+if {[dict get $figures added] || [dict get $figures moved] || [dict get $figures resized]
+        || [dict get $figures removed] != [llength $removed] || [dict get $figures fill_removed]
+        || ([llength $removed] == 0 && [dict get $figures fill_added])} {
+    error "fix: cells added, moved or resized, or removed other than by the plan"
 }
 
 save_stage 13_fix

@@ -7,8 +7,9 @@
     spare_nets.py RELEASED CHANGED REPORT
 
 REPORT is the stage's report. Its 'leaves' line names the clock leaves that
-gained a spare flip-flop, and its 'routed' line the nets that a fix routed
-again. Lists the nets whose pins or wiring differ, by kind, and exits 1
+gained a spare flip-flop, its 'routed' line the nets that a fix routed
+again, and its 'dropped' line the nets that went with cells that a fix
+removed. Lists the nets whose pins or wiring differ, by kind, and exits 1
 when a released net not listed there changed or was removed, or when a file
 can't be read.
 """
@@ -39,6 +40,7 @@ def main():
     if not lines:
         raise SystemExit(f"spare_nets: no 'leaves' or 'routed' line in {sys.argv[3]}")
     leaves = set(" ".join(lines).split())
+    dropped = set(" ".join(re.findall(r"^dropped\s+(.*)$", report, flags=re.M)).split())
     changed = {"spare": [], "leaf": [], "other": [], "removed": []}
     for name, (pins, wiring) in spared.items():
         if name not in released:
@@ -48,13 +50,15 @@ def main():
                 changed["other"].append(name)
         elif released[name] != (pins, wiring):
             changed["leaf" if name in leaves else "other"].append(name)
-    changed["removed"] = [name for name in released if name not in spared]
+    changed["removed"] = [name for name in released if name not in spared and name not in dropped]
+    gone = sorted(name for name in dropped if name in released and name not in spared)
     print(f"spare_nets: {len(released)} released nets, {len(spared)} after the stage")
     print(f"  new nets                      {len(changed['spare'])}")
     print(f"  listed nets routed again      {len(changed['leaf'])} of {len(leaves)} in the stage's report")
     print(f"  other nets changed            {len(changed['other'])} {' '.join(changed['other'][:10])}")
+    print(f"  listed nets removed           {len(gone)} of {len(dropped)} in the stage's report")
     print(f"  released nets removed         {len(changed['removed'])} {' '.join(changed['removed'][:10])}")
-    if changed["other"] or changed["removed"] or len(changed["leaf"]) > len(leaves):
+    if changed["other"] or changed["removed"] or len(changed["leaf"]) > len(leaves) or len(gone) != len(dropped):
         print("FAIL  released wiring changed outside the new and listed nets")
         sys.exit(1)
     print("PASS  only the new and the listed nets changed")

@@ -12,7 +12,7 @@ ECO_ENV = $(TOP_ENV) LEVEL_DIR=$(ECO) RTL_FILES="$(ECO_RTL)"
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-ECO_SOURCES = $(ECO_PATCH) scripts/eco_tree.py design.json $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.v tests/model/*.py)) \
+ECO_SOURCES = $(ECO_PATCH) scripts/eco_tree.py design.json $(sort $(wildcard rtl/*.sv constraints/*.sdc model/*.py tb/*.sv tb/models/*.v tests/model/*.py)) \
               $(sort $(shell find tests/cases -type f))
 
 build/eco/tree.stamp: FORCE

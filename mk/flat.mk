@@ -8,7 +8,7 @@ FLAT_PART_SPEF ?= $(CHECK_PART)/final.spef
 
 # The run takes both levels' routed netlists and parasitics as the flow left
 # them and never starts the flow, so a missing file fails the check.
-FLAT_ENV = $(COMMON_ENV) NUM_THREADS=$(NUM_THREADS) TOP_DIR=$(CHECK_TOP) PART_DIR=$(CHECK_PART) SDC=constraints/wfs_top.sdc \
+FLAT_ENV = $(COMMON_ENV) NUM_THREADS=$(NUM_THREADS) TOP_DIR=$(CHECK_TOP) PART_DIR=$(CHECK_PART) SDC=$(CHECK_TREE)/constraints/wfs_top.sdc \
            TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
            TOP_REPORT=build/signoff/$(CHECK_TOP_RUN)/report.json \
            PART_REPORT=build/signoff/$(CHECK_PART_RUN)/report.json

@@ -17,11 +17,12 @@ HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
 # Each mode's constraints are the timer's, written with the views, so that
 # reference pins and port budgets are resolved to numbers. Like the views
 # they leave the input drivers out, which the integrating level gives.
-# Release 1.4 hands off the spared partition and the fixed top, each with
-# its table of spare cells, in which the top's marks the spares that the fix
-# took.
+# Release 1.5 hands off the spared partition, whose views are written again
+# under the patched constraints, and the changed top, each with its table of
+# spare cells, in which the top's marks the spares that the fix took.
 # $(1) level folder, $(2) design, $(3) hand-off target, $(4) sign-off
-# configuration, $(5) name of the level in the flow's make targets
+# configuration, $(5) name of the level in the flow's make targets, $(6)
+# folder of the views and constraints
 define level_handoff
 .PHONY: handoff-$(3)
 handoff-$(3):
@@ -30,20 +31,20 @@ handoff-$(3):
 	    $(2).gds=$(1)/final.gds=$(5)-final=$(1)/logs/stream.log \
 	    $(2).v=$(1)/final.v=$(5)-final=$(1)/logs/final.log \
 	    $(2).spef=$(1)/final.spef=$(5)-final=$(1)/logs/final.log \
-	    $(2).lef=$(1)/$(2).lef=$(5)-views=$(1)/logs/views_slow.log \
-	    $$(foreach role,slow typical fast,$(2)_$$(role).lib=$(1)/$(2)_$$(role).lib=$(5)-views=$(1)/logs/views_$$(role).log) \
-	    $$(foreach mode,func shift mbist,$(2)_$$(mode).sdc=$(1)/$(2)_$$(mode).sdc=$(5)-views=$(1)/logs/views_slow.log)
+	    $(2).lef=$(6)/$(2).lef=$(5)-views=$(6)/logs/views_slow.log \
+	    $$(foreach role,slow typical fast,$(2)_$$(role).lib=$(6)/$(2)_$$(role).lib=$(5)-views=$(6)/logs/views_$$(role).log) \
+	    $$(foreach mode,func shift mbist,$(2)_$$(mode).sdc=$(6)/$(2)_$$(mode).sdc=$(5)-views=$(6)/logs/views_slow.log)
 endef
 
-$(eval $(call level_handoff,$(CHECK_PART),wfs_part,part,$(CHECK_PART_RUN),part-spare))
-$(eval $(call level_handoff,$(CHECK_TOP),wfs_top,top,$(CHECK_TOP_RUN),top-dropped))
+$(eval $(call level_handoff,$(CHECK_PART),wfs_part,part,$(CHECK_PART_RUN),part-status,$(CHECK_PART_VIEWS)))
+$(eval $(call level_handoff,$(CHECK_TOP),wfs_top,top,$(CHECK_TOP_RUN),top-status,$(CHECK_TOP)))
 
 .PHONY: handoff-spares
 
 handoff-spares:
 	$(HANDOFF_MANIFEST) --out $(HANDOFF)/spares --title "spare cells of both levels" \
 	    wfs_part_spares.csv=$(CHECK_PART)/spare_cells.csv=spare-check=$(CHECK_PART)/spare_check.rpt \
-	    wfs_top_spares.csv=$(CHECK_TOP)/spare_cells.csv=fix-check=$(CHECK_TOP)/spare_check.rpt
+	    wfs_top_spares.csv=$(CHECK_TOP)/spare_cells.csv=status-check=$(CHECK_TOP)/spare_check.rpt
 
 # ----------------------------------------------------------------------------
 # Power virus and IR drop

@@ -217,7 +217,7 @@ VIRUS_THREADS   ?= 4
 VIRUS_MIN_SHARE ?= 0.90
 VIRUS_FIGURES   := frames pairs_min slew_objects_min noise_objects_min delay_step_max \
                    sample_high_min sample_low_max from_ns to_ns
-VIRUS_POWER_ENV  = $(COMMON_ENV) NUM_THREADS=$(VIRUS_THREADS) SDC=constraints/wfs_top.sdc \
+VIRUS_POWER_ENV  = $(COMMON_ENV) NUM_THREADS=$(VIRUS_THREADS) SDC=$(CHECK_TREE)/constraints/wfs_top.sdc \
                    TOP_MEMORIES="$(TOP_MACROS)" PART_MEMORIES="$(PART_MACROS)" \
                    TOP_NETLIST=$(CHECK_TOP)/final.v PART_NETLIST=$(CHECK_PART)/final.v \
                    TOP_SPEF=$(CHECK_TOP)/final.spef PART_SPEF=$(CHECK_PART)/final.spef \

@@ -194,7 +194,7 @@ spare-nets-bad: check-levels flow/spare_nets.py
 	echo "spare-nets-bad: the copy with one more segment on _07762_ failed"
 
 # ----------------------------------------------------------------------------
-# Releases 1.2 and 1.3 rebuilt unchanged
+# Releases 1.2 to 1.4 rebuilt unchanged
 # ----------------------------------------------------------------------------
 # SHA-256 of release 1.2's signed-off files, as its sign-off reports of R13
 # hold them. The spare stages start from these files, which make rebuilds
@@ -227,6 +227,15 @@ RELEASE_1_3_SHA256 := \
     23c65e01abfa9c3981e964da7529d4c47908c16e493dbd97bf8ad0a21134cffe=build/wfs_top_spare/final.gds \
     4bd8a7800488550ee4f7edc1fd17c407cae63d3c236f0742bbc3b7637c742fe4=build/eco/design.json
 
+# Release 1.4's signed-off files, with its design description. No report of
+# R15 was kept, so these are the files from which release 1.5's change was
+# made (R16), rebuilt from this tree. Release 1.5's change starts from them.
+RELEASE_1_4_SHA256 := \
+    43bff0e8299543132e3f72e815887e302fc41ab07fec7b4b6b97fc4c3462635e=build/wfs_top_eco_dropped/final.def \
+    20eca7e1d0464a0631deb58474842641b22e957358d2a34e162570b463b474d0=build/wfs_top_eco_dropped/final.gds \
+    09ba5d5e0a95a923860e7a6f6bc7ddc0b5534efc66c0d2c258266a4b724cbaa0=build/wfs_top_eco_dropped/synth.v \
+    196dbb4d0fb58cb7c8dc23667f89bb5dc2c8481b193f3847f56f9029c9a1e14e=build/eco_dropped/design.json
+
 .PHONY: release-unchanged release-unchanged-bad
 
 release-unchanged: part-final eco-final part-views check-levels part-spare-views
@@ -236,18 +245,26 @@ release-unchanged: part-final eco-final part-views check-levels part-spare-views
 	for item in $(RELEASE_1_3_SHA256); do \
 	    echo "$${item%%=*}  $${item#*=}"; \
 	done > build/release_1_3.sha256
+	for item in $(RELEASE_1_4_SHA256); do \
+	    echo "$${item%%=*}  $${item#*=}"; \
+	done > build/release_1_4.sha256
 	sha256sum -c build/release_1_2.sha256
 	sha256sum -c build/release_1_3.sha256
+	sha256sum -c build/release_1_4.sha256
 
 release-unchanged-bad: release-unchanged
 	sed '1s/^./0/;1s/^00/11/' build/release_1_2.sha256 > build/release_1_2_bad.sha256
 	sed '1s/^./0/;1s/^00/11/' build/release_1_3.sha256 > build/release_1_3_bad.sha256
+	sed '1s/^./0/;1s/^00/11/' build/release_1_4.sha256 > build/release_1_4_bad.sha256
 	! cmp -s build/release_1_2.sha256 build/release_1_2_bad.sha256
 	! cmp -s build/release_1_3.sha256 build/release_1_3_bad.sha256
+	! cmp -s build/release_1_4.sha256 build/release_1_4_bad.sha256
 	! sha256sum -c build/release_1_2_bad.sha256 > build/release_1_2_bad.log 2>&1
 	! sha256sum -c build/release_1_3_bad.sha256 > build/release_1_3_bad.log 2>&1
+	! sha256sum -c build/release_1_4_bad.sha256 > build/release_1_4_bad.log 2>&1
 	grep -q 'build/wfs_part/final.def: FAILED' build/release_1_2_bad.log
 	grep -q 'build/wfs_part_spare/final.def: FAILED' build/release_1_3_bad.log
+	grep -q 'build/wfs_top_eco_dropped/final.def: FAILED' build/release_1_4_bad.log
 	echo "release-unchanged-bad: a changed hash failed in each list"
 
 # ----------------------------------------------------------------------------

@@ -139,7 +139,7 @@ bench-eco: build/eco/design.json
 # check runs beside it.
 .PHONY: lock-spare
 
-lock-spare: build/eco/design.json
+lock-spare: build/eco/design.json build/eco_status/design.json
 	$(SIGNOFF) run signoff/wfs_part_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_part_spare
 	$(SIGNOFF) run signoff/wfs_top_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_top_spare
 
@@ -148,6 +148,12 @@ lock-spare: build/eco/design.json
 
 lock-dropped: build/eco_dropped/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_dropped.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_top_dropped
+
+# Release 1.5's changed top, likewise
+.PHONY: lock-status
+
+lock-status: build/eco_status/design.json
+	$(SIGNOFF) run signoff/wfs_top_eco_status.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/ci/lock_top_status
 
 mutants-top:
 	$(SIGNOFF) run signoff/wfs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top
@@ -162,11 +168,11 @@ early-top: build/wfs_top/place.odb
 # Whole sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
 # Run with make -k, so that every check runs and each miss shows.
-# Release 1.4 is the spared partition and the fixed top, and the project's
-# own checks take them. The earlier releases' configurations run in
-# signoff-releases, which make signoff leaves out.
+# Release 1.5 is the spared partition under the patched constraints and the
+# changed top, and the project's own checks take them. The earlier releases'
+# configurations run in signoff-releases, which make signoff leaves out.
 .PHONY: signoff signoff-part signoff-top signoff-eco signoff-releases own-checks vt-mix-final targets-final
-.PHONY: signoff-part-spare signoff-top-spare signoff-top-dropped check-levels
+.PHONY: signoff-part-spare signoff-top-spare signoff-top-dropped signoff-part-status signoff-top-status check-levels
 
 # SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_FLAGS ?=
@@ -180,9 +186,9 @@ signoff-top: top-final signoff-part
 signoff-eco: eco-final signoff-part build/eco/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_phase.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-releases: signoff-part signoff-top signoff-eco signoff-top-spare
+signoff-releases: signoff-part signoff-top signoff-eco signoff-top-spare signoff-top-dropped
 
-signoff-part-spare: part-spare
+signoff-part-spare: part-spare build/eco_status/design.json
 	$(SIGNOFF) run signoff/wfs_part_spare.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-top-spare: top-spare signoff-part-spare build/eco/design.json
@@ -191,9 +197,15 @@ signoff-top-spare: top-spare signoff-part-spare build/eco/design.json
 signoff-top-dropped: fix-final fix-synth signoff-part-spare build/eco_dropped/design.json
 	$(SIGNOFF) run signoff/wfs_top_eco_dropped.toml -j 8 $(SIGNOFF_FLAGS)
 
-# The fix starts from the spared top, so its synthesis, which sign-off and
-# the checks compare with, is a target of its own.
-check-levels: part-spare top-spare fix-final fix-synth
+signoff-part-status: signoff-part-spare
+
+signoff-top-status: status-final status-synth signoff-part-spare build/eco_status/design.json
+	$(SIGNOFF) run signoff/wfs_top_eco_status.toml -j 8 $(SIGNOFF_FLAGS)
+
+# The fix starts from the spared top and the status change from the fix, so
+# their syntheses, which sign-off and the checks compare with, are targets of
+# their own.
+check-levels: part-spare top-spare fix-final fix-synth status-final status-synth part-status-views
 
 vt-mix-final: part-final eco-final check-levels
 	$(PYTHON) flow/vt_mix.py build/wfs_part/final.v
@@ -213,11 +225,11 @@ VT_STAGES_fix         := 13_fix final
 .PHONY: vt-stages
 
 vt-stages: part-final top-final eco-final check-levels
-	for level in wfs_part wfs_top wfs_top_eco wfs_part_spare wfs_top_spare wfs_top_eco_dropped; do \
+	for level in wfs_part wfs_top wfs_top_eco wfs_part_spare wfs_top_spare wfs_top_eco_dropped wfs_top_eco_status; do \
 	    stages="$(VT_STAGES_wfs_part)"; \
 	    if [ $$level = wfs_top ]; then stages="$(VT_STAGES_wfs_top)"; fi; \
 	    if [ $$level = wfs_top_eco ]; then stages="$(VT_STAGES_wfs_top_eco)"; fi; \
-	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; *_dropped) stages="synth $(VT_STAGES_fix)";; *) stages="synth $$stages";; esac; \
+	    case $$level in *_spare) stages="$(VT_STAGES_spare)";; *_dropped|*_status) stages="synth $(VT_STAGES_fix)";; *) stages="synth $$stages";; esac; \
 	    for stage in $$stages; do \
 	        file=build/$$level/$$stage.def; \
 	        if [ $$stage = synth ]; then file=build/$$level/synth.v; fi; \
@@ -325,14 +337,17 @@ own-checks: vt-mix-final targets-final targets-spare-bad netlist-checks flat-tim
             spare-check spare-check-bad spare-protect spare-protect-bad spare-paths spare-views spare-nets \
             spare-nets-bad spare-merged spare-merged-bad release-unchanged release-unchanged-bad \
             fix-plan-bad fix-nets fix-nets-bad fix-timing fix-paths fix-clock fix-check fix-check-bad \
-            merge-sat merge-sat-old dropped-model-test
+            merge-sat merge-sat-old dropped-model-test \
+            status-equiv-final status-equiv-final-bad status-plan-bad status-nets status-nets-bad status-timing \
+            status-paths status-check scan-en-timing part-status-views status-bench status-bench-old status-bench-mut
 
 # The flat IR drop takes both levels' power tables from their whole sign-off.
-flat-ir: signoff-top-dropped
-flat-ir-before: signoff-top-dropped
-flat-ir-bad: signoff-top-dropped
+flat-ir: signoff-top-status
+flat-ir-before: signoff-top-status
+flat-ir-bad: signoff-top-status
 
-signoff: signoff-part-spare signoff-top-dropped own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad fix-views fix-picture
+signoff: signoff-part-spare signoff-top-status own-checks flat-ir flat-ir-before flat-ir-bad handoff-bad fix-views fix-picture \
+         status-views status-picture
 
 # ----------------------------------------------------------------------------
 # RTL against release 1.0

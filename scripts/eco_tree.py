@@ -2,9 +2,9 @@
 # ============================================================================
 # eco_tree.py : patched copy of the frozen sources
 # ============================================================================
-"""Copies the RTL, model, bench, cases and model tests into a folder, applies an ECO's
-patches there in order, writes the cases again from the patched model and a
-design description whose paths lead into the copy.
+"""Copies the RTL, constraints, model, bench, cases and model tests into a
+folder, applies an ECO's patches there in order, writes the cases again from
+the patched model and a design description whose paths lead into the copy.
 
     eco_tree.py PATCH [PATCH ...] FOLDER
 """
@@ -15,7 +15,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SOURCES = ["rtl", "model", "tb", "tests/cases", "tests/model"]
+SOURCES = ["rtl", "constraints", "model", "tb", "tests/cases", "tests/model"]
 
 
 def main():

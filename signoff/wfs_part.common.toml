@@ -3,21 +3,6 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/wfs_part.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/wfs_part.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/wfs_part.sdc"]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

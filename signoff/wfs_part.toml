@@ -8,3 +8,18 @@ design  = "designs/wfs_part.json"
 synth = "build/wfs_part/synth.v"
 def   = "build/wfs_part/final.def"
 gds   = "build/wfs_part/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wfs_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wfs_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/wfs_part.sdc"]

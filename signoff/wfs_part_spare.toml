@@ -15,6 +15,22 @@ def   = "$level/final.def"
 gds   = "$level/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# Release 1.5's constraints time scan_en in shift, from the patched tree.
+[[mode]]
+name = "func"
+sdc  = ["build/eco_status/tree/constraints/wfs_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco_status/tree/constraints/wfs_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["build/eco_status/tree/constraints/wfs_part.sdc"]
+
+# ----------------------------------------------------------------------------
 # Frozen from release 1.2
 # ----------------------------------------------------------------------------
 # The groups take fill sites, their tie nets stay on M2 and M3, and a clock

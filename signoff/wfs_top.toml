@@ -1,7 +1,8 @@
 # ============================================================================
 # wfs_top.toml : sign-off configuration of the renderer top level
 # ============================================================================
-include = ["signoff/wfs_top.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml"]
+include = ["signoff/wfs_top.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml",
+           "signoff/wfs_top.modes.toml"]
 design  = "design.json"
 
 # The top's layout is read flat with the four partitions, and its rule check

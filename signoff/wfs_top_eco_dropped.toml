@@ -1,7 +1,8 @@
 # ============================================================================
 # wfs_top_eco_dropped.toml : sign-off of the dropped-count fix in metal
 # ============================================================================
-include = ["signoff/wfs_top_eco_dropped.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml"]
+include = ["signoff/wfs_top_eco_dropped.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml",
+           "signoff/wfs_top.modes.toml"]
 design  = "build/eco_dropped/design.json"
 patience = 2
 

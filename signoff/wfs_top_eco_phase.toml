@@ -1,7 +1,8 @@
 # ============================================================================
 # wfs_top_eco_phase.toml : sign-off of the beat-header phase ECO
 # ============================================================================
-include = ["signoff/wfs_top_eco_phase.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml"]
+include = ["signoff/wfs_top_eco_phase.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml",
+           "signoff/wfs_top.modes.toml"]
 design  = "build/eco/design.json"
 patience = 2
 

@@ -1,7 +1,8 @@
 # ============================================================================
 # wfs_top_spare.toml : sign-off of the top with spare cells
 # ============================================================================
-include = ["signoff/wfs_top_spare.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml"]
+include = ["signoff/wfs_top_spare.limits.toml", "signoff/wfs_top.bumps.toml", "signoff/wfs_top.common.toml",
+           "signoff/wfs_top.modes.toml"]
 design  = "build/eco/design.json"
 patience = 2
 
