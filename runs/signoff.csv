@@ -33,7 +33,7 @@ wfs_part_spare,period_ns,0.941176
 wfs_part_spare,power_mw,33.1635
 wfs_part_spare,setup_slack_ns,0.038898
 wfs_part_spare,synth_cells,20734
-wfs_part_spare,timed_endpoints,26388
+wfs_part_spare,timed_endpoints,30531
 wfs_part_spare,wire_length_um,103710
 wfs_top,bench_frame_cycles,11068
 wfs_top,bench_latency_frames,2
@@ -92,6 +92,25 @@ wfs_top_eco_phase,setup_slack_ns,0.014174
 wfs_top_eco_phase,synth_cells,32210
 wfs_top_eco_phase,timed_endpoints,60938
 wfs_top_eco_phase,wire_length_um,1.39743e+06
+wfs_top_eco_status,bench_frame_cycles,11068
+wfs_top_eco_status,bench_latency_frames,2
+wfs_top_eco_status,bench_virus_from_ns,12152.9
+wfs_top_eco_status,bench_virus_sample_high_min,7.87891e+06
+wfs_top_eco_status,bench_virus_sample_low_max,-7.88674e+06
+wfs_top_eco_status,bench_virus_to_ns,64236.7
+wfs_top_eco_status,cell_area_um2,9934.21
+wfs_top_eco_status,core_area_um2,150797
+wfs_top_eco_status,die_area_um2,154379
+wfs_top_eco_status,excepted_endpoints,616
+wfs_top_eco_status,exceptions,10
+wfs_top_eco_status,hold_slack_ns,0.012302
+wfs_top_eco_status,max_delays_ns,10.9412
+wfs_top_eco_status,period_ns,0.941176
+wfs_top_eco_status,power_mw,256.288
+wfs_top_eco_status,setup_slack_ns,0.014169
+wfs_top_eco_status,synth_cells,32165
+wfs_top_eco_status,timed_endpoints,68084
+wfs_top_eco_status,wire_length_um,1.39857e+06
 wfs_top_spare,bench_frame_cycles,11068
 wfs_top_spare,bench_latency_frames,2
 wfs_top_spare,bench_virus_from_ns,12152.9
