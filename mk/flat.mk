@@ -91,7 +91,7 @@ flat-ir:
 # The map before the bump grid reached the die's edges (R9). Its drop is over
 # the limit, so only the maps and the report are kept.
 flat-ir-before:
-	-$(MAKE) --no-print-directory -o signoff-top-dropped -o signoff-part-spare flat-ir FLAT_IR=$(FLAT_IR)_before FLAT_IR_BUMP_GRID=inset
+	-$(MAKE) --no-print-directory -o signoff-top-status -o signoff-part-spare flat-ir FLAT_IR=$(FLAT_IR)_before FLAT_IR_BUMP_GRID=inset
 	test -f $(FLAT_IR)_before/VDD.map.png && test -f $(FLAT_IR)_before/VSS.map.png
 
 # The check must fail where the bumps stand at four times their pitch, one
