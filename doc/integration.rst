@@ -185,11 +185,12 @@ FF      Kit's fast           Hold sign-off, fast view, flat timing
 ``make handoff`` writes the files below for each level, in
 ``build/handoff/wfs_part/`` and ``build/handoff/wfs_top/``, from the routed
 layout. ``<design>`` stands for ``wfs_part`` or ``wfs_top``. From release
-1.4 the files are those of the spared partition and the fixed top (sections
-3.7 and 3.9), and ``build/handoff/spares/`` holds each level's table of
-spare cells (``wfs_part_spares.csv``, ``wfs_top_spares.csv``: name, cell and
-place in um). The top's table has a column ``taken``, which marks the spare
-that release 1.4's fix took.
+1.5 the files are those of the spared partition, with the views and mode
+files written under release 1.5's constraints, and the changed top
+(sections 3.7 and 3.10), and ``build/handoff/spares/`` holds each level's
+table of spare cells (``wfs_part_spares.csv``, ``wfs_top_spares.csv``: name,
+cell and place in um). The top's table has a column ``taken``, which marks
+the spare that release 1.4's fix took.
 
 ===============================  ================================================================
 File                             Content
@@ -232,8 +233,8 @@ File                                Content
 ``*/manifest.txt``                  SHA-256 of every file of its directory.
 ==================================  ================================================================
 
-The hand-off directories of release 1.4 were written from the layouts of
-R15.
+The hand-off of release 1.5 was not written in R16; ``make handoff``
+writes it from the layouts and reports of ``make signoff``.
 
 3.3 Liberty views
 -----------------
@@ -263,28 +264,34 @@ numbers, and the input drivers are left out as in the views.
 3.5 Sign-off results
 --------------------
 
-The spared partition and the fixed top gave SIGNOFF PASS in their whole
-sign-off of R15 on commit f8afe19 (release 1.4), run by ``make signoff`` in
-a clean clone in that order. Their main figures, which release 1.4 hands
-off, are listed below. They equal release 1.3's of R14, but for 24 um of
-wire and 19 vias more at the top.
+The spared partition under release 1.5's constraints and the changed top
+gave SIGNOFF PASS in their whole sign-off of R16 on commit 440c9ce (release
+1.5), run by ``make signoff`` in a clean clone in that order. Their main
+figures, which release 1.5 hands off, are listed below. The timed endpoints
+now count the paths from ``scan_en`` in ``shift``, and the other figures
+equal release 1.4's of R15.
 
 =========================================  ===============  ===============  ======  ==========
 Figure                                     ``wfs_part``     ``wfs_top``      Bar     Run
 =========================================  ===============  ===============  ======  ==========
-Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R15
-Hold slack, FF, extracted                  +3.0 ps          +12.3 ps         0       R15
-Flat setup slack, SS                                        +5.9 ps          0       R15
-Flat hold slack, FF                                         +9.1 ps          0       R15
-Port register skew from the mean, SS       9.1 ps           21.0 ps          47.1    R15
-Clock skew, SS, flow's report              12.8 ps          51.7 ps                  R15
-Clock-pin slew, TT                         36.6 ps          40.0 ps          60      R15
-Timed endpoints                            26,388           60,938                   R15
-Mutants caught                             27 of 30         26 of 30         85%     R15
-SLVT share of the routed netlist           10.5%            3.6%             32%     R15
-Leakage, SS                                0.738 mW         2.770 mW                 R15
-Leakage, TT                                0.546 mW         2.259 mW                 R15
+Setup slack, SS, extracted                 +38.9 ps         +14.2 ps         0       R16
+Hold slack, FF, extracted                  +3.0 ps          +12.3 ps         0       R16
+``scan_en`` setup, SS, ``shift``           +4,175.1 ps      +6,007.7 ps      0       R16
+``scan_en`` hold, FF, ``shift``            +35.2 ps         +57.1 ps         0       R16
+Flat setup slack, SS                                        +5.9 ps          0       R16
+Flat hold slack, FF                                         +9.1 ps          0       R16
+Port register skew from the mean, SS       9.1 ps           21.0 ps          47.1    R16
+Clock skew, SS, flow's report              12.8 ps          51.7 ps                  R16
+Clock-pin slew, TT                         36.6 ps          40.0 ps          60      R16
+Timed endpoints                            30,531           68,084                   R16
+Mutants caught                             27 of 30         26 of 30         85%     R16
+SLVT share of the routed netlist           10.5%            3.6%             32%     R16
+Leakage, SS                                0.738 mW         2.770 mW                 R16
+Leakage, TT                                0.546 mW         2.259 mW                 R16
 =========================================  ===============  ===============  ======  ==========
+
+In ``shift`` every scan flip-flop is a port register of ``scan_en``, and the
+top's port register skew there is 28.8 ps against 500 ps (R16).
 
 The top's flow gave +5.8 ps of setup slack at SS and +15.4 ps of hold slack
 at FF, extracted after the ECO stage, which repaired a setup miss of 4.1 ps

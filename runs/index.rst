@@ -399,3 +399,7 @@ The records are listed below.
 - ``r15_release_1_4.rst``: R15, the dropped-frame count saturating at 255 as
   a metal-only fix on release 1.3's top, its plan, stage and checks, and the
   whole sign-off of the spared partition and the fixed top for release 1.4
+- ``r16_release_1_5.rst``: R16, the MBIST result held across ``rst_n`` and
+  read under done, ``scan_en`` timed in shift at both levels, the change on
+  release 1.4's routed top with its plan, stage and checks, and the whole
+  sign-off of the spared partition and the changed top for release 1.5
