@@ -295,8 +295,9 @@ clone's byte for byte, gave SIGNOFF PASS at ``wfs_part_spare`` (30 passed,
 ``record`` 20 of 20, 17 minutes beside the clone's own checks) and at
 ``wfs_top_eco_status`` (31 passed, ``record`` 21 of 21, 95 minutes with
 four jobs, beside the clone's own checks and CI). ``make flat-ir-before
-flat-ir-bad`` and ``make handoff`` then ran in the working tree on the
-release runs' reports (HANDOFF_RESULT).
+flat-ir-bad`` then passed in the working tree on the release runs' reports
+(19.08 mV on VDD with the inset bumps, 124.61 mV with bumps at 200 um).
+``make handoff`` was not run for release 1.5.
 
 Not run
 =======
