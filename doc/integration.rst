@@ -872,8 +872,13 @@ Bits       Capture
 [0]        Done, the last run has finished
 =========  ====================================================================
 
-Update-DR with bit 0 set starts a run at the next rising edge of ``tck``, so
-``tck`` must give one cycle in Run-Test/Idle before it stops. Busy falls one
+Update-DR with bit 0 set starts a run. The start crosses to ``clk`` at the
+next rising edge of ``tck`` after the one that leaves Update-DR, so ``tck``
+must give that edge (one cycle in Run-Test/Idle) before it stops. From that
+Update-DR to the fourth rising edge of ``tck`` after the one that leaves it,
+the register reads busy and not done, even if the run has ended or ``rst_n``
+has abandoned it meanwhile; give four cycles in Run-Test/Idle before stopping
+``tck`` if the first capture after is to show the run's state. Busy falls one
 ``clk`` cycle after done rises, so one capture can show both; done then holds
 the whole result. A run takes about 2,600 ``clk`` cycles and overwrites every
 macro, tables included. From its start until the next
@@ -895,7 +900,8 @@ the reset behind the synchroniser is synchronous. ``obj_ready`` and
 reaches every ``clk`` register of both levels within four ``clk`` edges after
 ``rst_n`` falls. The TAP is not affected, and an MBIST run in progress is
 abandoned. The reset clears MBIST done and busy and leaves the fail flag and
-map, which the register shows only with done.
+map, which the register shows only with done. Releases 1.1 to 1.4 can read
+done and fail with part or none of the map in a capture while ``rst_n`` acts.
 
 After the release the block clears the object state and all 16 delay-line
 macros, one address of every macro a cycle for 256 cycles. ``obj_ready``

@@ -469,14 +469,18 @@ Bits       Capture
 Update-DR with bit 0 set starts a run, unless one is in progress. The start
 crosses to ``clk`` at the next rising edge of ``tck`` after the one that leaves
 Update-DR, so ``tck`` must give that edge (one cycle in Run-Test/Idle) before
-it stops. The other bits are ignored on update. From that Update-DR until
-the controller takes the start, the register reads busy and not done, so a
-capture never shows the result of the run before. A run takes about 2,600
+it stops. The other bits are ignored on update. From that Update-DR to the
+fourth rising edge of ``tck`` after the one that leaves it, the register reads
+busy and not done, even if the run has ended or ``rst_n`` has abandoned it
+meanwhile, so a capture never shows the result of the run before; give four
+cycles in Run-Test/Idle before stopping ``tck`` if the first capture after is
+to show the run's state. A run takes about 2,600
 ``clk`` cycles, and starting one clears the previous result. Busy falls one
 ``clk`` cycle after done rises, so one capture can show both; done then holds
 the whole result. A reset of ``clk`` clears done and busy and leaves fail and
 the map, which the register shows only with done, so a capture while ``rst_n``
-acts reads either the whole result or zero.
+acts reads either the whole result or zero. Releases 1.1 to 1.4 can read done
+and fail with part or none of the map in a capture while ``rst_n`` acts.
 
 The fail map counts the macros as below, with the instance text that the
 simulation models' fault plusargs match (Chengdu-WFS specification, section
@@ -540,7 +544,8 @@ one wins, and this holds between a broadcast and a single-partition
 coefficient write too. While the renderer is stopped each write is applied at
 once, one a cycle, and writes still queued when it stops are applied then.
 Writes still queued when ``rst_n`` is asserted are lost. While the renderer
-is stopped no accepted write is lost: the last write accepted before
+is stopped and no write that the stop left is still queued, no accepted write
+is lost: the last write accepted before
 ``rst_n`` falls reaches its table at the fourth ``clk`` edge after the fall,
 the edge at which the reset clears the partitions (with ``test_mode`` low).
 
@@ -598,7 +603,10 @@ Case                                   Outcome
 =====================================  ========================================
 ``rst_n`` during a run                 The run is abandoned, and the register
                                        then captures busy, done and fail as
-                                       zero.
+                                       zero, but not before the fourth rising
+                                       edge of ``tck`` after the one that
+                                       leaves the start's Update-DR (section
+                                       6.3).
 ``rst_n`` after a run                  A capture reads the whole result until
                                        the cleared done reaches ``tck``, two
                                        ``tck`` edges at most, and zero after

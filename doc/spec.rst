@@ -7,8 +7,9 @@ Chengdu-WFS renderer specification
 ==================================
 
 This specification describes release 1.1 of the block, commit c482e9c, with
-the phase ECO of release 1.2 (section 15.2) and the spare cells of release
-1.3 (section 16).
+the phase ECO of release 1.2 (section 15.2), the spare cells of release 1.3
+(section 16), the metal-only fix of release 1.4 (section 15.3) and the MBIST
+result and ``scan_en`` timing of release 1.5 (section 15.4).
 
 1 Design
 ========
@@ -1361,7 +1362,7 @@ Layers that change             M1 to M5   New wires on M2 to M4; ``_14214_``
 =============================  =========  ======================================
 
 15.4 Release 1.5 MBIST result and scan_en timing
------------------------------------------------
+------------------------------------------------
 
 Release 1.5 makes a capture of the MBIST register across ``rst_n`` read
 either the whole result or zero (interface, section 6.3), and times
