@@ -536,18 +536,21 @@ independent.
 -------------------------------
 
 Table writes pass through an 8-entry queue in order, which the top drains into
-the partitions in the update window, after the frame's last table reads. A
-write accepted at n < 8,192 of frame f is used from frame f + 1, and one
-accepted at n >= 8,384 from frame f + 2. No frame sees a table half written.
-Two writes to one entry take effect in the order of acceptance, so the last
-one wins, and this holds between a broadcast and a single-partition
-coefficient write too. While the renderer is stopped each write is applied at
-once, one a cycle, and writes still queued when it stops are applied then.
-Writes still queued when ``rst_n`` is asserted are lost. While the renderer
+the partitions one a cycle from cycle 8,319 of the update window, after the
+frame's last table reads. A write accepted at n < 8,192 of frame f is used
+from frame f + 1, and one accepted at n >= 8,384 from frame f + 2. No frame
+sees a table half written. Two writes to one entry take effect in the order of
+acceptance, so the last one wins, and this holds between a broadcast and a
+single-partition coefficient write too. While the renderer is stopped each
+write is applied at once, one a cycle, and writes still queued when it stops
+are applied then. Writes still queued at the third ``clk`` edge after
+``rst_n`` falls are lost (with ``test_mode`` low), since the reset clears the
+queue at that edge (Chengdu-WFS specification, section 11.3). A write drained
+in cycle n leaves the queue at the edge that ends cycle n. While the renderer
 is stopped and no write that the stop left is still queued, no accepted write
-is lost: the last write accepted before
-``rst_n`` falls reaches its table at the fourth ``clk`` edge after the fall,
-the edge at which the reset clears the partitions (with ``test_mode`` low).
+is lost: the last write accepted before ``rst_n`` falls reaches its table at
+the fourth ``clk`` edge after the fall, the edge at which the reset clears the
+partitions (with ``test_mode`` low).
 
 7.4 A beat and its object's update
 ----------------------------------
