@@ -35,24 +35,27 @@ top-equiv-final: $(TOP_EQUIV_LEVEL)/final.odb
 	$(TOP_ENV) $(TOP_FINAL_EQUIV_ENV) tools/equivalence.sh $(TOP_EQUIV_LEVEL)/equiv/final 2>&1 | tee $(TOP_EQUIV_LEVEL)/logs/equiv_final.log
 
 # Each check must find one gate changed in a copy of the netlist, and say
-# so with exit 1 rather than with no answer.
+# so with exit 1 rather than with no answer. The log keeps the check's
+# verdict, and the target prints PASS when the mutant was found.
+EQUIV_BAD_CASES := part-equiv-bad top-equiv-bad top-equiv-final-bad eco-equiv-final-bad spare-equiv-part-bad \
+                   spare-equiv-top-bad fix-equiv-final-bad status-equiv-final-bad
 part-equiv-bad: $(EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	status=0; \
 	$(PART_ENV) $(PART_EQUIV_ENV) tools/equivalence.sh --mutate $(EQUIV_LEVEL)/equiv/mutant > $(EQUIV_LEVEL)/logs/equiv_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(EQUIV_LEVEL)/logs/equiv_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in the first AND gate (exit 1)"; \
+	else tail -n 2 $(EQUIV_LEVEL)/logs/equiv_bad.log; echo "FAIL  $@: the check on the mutant in the first AND gate ended with exit $$status, not 1"; exit 1; fi
 
 top-equiv-bad: $(TOP_EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	status=0; \
 	$(TOP_ENV) $(TOP_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(TOP_EQUIV_LEVEL)/equiv/mutant > $(TOP_EQUIV_LEVEL)/logs/equiv_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(TOP_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_bad.log; echo "FAIL  $@: the check on the mutant in $(TOP_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
 
 top-equiv-final-bad: $(TOP_EQUIV_LEVEL)/final.odb
 	status=0; \
 	$(TOP_ENV) $(TOP_FINAL_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(TOP_EQUIV_LEVEL)/equiv/final_mutant > $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(TOP_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; echo "FAIL  $@: the check on the mutant in $(TOP_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
 
 # The ECO'd top against the patched RTL, with the top's mutant. A mutant in
 # the new phase logic shows at a port only once a bank has been drained, a
@@ -70,8 +73,8 @@ eco-equiv-final: $(ECO_EQUIV_LEVEL)/final.odb
 eco-equiv-final-bad: $(ECO_EQUIV_LEVEL)/final.odb
 	status=0; \
 	$(ECO_ENV) $(TOP_FINAL_EQUIV_ENV) EQUIV_MUTANT=$(ECO_EQUIV_MUTANT) tools/equivalence.sh --mutate $(ECO_EQUIV_LEVEL)/equiv/final_mutant > $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(ECO_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(ECO_EQUIV_LEVEL)/logs/equiv_final_bad.log; echo "FAIL  $@: the check on the mutant in $(ECO_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
 
 # Release 1.3's spared levels against their RTL, each with a mutant: the
 # partition's first AND gate, and the top's own. The spared folders hold
@@ -96,14 +99,14 @@ spare-equiv-top: $(SPARE_TOP_EQUIV_LEVEL)/final.odb
 spare-equiv-part-bad: $(SPARE_PART_EQUIV_LEVEL)/final.odb
 	status=0; \
 	$(PART_SPARE_ENV) $(SPARE_PART_EQUIV_ENV) EQUIV_MUTANT=$(SPARE_PART_EQUIV_MUTANT) tools/equivalence.sh --mutate $(SPARE_PART_EQUIV_LEVEL)/equiv/final_mutant > $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(SPARE_PART_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(SPARE_PART_EQUIV_LEVEL)/logs/equiv_final_bad.log; echo "FAIL  $@: the check on the mutant in $(SPARE_PART_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
 
 spare-equiv-top-bad: $(SPARE_TOP_EQUIV_LEVEL)/final.odb
 	status=0; \
 	$(TOP_SPARE_ENV) $(SPARE_TOP_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(SPARE_TOP_EQUIV_LEVEL)/equiv/final_mutant > $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(TOP_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(SPARE_TOP_EQUIV_LEVEL)/logs/equiv_final_bad.log; echo "FAIL  $@: the check on the mutant in $(TOP_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
 
 # Release 1.4's fixed top against the tree with both patches, with the
 # top's mutant, which the check must find (exit 1). A mutant in the fix's own
@@ -123,19 +126,19 @@ fix-equiv-final: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 fix-equiv-final-bad: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 	status=0; \
 	$(FIX_ENV) $(FIX_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(FIX_EQUIV_LEVEL)/equiv/final_mutant > $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(TOP_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(FIX_EQUIV_LEVEL)/logs/equiv_final_bad.log; echo "FAIL  $@: the check on the mutant in $(TOP_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
 
 fix-equiv-new-logic: $(FIX_EQUIV_LEVEL)/final.odb $(FIX_EQUIV_LEVEL)/synth.v
 	test -n "$(FIX_EQUIV_MUTANT)"
 	status=0; \
 	$(FIX_ENV) $(FIX_EQUIV_ENV) EQUIV_MUTANT=$(FIX_EQUIV_MUTANT) tools/equivalence.sh --mutate $(FIX_EQUIV_LEVEL)/equiv/new_logic > $(FIX_EQUIV_LEVEL)/logs/equiv_new_logic.log 2>&1 || status=$$?; \
-	grep 'Verdict' $(FIX_EQUIV_LEVEL)/logs/equiv_new_logic.log | tail -n 1 | cut -c 1-240; \
 	case $$status in \
-	    1) echo "found: the mutant in $(FIX_EQUIV_MUTANT) was found (exit 1)" ;; \
-	    2) echo "undecided: no answer for the mutant in $(FIX_EQUIV_MUTANT) (exit 2), not a pass" ;; \
-	    *) echo "FAIL  the run on the mutant in $(FIX_EQUIV_MUTANT) ended with exit $$status"; exit 1 ;; \
+	    1) echo "$@: found: the mutant in $(FIX_EQUIV_MUTANT) was found (exit 1)" ;; \
+	    2) echo "$@: undecided: no answer for the mutant in $(FIX_EQUIV_MUTANT) (exit 2), not a pass, listed as undecided" ;; \
+	    *) echo "FAIL  $@: the run on the mutant in $(FIX_EQUIV_MUTANT) ended with exit $$status"; exit 1 ;; \
 	esac | tee $(FIX_EQUIV_LEVEL)/equiv_new_logic.rpt
+	grep 'Verdict' $(FIX_EQUIV_LEVEL)/logs/equiv_new_logic.log | tail -n 1 | cut -c 1-240 >> $(FIX_EQUIV_LEVEL)/equiv_new_logic.rpt
 
 # Release 1.5's changed top against the tree with all three patches, with
 # the top's mutant, which the check must find (exit 1). The change adds no
@@ -152,5 +155,5 @@ status-equiv-final: $(STATUS_EQUIV_LEVEL)/final.odb $(STATUS_EQUIV_LEVEL)/synth.
 status-equiv-final-bad: $(STATUS_EQUIV_LEVEL)/final.odb $(STATUS_EQUIV_LEVEL)/synth.v
 	status=0; \
 	$(STATUS_ENV) $(STATUS_EQUIV_ENV) EQUIV_MUTANT=$(TOP_EQUIV_MUTANT) tools/equivalence.sh --mutate $(STATUS_EQUIV_LEVEL)/equiv/final_mutant > $(STATUS_EQUIV_LEVEL)/logs/equiv_final_bad.log 2>&1 || status=$$?; \
-	tail -n 2 $(STATUS_EQUIV_LEVEL)/logs/equiv_final_bad.log; \
-	test $$status -eq 1
+	if [ $$status -eq 1 ]; then echo "$@: PASS  the check found the mutant in $(TOP_EQUIV_MUTANT) (exit 1)"; \
+	else tail -n 2 $(STATUS_EQUIV_LEVEL)/logs/equiv_final_bad.log; echo "FAIL  $@: the check on the mutant in $(TOP_EQUIV_MUTANT) ended with exit $$status, not 1"; exit 1; fi
