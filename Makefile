@@ -270,6 +270,22 @@ include mk/merge_bench.mk
 include mk/eco_status.mk
 include mk/status_bench.mk
 
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# Each bad case runs a check on a damaged copy or an earlier release, where
+# the check must fail with its own message. The messages stay in the bad
+# case's log, its commands are not echoed, and it prints one line: PASS when
+# the check failed as required. A bad case that goes wrong prints FAIL or
+# stops with make's error, like any other target.
+BAD_CASES := virus-bad targets-bad vt-slack-bad targets-spare-bad \
+             scan-part-bad scan-spare-bad fourstate-bad mbist-netlist-bad virus-final-bad \
+             flat-timing-bad flat-ir-bad handoff-bad eco-model-bad eco-bench-old eco-bench-bad \
+             spare-protect-bad spare-check-bad spare-nets-bad release-unchanged-bad spare-merged-bad \
+             fix-plan-bad fix-nets-bad fix-check-bad merge-sat-old merge-sat-mut \
+             status-plan-bad status-nets-bad status-bench-old status-bench-mut $(EQUIV_BAD_CASES)
+.SILENT: $(BAD_CASES)
+
 .PHONY: ci
 
 # The test command of the project: model, unit benches, the bench and its

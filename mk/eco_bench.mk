@@ -22,8 +22,9 @@ ECO_MODEL_DAMAGE  = import sys; sys.path.insert(0, "$(ECO_TREE)/model"); import 
 eco-model-bad: build/eco/design.json
 	mkdir -p $(ECO_MODEL_BAD)
 	! $(PYTHON) -c '$(ECO_MODEL_DAMAGE)' > $(ECO_MODEL_BAD)/finish.log 2>&1
-	grep -x 'stopped banks \[6\]' $(ECO_MODEL_BAD)/finish.log
-	grep -x 'wfs_model.ModelError: bank 5 is never sent' $(ECO_MODEL_BAD)/finish.log
+	grep -q -x 'stopped banks \[6\]' $(ECO_MODEL_BAD)/finish.log
+	grep -q -x 'wfs_model.ModelError: bank 5 is never sent' $(ECO_MODEL_BAD)/finish.log
+	echo "eco-model-bad: PASS  the patched model's end check rejected the case in which bank 5 is never sent"
 
 # ----------------------------------------------------------------------------
 # Patched bench against release 1.1's RTL
@@ -46,10 +47,11 @@ $(ECO_OLD)/Vtb: build/eco/design.json $(ALL_RTL) $(SIM_MODELS)
 eco-bench-old: $(ECO_OLD)/Vtb
 	for test in $(ECO_OLD_TESTS); do \
 	    $< +test=$$test $(ECO_OLD_RUN) > $(ECO_OLD)/$$test.log 2>&1 || true; \
-	    grep -m 2 'BENCH FAIL driver stream: frame [0-9]* beat [0-9]* carries phase 0, the frame ran at phase [1-9]' \
+	    grep -q 'BENCH FAIL driver stream: frame [0-9]* beat [0-9]* carries phase 0, the frame ran at phase [1-9]' \
 	        $(ECO_OLD)/$$test.log || { echo "FAIL  $$test: no phase failure in $(ECO_OLD)/$$test.log"; exit 1; }; \
 	    ! grep -q 'BENCH PASS' $(ECO_OLD)/$$test.log || { echo "FAIL  $$test passed on release 1.1"; exit 1; }; \
 	done
+	echo "eco-bench-old: PASS  the patched bench rejected release 1.1's RTL on the phase in $(ECO_OLD_TESTS)"
 
 # ----------------------------------------------------------------------------
 # Patched bench against a header fault
@@ -68,5 +70,6 @@ eco-bench-bad: build/eco/design.json
 	$(call file_list,$(ECO_BAD)/bench.f,$(ECO_BAD_RTL) $(SIM_MODELS) $(ECO_BENCH))
 	$(SIMULATE) wfs_tb $(ECO_BAD)/bench.f $(ECO_BAD)/pattern.log +test=pattern +period_ns=0.941176 \
 	    +cases=$(ECO_TREE)/tests/cases || true
-	grep -m 2 'BENCH FAIL driver stream: beat [0-9]* offered in frame [0-9]* with header bit 197 set' $(ECO_BAD)/pattern.log
+	grep -q 'BENCH FAIL driver stream: beat [0-9]* offered in frame [0-9]* with header bit 197 set' $(ECO_BAD)/pattern.log
 	! grep -q 'BENCH PASS' $(ECO_BAD)/pattern.log
+	echo "eco-bench-bad: PASS  the patched bench rejected the copy that sets header bit 197"

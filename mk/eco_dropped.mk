@@ -127,9 +127,8 @@ fix-plan-bad: $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def flow/fix_plan.py flow/
 	! $(FIX_PLAN) $(FIX)/plan_bad/fix.json $(TOP_SPARE)/final.v $(TOP_SPARE)/final.def \
 	    --reach $(FIX_REACH) --plan $(FIX)/plan_bad/plan.tcl --report $(FIX)/plan_bad/plan.rpt \
 	    --taken $(FIX)/plan_bad/taken.csv > $(FIX)/plan_bad/plan.log
-	cat $(FIX)/plan_bad/plan.log
 	grep -q '^FAIL  count 127, increment: next state 127 after the fix, 128 expected' $(FIX)/plan_bad/plan.log
-	echo "fix-plan-bad: the cut without the top bit failed"
+	echo "fix-plan-bad: PASS  the plan check rejected the cut without the top bit"
 
 # Every released net other than those that the stage routed again keeps its
 # pins and wiring, and a copy with one more segment on a clock leaf fails.
@@ -142,7 +141,7 @@ fix-nets-bad: $(FIX)/final.def $(TOP_SPARE)/final.def flow/spare_nets.py
 	! $(PYTHON) flow/spare_nets.py $(TOP_SPARE)/final.def $(FIX)/fix_nets_bad.def $(FIX)/fix.rpt > $(FIX)/fix_nets_bad.log
 	grep -q '^  other nets changed  *1 clknet_leaf_8__09761_$$' $(FIX)/fix_nets_bad.log
 	grep -q '^FAIL  released wiring changed' $(FIX)/fix_nets_bad.log
-	echo "fix-nets-bad: the copy with one more segment on clknet_leaf_8__09761_ failed"
+	echo "fix-nets-bad: PASS  the wiring check rejected the copy with one more segment on clknet_leaf_8__09761_"
 
 # Slack through the taken spares and overall, setup at SS and hold at FF,
 # each corner in a run of its own, for the fixed top and for release 1.3's.
@@ -208,6 +207,6 @@ fix-check-bad: $(FIX)/final.def $(FIX)/fix_plan.tcl $(PART_SPARE)/wfs_part.lef
 	! cmp -s $< $(FIX)/spare_bad.def
 	! $(SPARE_CHECK) $(FIX)/spare_bad.def --lef $(PART_SPARE)/wfs_part.lef --max-distance $(SPARE_LIMIT_TOP) \
 	    --taken $(FIX_TAKEN) > $(FIX)/spare_bad.log
-	grep 'FAIL' $(FIX)/spare_bad.log
+	grep -q '^FAIL' $(FIX)/spare_bad.log
 	grep -q 'or2.A on fix_dropped_enable, not $(FIX_BAD_TIE)' $(FIX)/spare_bad.log
-	echo "fix-check-bad: the untaken $(FIX_BAD_CELL) off its tie net failed"
+	echo "fix-check-bad: PASS  the spare check rejected the copy in which the untaken $(FIX_BAD_CELL) leaves its tie net"

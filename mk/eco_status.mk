@@ -121,9 +121,8 @@ status-plan-bad: $(FIX)/final.v flow/status_plan.py flow/fix_plan.py flow/eco_pa
 	! cmp -s eco/status_fix.json $(STATUS)/plan_bad/fix.json
 	! $(STATUS_PLAN) $(STATUS)/plan_bad/fix.json $(FIX)/final.v --plan $(STATUS)/plan_bad/plan.tcl \
 	    --report $(STATUS)/plan_bad/plan.rpt --cells $(STATUS)/plan_bad/cells.csv > $(STATUS)/plan_bad/plan.log
-	cat $(STATUS)/plan_bad/plan.log
 	grep -q '^FAIL  u_mbist.mbist_fail_map\[0\]$$_SDFFE_PP0P_: the reset does not clear it' $(STATUS)/plan_bad/plan.log
-	echo "status-plan-bad: the plan told of one reset gate alone failed"
+	echo "status-plan-bad: PASS  the plan check rejected the plan told of one reset gate alone"
 
 # Every released net other than those that the stage routed again or removed
 # keeps its pins and wiring, and a copy with one more segment on a clock
@@ -137,7 +136,7 @@ status-nets-bad: $(STATUS)/final.def $(FIX)/final.def flow/spare_nets.py
 	! $(PYTHON) flow/spare_nets.py $(FIX)/final.def $(STATUS)/fix_nets_bad.def $(STATUS)/fix.rpt > $(STATUS)/fix_nets_bad.log
 	grep -q '^  other nets changed  *1 clknet_leaf_8__09761_$$' $(STATUS)/fix_nets_bad.log
 	grep -q '^FAIL  released wiring changed' $(STATUS)/fix_nets_bad.log
-	echo "status-nets-bad: the copy with one more segment on clknet_leaf_8__09761_ failed"
+	echo "status-nets-bad: PASS  the wiring check rejected the copy with one more segment on clknet_leaf_8__09761_"
 
 # Slack through the rewired cells and overall, setup at SS and hold at FF,
 # in the flow's timer with one corner a session. Every path through a

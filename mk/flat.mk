@@ -43,7 +43,7 @@ flat-timing-bad:
 	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT)/bad/flat_SS.log 2>&1
 	grep -q '^FAIL .* warnings while the parasitics were read' $(FLAT)/bad/flat_SS.log
 	grep -q '^FAIL .* loaded drivers without full parasitics' $(FLAT)/bad/flat_SS.log
-	grep '^FAIL' $(FLAT)/bad/flat_SS.log
+	echo "flat-timing-bad: PASS  flat timing rejected the partitions' parasitics with renamed nets"
 
 # ----------------------------------------------------------------------------
 # Flat IR drop
@@ -99,7 +99,7 @@ flat-ir-before:
 flat-ir-bad:
 	! ( $(call flat_ir_run,$(FLAT_IR)_bad,VDD,tests/cases/flat_ir_sparse_bumps/case.toml) ) > $(FLAT_IR)_bad.log 2>&1
 	grep -q '^FAIL VDD: worst drop .* over the limit' $(FLAT_IR)_bad/flat_ir.rpt
-	grep '^sources\|^VDD\|^FAIL' $(FLAT_IR)_bad/flat_ir.rpt
+	echo "flat-ir-bad: PASS  the flat IR check rejected VDD with the bumps at four times their pitch, $$(sed -n 's/^FAIL VDD: worst drop \([^ ]* [^ ]*\).*/worst drop \1/p' $(FLAT_IR)_bad/flat_ir.rpt)"
 
 # ----------------------------------------------------------------------------
 # Leakage

@@ -94,4 +94,4 @@ handoff-bad: signoff-part-spare
 	! $(HANDOFF_MANIFEST) --out $(HANDOFF_BAD)/missing --title "missing map" \
 	    VDD.after.csv=$(HANDOFF_BAD)/VDD.map.csv=flat-ir=$(FLAT_IR)/flat_ir.log 2> $(HANDOFF_BAD)/missing.log
 	grep -q "^handoff: $(HANDOFF_BAD)/VDD.map.csv is missing: 'make flat-ir' writes it$$" $(HANDOFF_BAD)/missing.log
-	cat $(HANDOFF_BAD)/changed.log $(HANDOFF_BAD)/missing.log
+	echo "handoff-bad: PASS  the manifest rejected a changed GDS and a missing map"

@@ -29,8 +29,9 @@ merge-sat: build/eco_dropped/design.json $(MERGE_BENCH)
 merge-sat-old: build/eco/design.json $(MERGE_BENCH)
 	$(call file_list,$(MERGE_SAT_OLD)/bench.f,$(addprefix $(ECO_TREE)/rtl/,$(MERGE_FILES)) $(MERGE_BENCH))
 	$(SIMULATE) wfs_out_merge_sat_tb $(MERGE_SAT_OLD)/bench.f $(MERGE_SAT_OLD)/sat.log || true
-	grep -m 1 'BENCH FAIL dropped count after 256 drops: header reads 0, expected 255$$' $(MERGE_SAT_OLD)/sat.log
+	grep -q 'BENCH FAIL dropped count after 256 drops: header reads 0, expected 255$$' $(MERGE_SAT_OLD)/sat.log
 	! grep -q 'BENCH PASS' $(MERGE_SAT_OLD)/sat.log
+	echo "merge-sat-old: PASS  the bench rejected release 1.3's merge, whose count reads 0 after 256 drops"
 
 # A copy of the release 1.4 merge that stops one short must fail at 255 drops.
 merge-sat-mut: build/eco_dropped/design.json $(MERGE_BENCH)
@@ -40,5 +41,6 @@ merge-sat-mut: build/eco_dropped/design.json $(MERGE_BENCH)
 	test $$(grep -c "(dropped != 8'hFE)" $(MERGE_SAT_MUT)/rtl/wfs_out_merge.sv) -eq 1
 	$(call file_list,$(MERGE_SAT_MUT)/bench.f,$(addprefix $(MERGE_SAT_MUT)/rtl/,$(MERGE_FILES)) $(MERGE_BENCH))
 	$(SIMULATE) wfs_out_merge_sat_tb $(MERGE_SAT_MUT)/bench.f $(MERGE_SAT_MUT)/sat.log || true
-	grep -m 1 'BENCH FAIL dropped count after 255 drops: header reads 254, expected 255$$' $(MERGE_SAT_MUT)/sat.log
+	grep -q 'BENCH FAIL dropped count after 255 drops: header reads 254, expected 255$$' $(MERGE_SAT_MUT)/sat.log
 	! grep -q 'BENCH PASS' $(MERGE_SAT_MUT)/sat.log
+	echo "merge-sat-mut: PASS  the bench rejected the merge that stops at 254"

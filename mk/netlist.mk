@@ -114,12 +114,13 @@ scan-part-bad: $(NETLIST_SIM)/part/chains.txt
 	    --break $(NETLIST_SIM)/part/bad/netlist.v > $(NETLIST_SIM)/part/bad/break.log
 	$(call file_list,$(NETLIST_SIM)/part/bad/scan.f,$(PART_SCAN) $(NETLIST_SIM)/part/bad/netlist.v $(PART_MODELS))
 	$(SIMULATE) wfs_part_scan_tb $(NETLIST_SIM)/part/bad/scan.f $(NETLIST_SIM)/part/bad/scan.log +chains=$<
-	grep 'BENCH FAIL' $(NETLIST_SIM)/part/bad/scan.log
+	grep -q 'BENCH FAIL' $(NETLIST_SIM)/part/bad/scan.log
 	! grep -q '^BENCH PASS$$' $(NETLIST_SIM)/part/bad/scan.log
 	grep -q 'BENCH FAIL chain 0: no marker' $(NETLIST_SIM)/part/bad/scan.log
 	grep -q 'BENCH FAIL chain 1: length' $(NETLIST_SIM)/part/bad/scan.log
 	grep -q 'BENCH FAIL chain 2: carries the pattern of chain 3' $(NETLIST_SIM)/part/bad/scan.log
 	grep -q 'BENCH FAIL chain 3: carries the pattern of chain 2' $(NETLIST_SIM)/part/bad/scan.log
+	echo "scan-part-bad: PASS  the scan bench rejected the netlist with four chains broken or crossed"
 
 # The spared partition's netlist must hold spare flip-flops off the chains,
 # and a copy with one ordinary flip-flop taken off its chain, one with a
@@ -129,7 +130,7 @@ SPARE_BAD := $(NETLIST_SIM)/part/spare_bad
 
 scan-spare-bad: $(NETLIST_SIM)/part/chains.txt
 	mkdir -p $(SPARE_BAD)
-	grep '^spare flip-flops off the chains: [1-9][0-9]*, accepted by name$$' $(NETLIST_SIM)/part/chains.log
+	grep -q '^spare flip-flops off the chains: [1-9][0-9]*, accepted by name$$' $(NETLIST_SIM)/part/chains.log
 	$(PYTHON) scripts/scan_chains.py part $(NETLIST_SIM)/part/netlist.v $(SPARE_BAD)/good.txt \
 	    --unchain $(SPARE_BAD)/unchained.v > $(SPARE_BAD)/unchain.log
 	sed 's/\bspare_g000_/extra_g000_/g' $(NETLIST_SIM)/part/netlist.v > $(SPARE_BAD)/renamed.v
@@ -141,7 +142,7 @@ scan-spare-bad: $(NETLIST_SIM)/part/chains.txt
 	grep -q '^FAIL  .*, 1 on none and not spare (first: extra_g000_sdf)$$' $(SPARE_BAD)/renamed.log
 	! $(PYTHON) scripts/scan_chains.py part $(SPARE_BAD)/untied.v $(SPARE_BAD)/chains.txt > $(SPARE_BAD)/untied.log
 	grep -q '^FAIL  spare flip-flop spare_g000_sdf off the chains: SE not tied$$' $(SPARE_BAD)/untied.log
-	echo "scan-spare-bad: all three copies failed as they must"
+	echo "scan-spare-bad: PASS  the chain check rejected all three copies, as it must"
 
 # ----------------------------------------------------------------------------
 # Outputs known after reset, from an unknown start
@@ -163,10 +164,12 @@ fourstate-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v
 	$(call file_list,$(NETLIST_SIM)/top/reset.f,tests/fourstate/wfs_top_reset_tb.sv $(TOP_NET))
 	$(SIMULATE) wfs_part_reset_tb $(NETLIST_SIM)/part/reset.f $(NETLIST_SIM)/part/reset_bad.log +reset_cycles=0
 	$(SIMULATE) wfs_top_reset_tb $(NETLIST_SIM)/top/reset.f $(NETLIST_SIM)/top/reset_bad.log +reset_cycles=0
-	grep 'BENCH FAIL' $(NETLIST_SIM)/part/reset_bad.log $(NETLIST_SIM)/top/reset_bad.log
+	grep -q 'BENCH FAIL' $(NETLIST_SIM)/part/reset_bad.log
+	grep -q 'BENCH FAIL' $(NETLIST_SIM)/top/reset_bad.log
 	! grep -q '^BENCH PASS$$' $(NETLIST_SIM)/part/reset_bad.log $(NETLIST_SIM)/top/reset_bad.log
 	grep -q 'BENCH FAIL: control outputs unknown' $(NETLIST_SIM)/part/reset_bad.log
 	grep -q 'BENCH FAIL: control outputs unknown' $(NETLIST_SIM)/top/reset_bad.log
+	echo "fourstate-bad: PASS  the reset benches rejected both levels run without a reset"
 
 # ----------------------------------------------------------------------------
 # MBIST through the TAP at 1.0625 GHz
@@ -192,9 +195,10 @@ mbist-netlist-bad: $(NETLIST_SIM)/top/netlist.v $(NETLIST_SIM)/part/netlist.v $(
 	$(call file_list,$(NETLIST_SIM)/top/bench.f,$(CHECK_BENCH) $(TOP_NET))
 	$(SIMULATE) wfs_tb $(NETLIST_SIM)/top/bench.f $(NETLIST_SIM)/top/mbist_bad.log +test=mbist \
 	    +mem_fault=$(MBIST_FAULT) $(MBIST_PERIOD) $(CHECK_CASES)
-	grep 'BENCH FAIL' $(NETLIST_SIM)/top/mbist_bad.log
+	grep -q 'BENCH FAIL' $(NETLIST_SIM)/top/mbist_bad.log
 	! grep -q '^BENCH PASS$$' $(NETLIST_SIM)/top/mbist_bad.log
 	grep -q "MBIST fail map $$(printf '%09x' $$((1 << $(MBIST_FAULT_BIT))))" $(NETLIST_SIM)/top/mbist_bad.log
+	echo "mbist-netlist-bad: PASS  the passing MBIST run rejected the netlist with a faulty macro on its fail map"
 
 # Each run takes the threads that it is given, so the checks run one at a time.
 .NOTPARALLEL: netlist-checks
@@ -285,7 +289,8 @@ virus-final-bad: virus-final
 	mkdir -p $(VIRUS_FINAL)/bad
 	grep -v '^FIGURE virus_to_ns' $(VIRUS_FINAL)/workload.log > $(VIRUS_FINAL)/bad/workload.log
 	! ( $(call virus_figures,$(VIRUS_FINAL)/bad/workload.log) ) > $(VIRUS_FINAL)/bad/figures.log
-	grep 'FAIL  no FIGURE virus_to_ns' $(VIRUS_FINAL)/bad/figures.log
+	grep -q 'FAIL  no FIGURE virus_to_ns' $(VIRUS_FINAL)/bad/figures.log
 	! $(VIRUS_POWER_ENV) ACTIVITY=$(VIRUS_FINAL)/activity_nets.saif POWER_REPORT=$(VIRUS_FINAL)/bad/power.rpt \
 	    $(LAYOUT) flow/virus_power.tcl > $(VIRUS_FINAL)/bad/power.log 2>&1
-	grep '^FAIL annotated share' $(VIRUS_FINAL)/bad/power.rpt
+	grep -q '^FAIL annotated share' $(VIRUS_FINAL)/bad/power.rpt
+	echo "virus-final-bad: PASS  the figures of a log without virus_to_ns and the power from the simulator's own activity file were rejected"

@@ -94,7 +94,7 @@ spare-protect-bad: $(PART_SPARE)/final.odb flow/sweep.tcl flow/sweep_test.tcl
 	! cmp -s flow/sweep.tcl $(PART_SPARE)/sweep_bad/sweep.tcl
 	! LEVEL_DIR=$(PART_SPARE) FLOW_DIR=$(PART_SPARE)/sweep_bad $(LAYOUT) flow/sweep_test.tcl > $(PART_SPARE)/sweep_bad/test.log 2>&1
 	grep -q '^eco: removed INVx2_ASAP7_75t_R spare_g000_inv_a' $(PART_SPARE)/sweep_bad/test.log
-	@echo "spare-protect-bad: the sweep without its guard removed spare_g000_inv_a"
+	echo "spare-protect-bad: PASS  the sweep without its guard removed spare_g000_inv_a, as it must"
 
 # ----------------------------------------------------------------------------
 # Worst paths against release 1.2
@@ -153,13 +153,14 @@ spare-check-top: $(TOP_SPARE)/final.def $(TOP_SPARE)/spare_plan.tcl $(PART_SPARE
 	    --lef $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_SPARE)/wfs_part.lef
 
 spare-check-bad: $(PART_SPARE)/final.def
-	$(SPARE_CHECK) $< --max-distance $(SPARE_LIMIT_PART) --drop-groups-in $(SPARE_BAD_BOX) --write-def $(PART_SPARE)/spare_bad.def
+	$(SPARE_CHECK) $< --max-distance $(SPARE_LIMIT_PART) --drop-groups-in $(SPARE_BAD_BOX) --write-def $(PART_SPARE)/spare_bad.def \
+	    > $(PART_SPARE)/spare_bad_copy.log
 	! $(SPARE_CHECK) $(PART_SPARE)/spare_bad.def --max-distance $(SPARE_LIMIT_PART) --json $(PART_SPARE)/spare_bad.json \
 	    > $(PART_SPARE)/spare_bad.log
-	cat $(PART_SPARE)/spare_bad.log
 	grep -q 'FAIL  distance .* limit $(SPARE_LIMIT_PART) um; [0-9]* cells beyond it' $(PART_SPARE)/spare_bad.log
 	$(SPARE_PIC) $(PART_SPARE)/spare_bad.def $(PART_SPARE)/spare_bad.png --reach $(SPARE_LIMIT_PART) \
 	    --figures $(PART_SPARE)/spare_bad.json --width 700 --lef $(foreach m,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+	echo "spare-check-bad: PASS  the spare check rejected the copy without the middle groups, as it must"
 
 # ----------------------------------------------------------------------------
 # Views of the spared partition against release 1.2's
@@ -191,7 +192,7 @@ spare-nets-bad: check-levels flow/spare_nets.py
 	    > $(PART_SPARE)/spare_nets_bad.log
 	grep -q '^  other nets changed  *1 _07762_$$' $(PART_SPARE)/spare_nets_bad.log
 	grep -q '^FAIL  released wiring changed' $(PART_SPARE)/spare_nets_bad.log
-	echo "spare-nets-bad: the copy with one more segment on _07762_ failed"
+	echo "spare-nets-bad: PASS  the wiring check rejected the copy with one more segment on _07762_"
 
 # ----------------------------------------------------------------------------
 # Releases 1.2 to 1.4 rebuilt unchanged
@@ -265,7 +266,7 @@ release-unchanged-bad: release-unchanged
 	grep -q 'build/wfs_part/final.def: FAILED' build/release_1_2_bad.log
 	grep -q 'build/wfs_part_spare/final.def: FAILED' build/release_1_3_bad.log
 	grep -q 'build/wfs_top_eco_dropped/final.def: FAILED' build/release_1_4_bad.log
-	echo "release-unchanged-bad: a changed hash failed in each list"
+	echo "release-unchanged-bad: PASS  the hash check rejected a changed hash in each list"
 
 # ----------------------------------------------------------------------------
 # Spared partition in the merged top
@@ -287,4 +288,4 @@ spare-merged-bad: check-levels spare-check flow/spare_merged.py
 	! $(LAYOUT_PYTHON) flow/spare_merged.py $(ECO)/final.gds $(PART_SPARE)/final.gds $(PART)/final.gds \
 	    $(PART_SPARE)/spare_cells.csv > build/spare_merged_bad.log
 	grep -q "^FAIL  the top's partition cell differs from the spared partition's GDS" build/spare_merged_bad.log
-	echo "spare-merged-bad: release 1.2's top, with the released partition, failed"
+	echo "spare-merged-bad: PASS  the merge check rejected release 1.2's top, which holds the released partition"

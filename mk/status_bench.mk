@@ -30,8 +30,9 @@ status-bench: build/eco_status/design.json $(STATUS_BENCH)
 status-bench-old: build/eco_dropped/design.json $(STATUS_BENCH)
 	$(call file_list,$(STATUS_SIM_OLD)/bench.f,$(addprefix $(DROPPED_TREE)/rtl/,$(STATUS_FILES)) $(STATUS_BENCH))
 	$(SIMULATE) wfs_tap_status_tb $(STATUS_SIM_OLD)/bench.f $(STATUS_SIM_OLD)/status.log || true
-	grep -m 1 'BENCH FAIL capture at t=45 ns: busy 0 done 1 fail 1 map 0x000000000, expected the whole result or zero$$' $(STATUS_SIM_OLD)/status.log
+	grep -q 'BENCH FAIL capture at t=45 ns: busy 0 done 1 fail 1 map 0x000000000, expected the whole result or zero$$' $(STATUS_SIM_OLD)/status.log
 	! grep -q 'BENCH PASS' $(STATUS_SIM_OLD)/status.log
+	echo "status-bench-old: PASS  the bench rejected release 1.4's RTL, whose capture at 45 ns reads done and fail without the map"
 
 # A copy of release 1.5 whose reset clears the map again must fail alike.
 status-bench-mut: build/eco_status/design.json $(STATUS_BENCH)
@@ -42,5 +43,6 @@ status-bench-mut: build/eco_status/design.json $(STATUS_BENCH)
 	test $$(grep -c "mbist_fail_map <= '0;" $(STATUS_SIM_MUT)/rtl/wfs_mbist_ctrl.sv) -eq 1
 	$(call file_list,$(STATUS_SIM_MUT)/bench.f,$(addprefix $(STATUS_SIM_MUT)/rtl/,$(STATUS_FILES)) $(STATUS_BENCH))
 	$(SIMULATE) wfs_tap_status_tb $(STATUS_SIM_MUT)/bench.f $(STATUS_SIM_MUT)/status.log || true
-	grep -m 1 'BENCH FAIL capture at t=45 ns: busy 0 done 1 fail 1 map 0x000000000, expected the whole result or zero$$' $(STATUS_SIM_MUT)/status.log
+	grep -q 'BENCH FAIL capture at t=45 ns: busy 0 done 1 fail 1 map 0x000000000, expected the whole result or zero$$' $(STATUS_SIM_MUT)/status.log
 	! grep -q 'BENCH PASS' $(STATUS_SIM_MUT)/status.log
+	echo "status-bench-mut: PASS  the bench rejected the copy whose reset clears the map"

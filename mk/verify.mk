@@ -82,7 +82,7 @@ virus: $(VIRUS)/Vtb
 # Each check must report its own miss.
 virus-bad: $(VIRUS)/Vtb
 	$< +test=virus_bad +virus_fault $(VIRUS_RUN) > $(VIRUS)/virus_bad.log 2>&1
-	grep 'BENCH FAIL virus_bad' $(VIRUS)/virus_bad.log
+	grep -q 'BENCH FAIL virus_bad' $(VIRUS)/virus_bad.log
 	! grep -q '^BENCH PASS$$' $(VIRUS)/virus_bad.log
 	grep -q 'frame 4 misses: pairs issued (fewest 8160)' $(VIRUS)/virus_bad.log
 	grep -q 'frame 1 object 5 not at the slew limit: steps 0 0 0' $(VIRUS)/virus_bad.log
@@ -91,6 +91,7 @@ virus-bad: $(VIRUS)/Vtb
 	grep -q 'frame 1 object 21: 1024 of 1024 windows, [1-9][0-9]* silent samples' $(VIRUS)/virus_bad.log
 	grep -q 'BENCH FAIL virus_bad: object 12 peaks at' $(VIRUS)/virus_bad.log
 	grep -q 'BENCH FAIL virus_bad: power virus held in 0 frames, fewer than 3' $(VIRUS)/virus_bad.log
+	echo "virus-bad: PASS  the virus monitor reported each planted miss"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -115,6 +116,7 @@ targets-bad: build/wfs_part/place.odb
 	grep -q 'FAIL  macro orientation' build/targets_bad.log
 	grep -q 'FAIL  chains' build/targets_bad.log
 	grep -q 'FAIL  unread cells .* 1 of [0-9]* cells drive no net that is read, such as unread_copy$$' build/targets_bad.log
+	echo "targets-bad: PASS  the target check rejected the turned macro, the cut chain and the buffer that drives nothing"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -280,7 +282,7 @@ vt-slack-bad:
 	    VT_SLACK_DIR=build/vt_slack_bad/spef > build/vt_slack_bad/spef.log 2>&1
 	grep -q 'vt-slack: no parasitics' build/vt_slack_bad/spef.log
 	grep -q 'vt-slack: no figures for build/vt_slack_bad/spef/wfs_part' build/vt_slack_bad/spef.log
-	echo "vt-slack-bad: both bad cases failed as they must"
+	echo "vt-slack-bad: PASS  the check rejected both bad cases, as it must"
 
 # The top's check must fail with the TAP's state register and the memory test
 # controller's active flag moved to the die's south-west corner.
@@ -310,9 +312,9 @@ targets-spare-bad: check-levels
 	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def > $(TARGETS_SPARE)/part.log
 	$(PYTHON) scripts/check_targets.py top $(CHECK_TOP)/final.def --lef $(CHECK_PART)/wfs_part.lef \
 	    --routed $(CHECK_TOP)/final.v > $(TARGETS_SPARE)/top.log
-	grep '^PASS  spare flops  *[1-9][0-9]* off the chains, accepted by name$$' $(TARGETS_SPARE)/part.log
-	grep '^PASS  spare flops  *[1-9][0-9]* off the chains, accepted by name$$' $(TARGETS_SPARE)/top.log
-	grep '^PASS  spare cells  *[1-9][0-9]* with open outputs, accepted by name$$' $(TARGETS_SPARE)/top.log
+	grep -q '^PASS  spare flops  *[1-9][0-9]* off the chains, accepted by name$$' $(TARGETS_SPARE)/part.log
+	grep -q '^PASS  spare flops  *[1-9][0-9]* off the chains, accepted by name$$' $(TARGETS_SPARE)/top.log
+	grep -q '^PASS  spare cells  *[1-9][0-9]* with open outputs, accepted by name$$' $(TARGETS_SPARE)/top.log
 	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def \
 	    --unchain $(TARGETS_SPARE)/unchained.def > $(TARGETS_SPARE)/unchain.log
 	! $(PYTHON) scripts/check_targets.py part $(TARGETS_SPARE)/unchained.def > $(TARGETS_SPARE)/unchained.log
@@ -329,7 +331,7 @@ targets-spare-bad: check-levels
 	! cmp -s $(CHECK_PART)/final.def $(TARGETS_SPARE)/untied.def
 	! $(PYTHON) scripts/check_targets.py part $(TARGETS_SPARE)/untied.def > $(TARGETS_SPARE)/untied.log
 	grep -q 'FAIL  spare flops .*(first: spare_g000_sdf, SE not tied)$$' $(TARGETS_SPARE)/untied.log
-	echo "targets-spare-bad: the good levels passed with their spares, and the three bad copies failed"
+	echo "targets-spare-bad: PASS  the good levels passed with their spares, and the check rejected the three bad copies"
 
 own-checks: vt-mix-final targets-final targets-spare-bad netlist-checks flat-timing virus-final virus-final-bad \
             spare-equiv-part spare-equiv-part-bad fix-equiv-final fix-equiv-final-bad fix-equiv-new-logic \
