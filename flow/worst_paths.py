@@ -29,6 +29,7 @@ def read(path):
 
 def main():
     released, changed = read(sys.argv[1]), read(sys.argv[2])
+    print("worst_paths: slack in ps of each layout's worst endpoints; '-': not among that layout's worst")
     for check in ("setup", "hold"):
         before = {end: slack for slack, end, _ in released[check]}
         after = {end: slack for slack, end, _ in changed[check]}
