@@ -36,9 +36,10 @@ top-equiv-final: $(TOP_EQUIV_LEVEL)/final.odb
 
 # Each check must find one gate changed in a copy of the netlist, and say
 # so with exit 1 rather than with no answer. The log keeps the check's
-# verdict, and the target prints PASS when the mutant was found.
+# verdict, and the target prints PASS when the mutant was found. The run on
+# the mutant in release 1.4's fix prints its outcome, found or undecided.
 EQUIV_BAD_CASES := part-equiv-bad top-equiv-bad top-equiv-final-bad eco-equiv-final-bad spare-equiv-part-bad \
-                   spare-equiv-top-bad fix-equiv-final-bad status-equiv-final-bad
+                   spare-equiv-top-bad fix-equiv-final-bad status-equiv-final-bad fix-equiv-new-logic
 part-equiv-bad: $(EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	status=0; \
 	$(PART_ENV) $(PART_EQUIV_ENV) tools/equivalence.sh --mutate $(EQUIV_LEVEL)/equiv/mutant > $(EQUIV_LEVEL)/logs/equiv_bad.log 2>&1 || status=$$?; \
