@@ -290,13 +290,14 @@ targets-final: check-levels
 	$(PYTHON) scripts/check_targets.py part $(CHECK_PART)/final.def --synth build/wfs_part/synth.v
 	$(PYTHON) scripts/check_targets.py top $(CHECK_TOP)/final.def --lef $(CHECK_PART)/wfs_part.lef --synth $(CHECK_TOP_SYNTH) \
 	    --routed $(CHECK_TOP)/final.v
-	sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
+	@sed -e '/^ *- u_tap\.state/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    -e '/^ *- u_mbist\.bist_active/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000 1000 )/' \
 	    $(CHECK_TOP)/final.def > build/targets_top_bad.def
-	! $(PYTHON) scripts/check_targets.py top build/targets_top_bad.def --lef $(CHECK_PART)/wfs_part.lef \
+	@! $(PYTHON) scripts/check_targets.py top build/targets_top_bad.def --lef $(CHECK_PART)/wfs_part.lef \
 	    > build/targets_top_bad.log
-	grep -q 'FAIL  test logic' build/targets_top_bad.log
-	grep -q 'FAIL  memory test' build/targets_top_bad.log
+	@grep -q 'FAIL  test logic' build/targets_top_bad.log
+	@grep -q 'FAIL  memory test' build/targets_top_bad.log
+	@echo "targets-final: PASS  the target check rejected the top with the TAP's state and the MBIST flag moved to a corner"
 
 # The spared levels' check accepts spare flip-flops off the chains and spare
 # cells with open outputs by name alone. It must fail on the spared
