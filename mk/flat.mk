@@ -89,10 +89,16 @@ flat-ir:
 	$(call flat_ir_run,$(FLAT_IR),$(FLAT_IR_NETS),)
 
 # The map before the bump grid reached the die's edges (R9). Its drop is over
-# the limit, so only the maps and the report are kept.
+# the limit, so only the maps and the report are kept: the run's output goes
+# to its log, and the target fails only where the maps are missing.
 flat-ir-before:
-	-$(MAKE) --no-print-directory -o signoff-top-status -o signoff-part-spare flat-ir FLAT_IR=$(FLAT_IR)_before FLAT_IR_BUMP_GRID=inset
-	test -f $(FLAT_IR)_before/VDD.map.png && test -f $(FLAT_IR)_before/VSS.map.png
+	@status=0; \
+	$(MAKE) --no-print-directory -o signoff-top-status -o signoff-part-spare flat-ir FLAT_IR=$(FLAT_IR)_before \
+	    FLAT_IR_BUMP_GRID=inset > $(FLAT_IR)_before.log 2>&1 || status=$$?; \
+	test -f $(FLAT_IR)_before/VDD.map.png && test -f $(FLAT_IR)_before/VSS.map.png || \
+	    { tail -n 5 $(FLAT_IR)_before.log; echo "FAIL  flat-ir-before: no maps in $(FLAT_IR)_before"; exit 1; }; \
+	if [ $$status -ne 0 ]; then verdict="over the limit, as before R9's bump change"; else verdict="within the limit"; fi; \
+	echo "flat-ir-before: maps drawn with the bumps inset, $$verdict (report $(FLAT_IR)_before/flat_ir.rpt, log $(FLAT_IR)_before.log)"
 
 # The check must fail where the bumps stand at four times their pitch, one
 # rail being enough to show it.
