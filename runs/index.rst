@@ -403,3 +403,6 @@ The records are listed below.
   read under done, ``scan_en`` timed in shift at both levels, the change on
   release 1.4's routed top with its plan, stage and checks, and the whole
   sign-off of the spared partition and the changed top for release 1.5
+- ``r17_clean_signoff.rst``: R17, ``make signoff`` from a clean clone, the
+  lines of its output that came from passing bad cases, their quieter
+  output, and the jobs tried on the changed top's equivalence check
