@@ -69,8 +69,8 @@ Equivalence of the changed top
 ==============================
 
 ``make status-equiv-final`` gave no answer (exit 2) in the working tree
-and in the clean clone: the search's share of the 900 s budget ended at
-723 s and at 788 s with no relation between the registers. These jobs, on
+and in both clean clones: the search's share of the 900 s budget ended at
+723 s, 788 s and 737 s with no relation between the registers. These jobs, on
 the same netlist and reference in the working tree, gave no answer either:
 
 =================================================================  ======  ======
@@ -119,6 +119,25 @@ change) ran for 187 min 33 s of wall time (904 min of user time):
   ``build/flat_ir_before.log`` and prints one line. The clone ran before that
   commit, and commits ea951a7 (the worst-path legend) and 9822c81 (the top's
   target check's bad copy) too.
+
+``make -k signoff`` in a clean clone of commit 3066666, which holds all of
+the changes above and this record's first text, ran for 221 min 8 s of wall
+time, 26 min of it beside a CI run (``.ci/run`` with an empty HOME on
+another clean clone, which passed in 26.0 min):
+
+- SIGNOFF PASS wfs_part_spare: 29 passed, and SIGNOFF PASS
+  wfs_top_eco_status: 30 passed, with the same checks not applicable.
+- Every own check passed, and each bad case printed one ``PASS`` line. No
+  line of the output reads ``FAIL`` but the commands that make echoes for
+  the own checks, which hold the word in their messages.
+- ``status-equiv-final`` gave no answer: the search's share ended at 737 s
+  of 900 s (exit 2). It is the one failed target, and make ended with exit 2.
+- Flat IR drop: 15.57 mV on VDD and 14.27 mV on VSS, within 18.9 mV.
+  ``flat-ir-before`` printed one line: the maps drawn with the bumps inset,
+  over the limit.
+- The worst-path tables printed the legend line, and the ``fail_in[8]``
+  hold endpoint reads ``-`` beside release 1.2's top and +17.4 ps in the
+  spared top.
 
 Not run
 =======
